@@ -33,9 +33,8 @@ unit keeps to this rule as a sender, and it expects the core to keep to it on
 
 Every output is driven from a register. The only exception is that an
 asserted ``rst_core_n`` forces ``vc_idx_ready``, ``vc_vec_valid``,
-``rt_req_valid`` and ``rt_rsp_ready`` low at once, and an asserted
-``presetn`` does the same for ``apb_pready`` and ``apb_pslverr``. No output
-depends combinationally on any other input.
+``rt_req_valid`` and ``rt_rsp_ready`` low at once. No output depends
+combinationally on any other input.
 
 Ports
 -----
@@ -374,8 +373,12 @@ Resets
 
 ``rst_core_n`` and ``presetn`` are asserted asynchronously. Inside the unit
 both the assertion and the release are synchronized to the reset's own clock,
-and only the port handshake outputs listed under `Conventions`_ follow the raw
-reset at once. Both clocks must run while either reset is asserted.
+and only the core-side handshake outputs listed under `Conventions`_ follow
+the raw ``rst_core_n`` at once. The APB outputs are reset through the
+synchronizer, so ``apb_pready`` and ``apb_pslverr`` are low from the third
+``pclk`` edge after ``presetn`` falls. The APB master is reset by the same
+``presetn`` and reads nothing in between. Both clocks must run while either
+reset is asserted.
 
 ==============  ===================  =============================================
 reset           minimum low time     reason
@@ -383,8 +386,8 @@ reset           minimum low time     reason
 ``rst_core_n``  64 ``clk_core``      the APB bridge must see the core reset in
                 cycles (80 ns)       ``pclk``, end a pending access and drop its
                                      request before the release
-``presetn``     4 ``pclk`` cycles    synchronizer and one reset cycle of the
-                (40 ns)              bridge
+``presetn``     4 ``pclk`` cycles    synchronizer, reset register and one
+                (40 ns)              reset cycle of the bridge
 ==============  ===================  =============================================
 
 A core reset alone has these effects:

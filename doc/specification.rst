@@ -1,0 +1,468 @@
+Ferrite-GLU specification
+=========================
+
+Ferrite-GLU takes a gather of 32 indices from the vector core, turns each
+index into a node, a 64-byte line and a 64-bit word through one of eight
+windows, requests each line once while it is in flight, and returns the 32
+words as a 2048-bit vector in four 512-bit beats. An index whose line is
+already in flight joins that line's merge entry instead of sending a second
+request. This is the merge check of the reference paper (IPULOC, section 4),
+where a lookahead prefetch drops lines that are already in flight.
+
+Every accelerator tile carries one unit. It is closed on ASAP7 at 800 MHz at
+the SS corner with aging, with hold met at FF fresh and at SS aged. What the
+unit shows at its ports and registers is specified in *Ferrite-GLU
+interface*. This document describes how the unit is built and why its sizes
+are what they are.
+
+Levels, clocks and modes
+------------------------
+
+================================  ===============================================
+item                              name
+================================  ===============================================
+top level                         ``ferrite_glu``
+partition, placed four times      ``merge_bank`` as ``u_bank0`` to ``u_bank3``
+core clock, 1.25 ns               ``clk_core``
+APB clock, 10 ns, asynchronous    ``pclk``
+resets, active low                ``rst_core_n`` and ``presetn`` at the top,
+                                  ``rst_n`` at the partition (synchronous)
+functional mode ``func``          ``scan_en`` = 0, ``scan_mode`` = 0
+scan shift mode ``shift``         ``scan_en`` = 1, ``scan_mode`` = 1, both clocks
+                                  at 10 ns
+================================  ===============================================
+
+The partition has only ``clk_core``, and every ``pclk`` register is in the
+top. The partition is instantiated without parameter overrides, so its sizing
+parameter ``ENTRIES`` is set in its own RTL (32 at present, 24 to 64 allowed).
+
+Data flow
+---------
+
+A beat enters at the west edge, goes through two address stages and the lane
+crossbar, crosses the south strip to its bank, and is looked up there. Misses
+leave as requests through the north strip and the east edge. Responses come
+back the same way to the bank's line buffer, and the drain engine sends each
+waiter's word across the south strip to the lane store at the west edge,
+from which the finished vector leaves.
+
+==========================  ===================  =============================================
+unit                        place                function
+==========================  ===================  =============================================
+input stage                 top, west            registers each beat at the pins, counts beats
+                                                 per slot, holds a beat of a busy slot
+window registers, bridge    top, south-west      eight windows with shadow fields and
+                                                 ``STATUS`` in ``clk_core``, APB side in
+                                                 ``pclk``
+address generation          top, west            eight lanes, two stages, the window's active
+                                                 fields travel with the beat
+lane crossbar               top, west            two beat registers, up to two lookups per
+                                                 bank per cycle, oldest beat first
+south strip                 top, south           one register stage each way for lookups and
+                                                 drain words, with credits
+``merge_bank``              partition            lookup, waiter list, request queue, fill and
+                                                 drain
+north strip                 top, north           response fan-out and one request stage
+request arbiter             top, east            a credited FIFO per bank, round robin into
+                                                 the east output register
+response input              top, east            registers ``rt_rsp_*`` at the pins and sends
+                                                 the line to the bank in the tag
+drain crossbar              top, west            a credited FIFO per bank, eight words in, one
+                                                 write per lane bank per cycle
+lane store                  top, west            eight ``regfile_64x64``, slot completion and
+                                                 the output sequencer
+==========================  ===================  =============================================
+
+Address generation
+~~~~~~~~~~~~~~~~~~
+
+The translation and its bounds rule are given in *Ferrite-GLU interface*,
+section Address translation. We split it over two stages to fit the period.
+When a window is loaded we precompute ``SHIFT_HIGH`` = ``BLOCK_LOG2`` +
+min(``NODE_LOG2``, 8). Stage A then forms the high part i >> ``SHIFT_HIGH``,
+the node offset, the low part i mod 2^``BLOCK_LOG2`` and the ``LIMIT``
+compare in parallel. Stage B joins the local element, adds ``NODE_BASE`` and
+``BASE_LINE`` * 64 with their carries, and derives line, word and bank.
+Errors go straight to the lane store, where the element counts as done with
+data zero and its error bit set.
+
+The lane crossbar keeps beats in a queue of about four places, whose two
+oldest places are the two beat registers it picks lookups from. On an idle
+unit a beat goes from stage B straight into a beat register. The input stage
+issues a beat only against a free place downstream (a credit count), so the
+address stages never stall and no stall net spans the 256-bit beat.
+
+Merge bank
+~~~~~~~~~~
+
+A lookup carries the 32-bit key {node, line[25:2]} and a 12-bit waiter
+{slot, element, word}. The bank recovers line[1:0] from its own number, so
+the key holds only the rest. Lookups wait in a credited FIFO per port, which
+is bypassed when empty.
+
+The lookup array holds ``ENTRIES`` keys in flops, each FREE, PENDING, FULL or
+FILLED. In one cycle both ports compare their key with every PENDING entry
+and with each other's key. The array is written at the end of the cycle, so
+the next cycle's lookups see this cycle's allocation. The outcomes are these:
+
+* A hit joins the entry.
+* A miss takes the lowest free entry (port 1 the second lowest, both taken
+  from the free vector registered at the start of the cycle) and queues one
+  request.
+* When both ports miss on one key, port 0 allocates and port 1 joins.
+* A port stalls only when it needs a free entry and none is left, or when the
+  waiter write queue has no room.
+
+The waiter list is one ``regfile_128x64``. Entry *e* owns W = floor(128 /
+``ENTRIES``) words from e * W, and each word holds two waiters. An entry keeps
+its newest unpaired waiter in flops, so only full pairs are written, and an
+entry holds up to 2W + 1 waiters (9 at 32 entries). An entry becomes FULL as
+soon as it holds 2W waiters. It then stops matching, and the next index to
+its line allocates a new entry with its own request. The threshold sits one
+pair below capacity because two hits can join an entry in one cycle. With a
+threshold at capacity, an entry with 2W waiters would take two more, and the
+extra pair would be written into the first word of the next entry. The early
+threshold costs no logic in the lookup cycle.
+
+Waiter pairs pass through a queue that takes two a cycle and writes one word
+a cycle. At four indices per cycle a bank writes about half a word a cycle.
+
+A response is written into two ``ram_64x256`` at row *e*, and the fill moves
+the entry to FILLED, so it stops matching. The drain engine takes FILLED
+entries in fill order once their waiter writes have left the queue. In each
+cycle in which the line buffer is not being written, it reads one waiter word
+and the entry's row and sends up to two 64-bit words toward the lane store.
+The unpaired waiter comes from the entry's flops. After the last waiter the
+entry is FREE again. A response whose entry is out of range, or not PENDING
+or FULL, is dropped and pulses ``rsp_stray`` into ``STATUS``.
+
+Lane store
+~~~~~~~~~~
+
+Lane bank *k* holds element *e* (e mod 8 = k) of slot *s* at address
+s * 4 + e / 8. A slot completes when all 32 elements are written or errored.
+Completed slots leave in completion order, the lowest slot first among those
+completing in one cycle, four beats each, and a slot is free again after its
+fourth beat.
+
+Pipeline and latency
+--------------------
+
+Cycles count from the handshake of a beat in cycle 0.
+
+=====  =========================================================  ======================
+cycle  stage                                                      place
+=====  =========================================================  ======================
+0      beat handshake on ``vc_idx``                               west pins
+1      input register                                             west edge
+2      address stage A: window select, bounds compare, split      west
+3      address stage B: node, line, word, bank                    west
+4      lane crossbar register, lookup credits counted             west
+5      south strip register                                       south strip
+6      ``merge_bank`` lookup input register                       partition south edge
+7      lookup, allocate, request chosen                           partition
+8      ``merge_bank`` request output register                     partition north edge
+9      north strip register                                       north strip
+10     request FIFO bypass, arbiter, east output register         east edge
+=====  =========================================================  ======================
+
+The first request of a beat shows on ``rt_req_valid`` in cycle 10 on an idle
+unit. The core's gather scheduling assumes at most 11, so one cycle is held in
+reserve and no stage can be added. Every FIFO on this path is bypassed when
+empty to keep the count. The response path (east input register, north strip
+register for banks 0 and 1, bank response register, line buffer write, drain)
+has no bound.
+
+Throughput
+----------
+
+The 16 slots bind first. At four indices per cycle, the 512 indices of 16
+slots are in flight for at most 512 / 4 = 128 cycles each, counted from a
+slot's first beat to its last beat out. The unit's own share of that time is
+about 35 cycles:
+
+===============================================  ======
+part of a slot's life                            cycles
+===============================================  ======
+beat handshake to first request                  10
+seven more lines at one request per cycle        7
+response to slot complete                        about 14
+four output beats                                4
+total                                            about 35
+===============================================  ======
+
+So the router may take about 128 - 35 = 93 cycles, and the testbench's router
+answers 90 cycles after each request handshake. At four indices to a line the
+unit needs one line per cycle, which is exactly what the east request link
+carries.
+
+An entry lives from its lookup until its last waiter is drained: 3 cycles to
+the east edge, 90 in the router, about 4 to the fill and about 5 to drain nine
+waiters at two a cycle, about 102 cycles in all. One line per cycle over
+102 cycles needs 102 entries, or about 25.5 per bank, so ``ENTRIES`` must be
+at least 26. At 32 the four banks cover 128 / 102 = 1.25 lines per cycle.
+
+Everything else has headroom. The crossbar peaks at eight lookups per cycle
+(four when each beat falls in one line), each bank drains two words per
+cycle, and the lane store and output take eight words per cycle. Each
+credited link has a receive FIFO of at least its credit loop times its peak
+rate, so credits never throttle it:
+
+==================  ============  ==================  ======
+link                loop, cycles  peak rate           places
+==================  ============  ==================  ======
+lookup, per port    about 7       one per cycle       12
+drain, per bank     about 7       one pair per cycle  12
+request, per bank   about 5       one per cycle       6
+==================  ============  ==================  ======
+
+The testbench prints ``FIGURE indices_per_cycle`` over at least 4,000 steady
+cycles (goal at least 3.9) and ``FIGURE request_latency_cycles`` (goal at
+most 11). Their definitions are in *Ferrite-GLU interface*, section
+Performance.
+
+Sizes and margins
+-----------------
+
+Clock budget
+~~~~~~~~~~~~
+
+At SS aged the late cell derate is 1.05 for on-chip variation times 1.04 for
+aging, or 1.092. Nets take 1.05 late and every early path 0.95. The SRAMs have
+typical views only, so they take 1.10 times 1.04, or 1.144 late, and every
+figure that rests on an SRAM's timing is an estimate.
+
+Of the 1,250 ps period, setup uncertainty takes 40 ps. The remaining 1,210 ps
+hold 1,210 / 1.092 = 1,108 ps of nominal cell delay. Less about 100 ps of
+register overhead, a stage has about 1.0 ns, which is 12 to 14 gate levels at
+SS. The merge lookup uses the whole of it, which is why both free entries are
+taken from the registered free vector.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port except ``clk_core``, ``scan_en`` and ``scan_mode`` is
+registered inside the partition next to its pin. A path between a strip
+register and a partition port register is split as follows:
+
+=============================  ======  ========
+share                          of T    ps
+=============================  ======  ========
+inside the partition           25%     312
+top strip segment              65%     813
+uncertainty and skew           10%     125
+=============================  ======  ========
+
+The last share holds the 40 ps uncertainty and leaves 85 ps for skew between
+the two registers. The strip register stages split the die so that no segment
+is longer than about 220 um, which fits in 813 ps with repeaters.
+
+The top's own ports have the budgets of *Ferrite-GLU integration*, section
+Port timing (west 560 ps, east 625 ps, APB 5 ns). The west and east ports are
+registered at the pin, which leaves 1,250 - 560 - 40 = 650 ps and
+1,250 - 625 - 40 = 585 ps for the pin wire and the first register.
+
+Partition
+~~~~~~~~~
+
+============================  =========
+item                          um2
+============================  =========
+standard cells (estimate)     3,000
+two ``ram_64x256``            3,112
+one ``regfile_128x64``        281
+total                         6,393
+core at 52% utilization       12,294
+============================  =========
+
+A core of 80 x 154 um (12,320 um2) holds this. The SRAM areas are from the
+kit's abstracts (33.25 x 46.8 um and 8.36 x 33.6 um). The cell area is an
+estimate for the planned 22,000 cells.
+
+Two line buffers side by side in 80 um would leave a 13.5 um gap for the
+response register, hold buffers and about 1,046 macro pins. So they are
+staggered, one in the north-west corner with its pins facing east and one
+below it against the east edge with its pins facing west, each with half of
+the response register beside it. The waiter list stands near the south edge,
+next to the lookup ports. Every SRAM's pins face the logic.
+
+Strips and die
+~~~~~~~~~~~~~~
+
+The top's east-west buses cannot run over a partition, since a partition owns
+M1 to M6 and M7 is vertical. They run in a north and a south strip on the
+horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), 36.5 tracks per um
+together. We take about 25 bits per um, which leaves the rest for power
+straps and vias.
+
+=======================  ==============================================  =====  =======
+strip                    wires at the widest point                       wires  width
+=======================  ==============================================  =====  =======
+south, at bank 0         per bank: two lookups (2 x 45), two drain         964  40 um
+                         words (2 x 74), three credits
+north                    response bus (521) and four request lanes         685  30 um
+                         with credits and stray pulses (4 x 41)
+=======================  ==============================================  =====  =======
+
+The response bus runs east to west in one pass. Banks 2 and 3 are fed from
+the east input register and banks 0 and 1 through one register near the
+middle of the die, so no registered copy runs back over the bus.
+
+The height is 30 um (north strip) plus 154 um (partition) plus 40 um (south
+strip), about 225 um. The width is four partitions and three 10 um channels
+(350 um), plus the lane store, address generation and crossbars at the west
+end and the response input and arbiter at the east end, about 450 um. This
+gives the 2:1 die of about 450 x 225 um. Both figures are to be set again
+from the first synthesis.
+
+Cell counts
+~~~~~~~~~~~
+
+The planned sizes stand until synthesis gives counts. They are corrected
+here from the first synthesis run, without padding or cutting any function.
+
+============  ==============  =========================
+level         planned cells   measured cells
+============  ==============  =========================
+merge_bank    22,000          not yet synthesized
+ferrite_glu   17,000          not yet synthesized
+============  ==============  =========================
+
+``ENTRIES`` is then set to come nearest 22,000 cells per partition, within 24
+to 64 and at least 26.
+
+Power grid
+~~~~~~~~~~
+
+The 2% static drop per rail is split into 0.5% in the partition (3.2 mV at
+0.63 V) and 1.5% at the top (9.5 mV), because the drops add. SRAM power is
+taken as 3.0 mW per ``ram_64x256``, 1.2 mW per ``regfile_128x64`` and 1.5 mW
+per ``regfile_64x64``. These are estimates, since the kit has no power views
+for them.
+
+Floorplan
+---------
+
+::
+
+    north edge
+    +---------------------------------------------------------------+
+    |       north strip: responses west, requests east (30 um)      |
+    | W  +--------+  +--------+  +--------+  +--------+          E  |
+    | e  | bank 0 |  | bank 1 |  | bank 2 |  | bank 3 | response a  |
+    | s  | 80 x   |  |        |  |        |  |        | input,   s  |
+    | t  | 154 um |  |        |  |        |  |        | arbiter  t  |
+    |    +--------+  +--------+  +--------+  +--------+             |
+    | lane store,  south strip: lookups east, drain west (40 um)    |
+    | address gen, crossbars                                        |
+    +---------------------------------------------------------------+
+    south edge: APB and pclk (west end), clk_core (centre), resets, scan
+
+The vector core's interface owns the west edge and the router's links own
+the east edge. APB, scan, clocks and resets come in at the south edge. The
+four partitions stand in a row with 10 um channels, all in R0, so every copy
+has its lookup and drain pins south and its response and request pins north.
+The lane store stands at the west edge to keep the 512-bit vector bus short,
+and the drain traffic crosses the die instead.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power.
+
+Clocking
+--------
+
+``clk_core`` enters at the south centre. The top builds its tree from that
+pin so that its registers' arrival matches each partition's pin arrival plus
+the partition's insertion delay, for a skew of at most 100 ps through the
+hierarchy. Clock trunks above the leaf buffers run on M5 and M6 in a
+partition and on M6 and M7 at the top. Clock transition is held to 60 ps and
+data transition to 100 ps at SS.
+
+``pclk`` serves only the APB bridge at the south-west corner. In shift mode
+both clocks run at 10 ns.
+
+Resets and crossings
+--------------------
+
+Each reset is asserted asynchronously at its pin. A plain two-flop
+synchronizer (``sync_2ff``) brings both its assertion and its release into
+the reset's own clock, and every register uses that synchronous reset,
+because ASAP7's scan flops have no asynchronous one. Every clock-gate enable
+includes the reset, so gated registers are reset too. The raw ``rst_core_n`` is
+used only to force the core-side handshake outputs inactive at once
+(``vc_idx_ready``, ``vc_vec_valid``, ``rt_req_valid`` and ``rt_rsp_ready``).
+The raw ``presetn`` drives nothing but its synchronizer. The APB master is
+reset by the same pin, so it needs no forced output, and a path from the raw
+reset to ``apb_pready`` could never meet the 5 ns output budget within the
+1.25 ns bound on asynchronous inputs.
+
+We synchronize the assertion as well as the release because a raw reset that
+acts through the D inputs of synchronous-reset flops reaches them at
+different times around a clock edge. At the edge where the APB bridge raises
+its request, some address and data bits could be captured as zero while the
+request flop still captures one, and the core would then perform a write with
+damaged fields.
+
+The core reset reaches every partition through a register pipeline of equal
+depth (two stages at the top), and the partition registers ``rst_n`` once
+more at its pin. ``vc_idx_ready`` stays low until a reset-done flag, counted
+in ``clk_core`` cycles past the longest reset path, is set.
+
+The window registers are in ``clk_core``. The bridge in ``pclk`` holds each
+access in a register and runs a four-phase level handshake through two-flop
+synchronizers, and it completes ``apb_pready`` when the acknowledge returns.
+Read data comes back the same way. The core side acts only on a rising
+request, and its edge detector resets to high, so a request left high across
+a core reset is never performed. The bridge starts an access only with the
+acknowledge low, so a ``pclk`` reset only drops the request. An access is
+therefore performed once or not at all. The bridge samples the core's reset
+state in ``pclk``, and while the core domain is in reset it ends every access
+at once with ``apb_pslverr``.
+
+The minimum reset lengths follow from this:
+
+* ``rst_core_n`` must stay low long enough for the bridge to see the core
+  reset, end a pending access and drop its request before the release.
+  Otherwise a short core reset that falls between two ``pclk`` edges would
+  leave the request high, the core's edge detector would never see it rise,
+  and ``apb_pready`` would stay low until ``presetn``. The core synchronizer
+  takes up to 3 ``clk_core`` cycles and the bridge's synchronizer and end of
+  access about 4 ``pclk`` cycles, 44 ns or 35 core cycles in all. We require
+  64 ``clk_core`` cycles (80 ns), which also covers the reset pipeline and the
+  reset-done count.
+* ``presetn`` must stay low for 4 ``pclk`` cycles, two for its synchronizer,
+  one for the reset register and one for the bridge to reset. The
+  synchronizer delays the release as much as the assertion, so the bridge
+  sees a reset about as long as the pin's.
+
+Both clocks must run during either reset.
+
+Every crossing between ``pclk`` and ``clk_core`` is either a two-flop
+synchronizer or a bus held stable by the handshake around it, and each is
+bounded by one core period (1.25 ns) as a maximum delay.
+
+Scan and clock gating
+---------------------
+
+Every register except synchronizer stages is a scan flop. Each partition has
+16 chains on ``scan_in[16b+15:16b]`` and the top has 32 on
+``scan_in[95:64]``, each of at most 400 flops, and no chain ends on a
+synchronizer's first stage. In shift mode both clocks run at 10 ns (100 MHz).
+Inside a partition ``scan_en`` and ``scan_mode`` are not registered, because
+a registered ``scan_en`` would load chain data during shift.
+
+Clock gates (the ``clock_gate`` wrapper around an ICG cell, with its test
+enable driven from ``scan_en``) cover each register group with a common
+enable, such as a lookup entry, the response register, the window registers
+and FIFO words.
+
+Verification
+------------
+
+The reference model in ``model/`` computes the translation, the bank
+mapping, the merge outcome at the ports and the vector data, and its
+hand-worked cases are in ``tests/cases/``. The merge bank's entry protocol is
+model-checked in Murphi before its RTL is written. The top-level testbench is
+written from *Ferrite-GLU interface* by another author than the RTL's. The
+findings of the design review and the tests that cover them are listed in
+*Ferrite-GLU design review*.
