@@ -1,0 +1,10 @@
+Ferrite-GLU
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
