@@ -32,7 +32,7 @@ S3 are cases 1 to 3 of the second.
      - serious
      - Bank = line[1:0] XOR node[1:0], and the bank recovers line[1:0] from
        its number.
-     - Model bank cases in ``tests/test_model.py`` (pending). Bench run with
+     - Model bank cases in ``tests/test_model.py`` (passed). Bench run with
        a block-distributed window over many nodes, throughput printed
        (pending)
    * - R3
@@ -134,7 +134,7 @@ S3 are cases 1 to 3 of the second.
        line or node.
      - minor
      - A carry is a bounds error.
-     - Model carry cases in ``tests/test_model.py`` (pending). Bench cases at
+     - Model carry cases in ``tests/test_model.py`` (passed). Bench cases at
        the address and node limits (pending)
    * - R16
      - At 32 entries, a response with entry 32 to 63 aliases onto a PENDING
@@ -200,9 +200,10 @@ S3 are cases 1 to 3 of the second.
      - serious
      - An entry becomes FULL at 2W waiters, so two hits in one cycle always
        fit (7 + 2 = 9). The check adds no logic to the lookup cycle.
-     - Murphi pipeline model with two hits on a nearly full entry. Model case
-       of 16 indices to one line, two per cycle. Bench run of 32 equal
-       indices (pending)
+     - Model case of 16 indices to one line, two per cycle, in
+       ``tests/test_model.py`` (passed, and it overflows to 10 waiters with
+       the threshold at capacity). Murphi pipeline model with two hits on a
+       nearly full entry (pending). Bench run of 32 equal indices (pending)
    * - S2
      - A raw ``presetn`` that falls near the ``pclk`` edge where the bridge
        raises its request reaches synchronous-reset flops at different
