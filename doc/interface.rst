@@ -322,7 +322,9 @@ read                              returns the value at one instant between the s
                                   phase and ``apb_pready``
 unmapped address, write to ID     ``apb_pslverr`` = 1, no effect, read data 0
 core domain in reset              ``apb_pslverr`` = 1, no effect, read data 0
-core reset during an access       ``apb_pslverr`` = 1, and the reset undoes any effect
+core reset during an access       ``apb_pslverr`` = 1 and no effect, or a normal end
+                                  if it was performed first. Either way the reset clears
+                                  the registers
 APB reset during an access        the access is dropped, performed once or not at all
 ================================  =====================================================
 
@@ -342,15 +344,15 @@ wherever two requests meet on one line or one resource.
 ================================================  ===========================================================
 case                                              outcome at the ports
 ================================================  ===========================================================
-two lookups of one line in one cycle              one request; port 0 allocates and port 1 joins
+two lookups of one line in one cycle              one request, port 0 allocates and port 1 joins
 lookup in the cycle after the line's allocation   joins, no request
 lookup in the cycle of the line's fill            joins the filled entry or allocates a new one with its own
-                                                  request; both are correct and the choice is free
+                                                  request. Both are correct and the choice is free
 lookup after the fill                             allocates a new entry and sends a new request
-entry holding 2W or more waiters (FULL)           stops matching; the next index to the line allocates a new
+entry holding 2W or more waiters (FULL)           stops matching. The next index to the line allocates a new
                                                   entry with its own request
 both ports miss on different lines                two requests, order free
-no free entry in the bank                         the lookup waits; no index is lost or duplicated
+no free entry in the bank                         the lookup waits, and no index is lost or duplicated
 two drain words for one lane bank                 written one after the other, order free, no visible effect
 several slots complete in one cycle               lowest slot leaves first
 slot reused before its vector left                new beat held until the old vector's fourth beat has left
@@ -399,8 +401,10 @@ A core reset alone has these effects:
   in a cycle in which ``rst_core_n`` is asserted is not a transfer on any
   link, and the router drops the responses to requests it accepted before the
   reset.
-* APB accesses that are pending or start while the core domain is in reset
-  end with ``apb_pslverr`` = 1 and no effect.
+* APB accesses that start while the core domain is in reset end with
+  ``apb_pslverr`` = 1 and no effect. An access already pending when the reset
+  is asserted ends the same way, or ends normally if the core performed it
+  just before the reset. The reset clears the registers in either case.
 * ``vc_idx_ready`` and ``rt_rsp_ready`` rise at most 16 ``clk_core`` cycles
   after the release, once every stage of the unit is out of reset. A beat
   offered in the first cycle after the release waits and is then taken
