@@ -6,8 +6,8 @@ sends it a gather of 32 indices in four beats. The unit maps each index
 through one of eight windows to a node, a 64-byte line and a 64-bit word,
 asks the router for every line it needs, and returns the 32 words to the core
 as one vector of four 512-bit beats. A line that is already requested and not
-yet returned is not requested again, so indices that share a line share one
-request.
+yet returned is normally not requested again, so indices that share a line
+share one request.
 
 This document specifies what is seen at the ports and registers of
 ``ferrite_glu``. Anything not stated here is internal, and a testbench must
@@ -107,8 +107,9 @@ A gather is four beats of one slot, sent with ``vc_idx_beat`` equal to 0, 1,
 2 and 3 in that order. Lane *k* of beat *b* carries the index of element
 8b+k. Each beat names its own window, so the four beats of a gather may use
 different windows. Beats of different slots may interleave on the link, for
-example slot 3 beat 0, slot 7 beat 0, slot 3 beat 1. The core must not send a
-fifth beat for a slot, or beats out of order, before the slot is free again.
+example slot 3 beat 0, slot 7 beat 0, slot 3 beat 1. The core must send the
+beats of a slot in order and may begin the slot's next gather, with beat 0,
+at any time after beat 3 of the previous one.
 
 A slot is busy from its first accepted beat until the handshake of the fourth
 beat of its vector on ``vc_vec``. A beat for a slot that has already received
@@ -254,8 +255,8 @@ Vectors leave in the order in which their slots complete, and among slots that
 complete in one cycle the lowest slot goes first. Completion depends on the
 router's answers and on internal timing, so a testbench can predict the order
 only in special cases. For example, a slot whose indices are all errors
-completes a fixed number of cycles after its fourth beat, so two such slots
-leave in the order of their fourth beats. A vector never leaves before the
+completes without waiting for any response, and beats pass the address stages
+in order, so two such slots leave in the order of their fourth beats. A vector never leaves before the
 last response that it needs has been delivered.
 
 Registers
