@@ -1,3 +1,7 @@
+// Address generation for the eight lanes of a beat, in two stages.
+// Stage A selects the beat's window and registers the fields that stage B
+// still needs, so both stages use one active set even when the window is
+// rewritten in between. Bounds errors leave from stage B to the lane store.
 module addr_gen (
   input  logic             clk,
   input  logic             rst_n,
@@ -29,5 +33,97 @@ module addr_gen (
   output logic [1:0]       error_beat,
   output logic [7:0]       error_mask
 );
+
+  // window select
+  logic [31:0] limit;
+  logic [4:0]  block_log2;
+  logic [3:0]  node_log2;
+
+  assign limit = window_limit[issue_window];
+  assign block_log2 = window_block_log2[issue_window];
+  assign node_log2 = window_node_log2[issue_window];
+
+  // stage A beat fields
+  logic        valid_a;
+  logic        clk_a;
+  logic [3:0]  slot_a;
+  logic [1:0]  beat_a;
+  logic        enable_a;
+  logic [25:0] base_line_a;
+  logic [7:0]  node_base_a;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_a <= 1'b0;
+    end else begin
+      valid_a <= issue_valid;
+    end
+  end
+
+  clock_gate u_gate_a (
+    .clk         (clk),
+    .enable      (issue_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_a)
+  );
+
+  always_ff @(posedge clk_a) begin
+    slot_a <= issue_slot;
+    beat_a <= issue_beat;
+    enable_a <= window_enable[issue_window];
+    base_line_a <= window_base_line[issue_window];
+    node_base_a <= window_node_base[issue_window];
+  end
+
+  // lanes
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    addr_lane u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .load_a        (issue_valid),
+      .load_b        (valid_a),
+      .index         (issue_index[lane]),
+      .limit         (limit),
+      .block_log2    (block_log2),
+      .node_log2     (node_log2),
+      .window_enable (enable_a),
+      .base_line     (base_line_a),
+      .node_base     (node_base_a),
+      .tag           (lane_tag[lane]),
+      .word          (lane_word[lane]),
+      .bank          (lane_bank[lane]),
+      .error         (lane_error[lane])
+    );
+  end
+
+  // stage B beat fields
+  logic clk_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= valid_a;
+    end
+  end
+
+  clock_gate u_gate_b (
+    .clk         (clk),
+    .enable      (valid_a || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_b)
+  );
+
+  always_ff @(posedge clk_b) begin
+    beat_slot <= slot_a;
+    beat_number <= beat_a;
+  end
+
+  // bounds errors
+  assign error_valid = beat_valid && lane_error != 8'b0;
+  assign error_slot = beat_slot;
+  assign error_beat = beat_number;
+  assign error_mask = lane_error;
 
 endmodule
