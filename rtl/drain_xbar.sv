@@ -1,0 +1,138 @@
+// Drain crossbar. Each bank's drain pairs are split into two receive FIFOs,
+// one per word lane, so that a word which loses arbitration holds up only its
+// own lane. Every cycle the eight head words compete for the eight lane banks,
+// element e going to lane bank e mod 8. A lane bank wanted by several banks'
+// words takes them in rotating order of the banks, and within one bank word 0
+// goes before word 1.
+module drain_xbar (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic [3:0][1:0]      drain_valid,
+  input  logic [3:0][1:0][63:0] drain_data,
+  input  logic [3:0][1:0][3:0] drain_slot,
+  input  logic [3:0][1:0][4:0] drain_element,
+  output logic [3:0]           drain_credit,
+
+  output logic [7:0]           write_valid,
+  output logic [7:0][3:0]      write_slot,
+  output logic [7:0][1:0]      write_row,
+  output logic [7:0][63:0]     write_data
+);
+
+  localparam int DRAIN_DEPTH = 12;
+  localparam int WORD = 73;
+
+  logic [3:0][1:0]           head_valid;
+  logic [3:0][1:0][WORD-1:0] head_word;
+  logic [3:0][1:0]           head_grant;
+  logic [7:0][3:0][1:0]      want;
+  logic [7:0][3:0]           bank_request;
+  logic [7:0][3:0]           bank_grant;
+  logic [7:0][3:0]           first;
+  logic [7:0][3:0][1:0]      word_grant;
+
+  // receive FIFOs, one per word lane of each bank
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [1:0]        leave;
+    logic signed [4:0] lead;
+    logic              credit;
+
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      drain_fifo #(
+        .WORD  (WORD),
+        .DEPTH (DRAIN_DEPTH)
+      ) u_fifo (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .in_valid     (|drain_valid[bank]),
+        .in_pending   (drain_valid[bank][word]),
+        .in_word      ({drain_slot[bank][word], drain_element[bank][word], drain_data[bank][word]}),
+        .head_pending (head_valid[bank][word]),
+        .head_word    (head_word[bank][word]),
+        .grant        (head_grant[bank][word]),
+        .leave        (leave[word])
+      );
+    end
+
+    // A pair is free once both of its word lanes have let it go. lead counts
+    // how far word lane 0 is ahead of word lane 1.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lead <= '0;
+        credit <= 1'b0;
+      end else begin
+        lead <= lead + 5'(leave[0]) - 5'(leave[1]);
+        credit <= (leave[0] & leave[1])
+                | (leave[0] & (lead < 0))
+                | (leave[1] & (lead > 0));
+      end
+    end
+
+    assign drain_credit[bank] = credit;
+  end
+
+  // lane bank requests
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int word = 0; word < 2; word++) begin
+          want[lane][bank][word] = head_valid[bank][word] & (head_word[bank][word][66:64] == 3'(lane));
+        end
+        bank_request[lane][bank] = |want[lane][bank];
+      end
+    end
+  end
+
+  // bank pick per lane bank
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    round_robin u_pick (
+      .request (bank_request[lane]),
+      .first   (first[lane]),
+      .grant   (bank_grant[lane])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first <= {8{4'b0001}};
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (|bank_request[lane]) begin
+          first[lane] <= {bank_grant[lane][2:0], bank_grant[lane][3]};
+        end
+      end
+    end
+  end
+
+  // word grants and lane bank writes
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        word_grant[lane][bank][0] = bank_grant[lane][bank] & want[lane][bank][0];
+        word_grant[lane][bank][1] = bank_grant[lane][bank] & want[lane][bank][1] & !want[lane][bank][0];
+      end
+    end
+  end
+
+  always_comb begin
+    head_grant = '0;
+    write_slot = '0;
+    write_row = '0;
+    write_data = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      write_valid[lane] = |bank_request[lane];
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int word = 0; word < 2; word++) begin
+          head_grant[bank][word] = head_grant[bank][word] | word_grant[lane][bank][word];
+          write_slot[lane] = write_slot[lane] | (head_word[bank][word][72:69] & {4{word_grant[lane][bank][word]}});
+          write_row[lane] = write_row[lane] | (head_word[bank][word][68:67] & {2{word_grant[lane][bank][word]}});
+          write_data[lane] = write_data[lane] | (head_word[bank][word][63:0] & {64{word_grant[lane][bank][word]}});
+        end
+      end
+    end
+  end
+
+endmodule
