@@ -15,7 +15,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/bank_*.sv)) \
   $(PROJECT_ROOT)/rtl/regfile_128x64.sv \
   $(PROJECT_ROOT)/rtl/clock_gate.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/merge_bank.sdc
-export BANK_SDC = $(SDC_FILE)
+export LEVEL_SDC = $(SDC_FILE)
 export GRADE_DIR = $(PROJECT_ROOT)/build/grade
 
 # Corners
@@ -59,3 +59,7 @@ export SCAN_EXCLUDE =
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
