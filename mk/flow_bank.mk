@@ -24,8 +24,9 @@ BANK_SYNTH_INPUTS = $(or $(BANK_VERILOG),$(BANK_RTL)) flow/merge_bank/config.mk 
 BANK_FLOORPLAN_INPUTS = flow/merge_bank/floorplan.py flow/merge_bank/macros.tcl flow/merge_bank/pdn.tcl \
   flow/merge_bank/pins.tcl flow/merge_bank/post_pdn.tcl flow/common/scan_swap.tcl flow/common/flow_checks.tcl \
   $(GRADE_OUT)/derate.tcl
-BANK_PLACE_INPUTS = flow/merge_bank/post_global_place.tcl flow/merge_bank/post_detail_place.tcl \
-  flow/common/scan_stitch.tcl
+BANK_PLACE_INPUTS = flow/merge_bank/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
+BANK_REPAIR_INPUTS = flow/merge_bank/post_detail_place.tcl flow/merge_bank/post_repair_timing.tcl \
+  flow/common/place_report.tcl flow/common/layout_image.py
 
 # Content hashes
 # A stage reruns only when the hash of its inputs changes, not when a file is
@@ -51,6 +52,9 @@ $(BANK_OUT)/floorplan.sha: FORCE
 $(BANK_OUT)/place.sha: FORCE
 	$(call content_hash,$(BANK_PLACE_INPUTS))
 
+$(BANK_OUT)/repair.sha: FORCE
+	$(call content_hash,$(BANK_REPAIR_INPUTS))
+
 # Grade setup
 $(GRADE_OUT)/merge_bank.mk $(GRADE_OUT)/derate.tcl &: $(GRADE_OUT)/inputs.sha
 	python3 flow/common/grade_setup.py --platform $(FLOW_HOME)/platforms/asap7 --build $(BUILD) --out $(GRADE_OUT)
@@ -63,7 +67,8 @@ $(BANK_OUT)/synth.done: $(BANK_OUT)/synth.sha
 	rm -f $(BANK_RESULTS)/1_* $(BANK_RESULTS)/clock_period.txt
 	$(BANK_ORFS) synth
 	cp $(BANK_RESULTS)/1_2_yosys.v $(BANK_OUT)/merge_bank_synth.v
-	python3 flow/common/cell_count.py $(BANK_REPORTS)/synth_stat.txt | tee $(BANK_OUT)/synth_cells.txt
+	python3 flow/common/cell_count.py $(BANK_REPORTS)/synth_stat.txt > $(BANK_OUT)/synth_cells.txt
+	cat $(BANK_OUT)/synth_cells.txt
 	touch $@
 
 .PHONY: bank-synth
@@ -74,7 +79,8 @@ $(BANK_OUT)/floorplan.done: $(BANK_OUT)/synth.done $(BANK_OUT)/floorplan.sha
 	rm -f $(BANK_RESULTS)/2_* $(BANK_RESULTS)/3_*
 	mkdir -p $(BANK_OUT)/plan
 	openroad -python -exit -no_init -threads $(NUM_CORES) flow/merge_bank/floorplan.py \
-	  $(BANK_RESULTS)/1_synth.odb $(BANK_OUT)/plan 2>&1 | tee $(BANK_OUT)/plan/floorplan.log
+	  $(BANK_RESULTS)/1_synth.odb $(BANK_OUT)/plan > $(BANK_OUT)/plan/floorplan.log 2>&1
+	grep '^floorplan:' $(BANK_OUT)/plan/floorplan.log
 	$(BANK_ORFS) floorplan
 	touch $@
 
@@ -98,7 +104,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 BANK_LEFS = $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef
 
-$(BANK_OUT)/place.done: $(BANK_OUT)/place_gp.done flow/common/place_report.tcl flow/common/layout_image.py
+$(BANK_OUT)/place.done: $(BANK_OUT)/place_gp.done $(BANK_OUT)/repair.sha
 	$(BANK_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(BANK_ORFS) do-3_6_place_repair_timing
 	cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_OUT)/merge_bank_placed.odb

@@ -3,6 +3,13 @@
 # Supplies reach every placed pin
 # Before placement, check_power_grid -floorplanning leaves out the unplaced cells.
 proc check_supplies {args} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "flow_checks: supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     if {[catch {check_power_grid -net [$net getName] {*}$args} message]} {

@@ -51,6 +51,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/post_detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(BANK_FLOW)/post_repair_timing.tcl
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 400
 export SCAN_EXCLUDE =
