@@ -1,0 +1,73 @@
+# Murphi models of the merge bank entry protocol, outside CI: make model
+
+MODEL_OUT := $(BUILD)/model
+MODEL_THREADS ?= 2
+MODEL_SECONDS := 300
+
+# Each run is a model, the constant edits that make it, and the error it must report.
+# A run without an expected error must end with "No error found".
+model_runs := pipeline pipeline_progress messages \
+  pipeline_full_rule pipeline_early_drain pipeline_shallow_queue \
+  messages_full_rule messages_late_response messages_stray
+
+pipeline_edits = formal/merge_pipeline.m
+pipeline_expect =
+
+pipeline_progress_edits = formal/merge_pipeline.m -e 's/ENTRIES : 3;/ENTRIES : 2;/' -e 's/CHECK_PROGRESS : false/CHECK_PROGRESS : true/'
+pipeline_progress_expect =
+
+messages_edits = formal/merge_messages.m
+messages_expect =
+
+pipeline_full_rule_edits = formal/merge_pipeline.m -e 's/FULL_AT_TWO_WORDS : true/FULL_AT_TWO_WORDS : false/'
+pipeline_full_rule_expect = waiter pair written past the entry's own words
+
+pipeline_early_drain_edits = formal/merge_pipeline.m -e 's/DRAIN_WAITS_FOR_QUEUE : true/DRAIN_WAITS_FOR_QUEUE : false/'
+pipeline_early_drain_expect = drain read a waiter word before it was written
+
+pipeline_shallow_queue_edits = formal/merge_pipeline.m -e 's/ENTRIES : 3;/ENTRIES : 2;/' -e 's/CHECK_PROGRESS : false/CHECK_PROGRESS : true/' -e 's/QUEUE_DEPTH : 3;/QUEUE_DEPTH : 1;/'
+pipeline_shallow_queue_expect = deadlock
+
+messages_full_rule_edits = formal/merge_messages.m -e 's/FULL_AT_TWO_WORDS : true/FULL_AT_TWO_WORDS : false/'
+messages_full_rule_expect = waiter list over capacity
+
+messages_late_response_edits = formal/merge_messages.m -e 's/ROUTER_DROPS_OLD : true/ROUTER_DROPS_OLD : false/'
+messages_late_response_expect = entry owned by one line
+
+messages_stray_edits = formal/merge_messages.m -e 's/STRAY_TO_WAITING : false/STRAY_TO_WAITING : true/'
+messages_stray_expect = second request queued for one entry
+
+.PHONY: model
+
+model: $(foreach run,$(model_runs),$(MODEL_OUT)/$(run).ok)
+	@for run in $(model_runs); do printf '%-24s %s\n' $$run "$$(cat $(MODEL_OUT)/$$run.ok)"; done
+
+# The edited copy must differ from its model, so a constant that was renamed cannot
+# turn a failing run into a second clean run.
+$(MODEL_OUT)/%.ok: formal/merge_pipeline.m formal/merge_messages.m mk/model.mk
+	@mkdir -p $(MODEL_OUT)
+	@rm -f $@
+	@set -- $($*_edits); source=$$1; shift; \
+	sed -e '' "$$@" $$source > $(MODEL_OUT)/$*.m; \
+	if [ $$# -gt 0 ] && cmp -s $$source $(MODEL_OUT)/$*.m; then \
+	  echo "$*: edits did not change $$source"; exit 1; \
+	fi
+	rumur --threads $(MODEL_THREADS) --output $(MODEL_OUT)/$*.c $(MODEL_OUT)/$*.m
+	cc -O2 -mcx16 -o $(MODEL_OUT)/$* $(MODEL_OUT)/$*.c -lpthread
+	@status=0; \
+	timeout $(MODEL_SECONDS) stdbuf -oL $(MODEL_OUT)/$* > $(MODEL_OUT)/$*.log 2>&1 || status=$$?; \
+	summary=$$(grep -E '^[[:space:]]*[0-9]+ states,' $(MODEL_OUT)/$*.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	if [ $$status -eq 124 ]; then \
+	  echo "$*: no result within $(MODEL_SECONDS) s"; exit 1; \
+	elif [ -z "$($*_expect)" ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_OUT)/$*.log; then \
+	    grep -A3 'error trace for the error' $(MODEL_OUT)/$*.log; \
+	    echo "$*: error found, see $(MODEL_OUT)/$*.log"; exit 1; \
+	  fi; \
+	  echo "no error, $$summary" > $@; \
+	else \
+	  if [ $$status -eq 0 ] || ! grep -qF "$($*_expect)" $(MODEL_OUT)/$*.log; then \
+	    echo "$*: expected the error \"$($*_expect)\", see $(MODEL_OUT)/$*.log"; exit 1; \
+	  fi; \
+	  echo "counterexample as expected ($($*_expect)), $$summary" > $@; \
+	fi
