@@ -2,29 +2,36 @@
 // pair from the bank, so an entry whose word was not sent still takes a place
 // and leaves the head at once, which keeps the two word lanes of a bank in step
 // for the credit count. The oldest entry is held in a head register in front of
-// DEPTH - 1 storage places, so the crossbar arbitrates straight from flops.
-// Storage holds at most DEPTH - 1 entries, because the head is empty with
-// storage in use only in the cycle after a head with nothing behind it left.
+// DEPTH - 1 storage places, so the crossbar arbitrates straight from flops, and
+// the head also keeps its lane bank decoded to one hot. Storage holds at most
+// DEPTH - 1 entries, because the head is empty with storage in use only in the
+// cycle after a head with nothing behind it left.
 module drain_fifo #(
-  parameter int WORD = 73,
   parameter int DEPTH = 12
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
 
-  input  logic            in_valid,
-  input  logic            in_pending,
-  input  logic [WORD-1:0] in_word,
+  input  logic        in_valid,
+  input  logic        in_pending,
+  input  logic [3:0]  in_slot,
+  input  logic [4:0]  in_element,
+  input  logic [63:0] in_data,
 
-  output logic            head_pending,
-  output logic [WORD-1:0] head_word,
-  input  logic            grant,
-  output logic            leave
+  output logic        head_pending,
+  output logic [7:0]  head_lane,
+  output logic [3:0]  head_slot,
+  output logic [1:0]  head_row,
+  output logic [63:0] head_data,
+  input  logic        grant,
+  output logic        leave
 );
 
   localparam int PLACES = DEPTH - 1;
+  localparam int WORD = 73;
 
+  logic [WORD-1:0]              in_word;
   logic [PLACES-1:0]            stored_pending;
   logic [PLACES-1:0][WORD-1:0]  stored_word;
   logic [PLACES-1:0]            write_pointer;
@@ -32,6 +39,7 @@ module drain_fifo #(
   logic [$clog2(PLACES+1)-1:0]  count;
   logic                         oldest_pending;
   logic [WORD-1:0]              oldest_word;
+  logic [WORD-1:0]              next_word;
   logic                         head_full;
   logic                         stored_any;
   logic                         head_free;
@@ -40,6 +48,7 @@ module drain_fifo #(
   logic                         pop;
   logic                         head_gated_clk;
 
+  assign in_word = {in_slot, in_element, in_data};
   assign stored_any = (count != '0);
 
   // head
@@ -63,6 +72,8 @@ module drain_fifo #(
     end
   end
 
+  assign next_word = stored_any ? oldest_word : in_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_full <= 1'b0;
@@ -84,7 +95,12 @@ module drain_fifo #(
   );
 
   always_ff @(posedge head_gated_clk) begin
-    head_word <= stored_any ? oldest_word : in_word;
+    head_slot <= next_word[72:69];
+    head_row <= next_word[68:67];
+    head_data <= next_word[63:0];
+    for (int lane = 0; lane < 8; lane++) begin
+      head_lane[lane] <= (next_word[66:64] == 3'(lane));
+    end
   end
 
   // pointers and count

@@ -22,10 +22,12 @@ module drain_xbar (
 );
 
   localparam int DRAIN_DEPTH = 12;
-  localparam int WORD = 73;
 
   logic [3:0][1:0]           head_valid;
-  logic [3:0][1:0][WORD-1:0] head_word;
+  logic [3:0][1:0][7:0]      head_lane;
+  logic [3:0][1:0][3:0]      head_slot;
+  logic [3:0][1:0][1:0]      head_row;
+  logic [3:0][1:0][63:0]     head_data;
   logic [3:0][1:0]           head_grant;
   logic [7:0][3:0][1:0]      want;
   logic [7:0][3:0]           bank_request;
@@ -36,12 +38,12 @@ module drain_xbar (
   // receive FIFOs, one per word lane of each bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0]        leave;
+    logic [1:0]        left;
     logic signed [4:0] lead;
     logic              credit;
 
     for (genvar word = 0; word < 2; word++) begin : g_word
       drain_fifo #(
-        .WORD  (WORD),
         .DEPTH (DRAIN_DEPTH)
       ) u_fifo (
         .clk          (clk),
@@ -49,25 +51,34 @@ module drain_xbar (
         .scan_en      (scan_en),
         .in_valid     (|drain_valid[bank]),
         .in_pending   (drain_valid[bank][word]),
-        .in_word      ({drain_slot[bank][word], drain_element[bank][word], drain_data[bank][word]}),
+        .in_slot      (drain_slot[bank][word]),
+        .in_element   (drain_element[bank][word]),
+        .in_data      (drain_data[bank][word]),
         .head_pending (head_valid[bank][word]),
-        .head_word    (head_word[bank][word]),
+        .head_lane    (head_lane[bank][word]),
+        .head_slot    (head_slot[bank][word]),
+        .head_row     (head_row[bank][word]),
+        .head_data    (head_data[bank][word]),
         .grant        (head_grant[bank][word]),
         .leave        (leave[word])
       );
     end
 
     // A pair is free once both of its word lanes have let it go. lead counts
-    // how far word lane 0 is ahead of word lane 1.
+    // how far word lane 0 is ahead of word lane 1. The leaves are registered
+    // first to keep the credit count off the arbitration path, which makes the
+    // credit loop one cycle longer.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        left <= '0;
         lead <= '0;
         credit <= 1'b0;
       end else begin
-        lead <= lead + 5'(leave[0]) - 5'(leave[1]);
-        credit <= (leave[0] & leave[1])
-                | (leave[0] & (lead < 0))
-                | (leave[1] & (lead > 0));
+        left <= leave;
+        lead <= lead + 5'(left[0]) - 5'(left[1]);
+        credit <= (left[0] & left[1])
+                | (left[0] & (lead < 0))
+                | (left[1] & (lead > 0));
       end
     end
 
@@ -79,7 +90,7 @@ module drain_xbar (
     for (int lane = 0; lane < 8; lane++) begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int word = 0; word < 2; word++) begin
-          want[lane][bank][word] = head_valid[bank][word] & (head_word[bank][word][66:64] == 3'(lane));
+          want[lane][bank][word] = head_valid[bank][word] & head_lane[bank][word][lane];
         end
         bank_request[lane][bank] = |want[lane][bank];
       end
@@ -127,9 +138,9 @@ module drain_xbar (
       for (int bank = 0; bank < 4; bank++) begin
         for (int word = 0; word < 2; word++) begin
           head_grant[bank][word] = head_grant[bank][word] | word_grant[lane][bank][word];
-          write_slot[lane] = write_slot[lane] | (head_word[bank][word][72:69] & {4{word_grant[lane][bank][word]}});
-          write_row[lane] = write_row[lane] | (head_word[bank][word][68:67] & {2{word_grant[lane][bank][word]}});
-          write_data[lane] = write_data[lane] | (head_word[bank][word][63:0] & {64{word_grant[lane][bank][word]}});
+          write_slot[lane] = write_slot[lane] | (head_slot[bank][word] & {4{word_grant[lane][bank][word]}});
+          write_row[lane] = write_row[lane] | (head_row[bank][word] & {2{word_grant[lane][bank][word]}});
+          write_data[lane] = write_data[lane] | (head_data[bank][word] & {64{word_grant[lane][bank][word]}});
         end
       end
     end

@@ -42,6 +42,7 @@ module output_sequencer (
   logic       flight_valid;
   logic [3:0] flight_slot;
   logic [1:0] flight_beat;
+  logic [7:0] flight_error;
   logic       out_valid;
   logic       accept;
   logic       replay;
@@ -74,21 +75,25 @@ module output_sequencer (
     end
   end
 
-  // read in flight
+  // read in flight, with its error bits looked up at issue
+  assign vector_slot = slot;
+  assign vector_beat = beat;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
       flight_slot <= '0;
       flight_beat <= '0;
+      flight_error <= '0;
     end else begin
       flight_valid <= read_enable;
       flight_slot <= read_slot;
       flight_beat <= read_beat;
+      if (!replay) begin
+        flight_error <= vector_error;
+      end
     end
   end
-
-  assign vector_slot = flight_slot;
-  assign vector_beat = flight_beat;
 
   assign release_valid = accept & (flight_beat == 2'd3);
   assign release_slot = flight_slot;
@@ -119,13 +124,13 @@ module output_sequencer (
     end else begin
       vc_vec_slot <= flight_slot;
       vc_vec_beat <= flight_beat;
-      vc_vec_error <= vector_error;
+      vc_vec_error <= flight_error;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      vc_vec_data[64 * lane +: 64] <= read_data[lane] & {64{!vector_error[lane]}};
+      vc_vec_data[64 * lane +: 64] <= read_data[lane] & {64{!flight_error[lane]}};
     end
   end
 
