@@ -66,8 +66,17 @@ module addr_lane (
   logic [26:0] line_sum;
   logic        error_next;
 
+  // We split the line sum in halves and form the upper half for both carries,
+  // because a plain 26-bit add mapped as a ripple chain filled the stage.
+  logic [13:0] low_sum;
+  logic [13:0] high_sum;
+  logic [13:0] high_sum_carry;
+
   assign node_sum = {1'b0, node_base} + {1'b0, node_offset};
-  assign line_sum = {1'b0, base_line} + {1'b0, local_element[28:3]};
+  assign low_sum = {1'b0, base_line[12:0]} + {1'b0, local_element[15:3]};
+  assign high_sum = {1'b0, base_line[25:13]} + {1'b0, local_element[28:16]};
+  assign high_sum_carry = {1'b0, base_line[25:13]} + {1'b0, local_element[28:16]} + 14'd1;
+  assign line_sum = {low_sum[13] ? high_sum_carry : high_sum, low_sum[12:0]};
   assign error_next = !window_enable || beyond_limit || node_sum[8] || line_sum[26]
                    || local_element[31:29] != 3'b0;
 

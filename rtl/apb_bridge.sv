@@ -6,7 +6,6 @@
 // read data are sampled only under the synchronized levels.
 module apb_bridge (
   input  logic        pclk,
-  input  logic        presetn,
   input  logic        apb_rst_n,
   input  logic        apb_core_ready,
   input  logic        clk_core,
@@ -68,8 +67,6 @@ module apb_bridge (
   logic        acknowledge;
   logic        acknowledge_synced;
   logic        armed;
-  logic        ready_reg;
-  logic        error_reg;
   logic        core_error;
   logic        start;
   logic        complete;
@@ -94,8 +91,8 @@ module apb_bridge (
       armed <= 1'b1;
       busy <= 1'b0;
       request <= 1'b0;
-      ready_reg <= 1'b0;
-      error_reg <= 1'b0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
     end else begin
       if (start) begin
         armed <= 1'b0;
@@ -111,8 +108,8 @@ module apb_bridge (
         request <= 1'b0;
       end
 
-      ready_reg <= finish;
-      error_reg <= complete ? core_error : finish;
+      apb_pready <= finish;
+      apb_pslverr <= complete ? core_error : finish;
     end
   end
 
@@ -134,9 +131,6 @@ module apb_bridge (
       apb_prdata <= '0;
     end
   end
-
-  assign apb_pready = ready_reg && presetn;
-  assign apb_pslverr = error_reg && presetn;
 
   // core side: edge detector resets high, so a request left high across a
   // core reset is never performed

@@ -1,9 +1,10 @@
-// Lane crossbar: a short queue of beats from address stage B, whose two
-// oldest places are the beat registers that lookups are picked from.
-// Each cycle every bank takes up to two lookups, oldest beat first and then
-// the lowest lane, on the ports that hold a credit. A beat leaves the queue
-// when all its lanes are sent, and the freed places are returned to the input
-// stage. Lanes with a bounds error are never sent.
+// Lane crossbar: picks up to two lookups per bank each cycle from the two
+// oldest beats and registers them as the lookup outputs. The candidates are
+// the two beat registers, and the beat in address stage B takes the place of
+// an empty one, so an idle unit sends in the cycle after stage B. Within a
+// bank the older beat goes first and then the lower lane, and a port sends
+// only while it holds a credit. Beats that cannot move up wait in a short
+// FIFO, and every beat that leaves returns its place to the input stage.
 module lane_xbar #(
   parameter int PLACES = 4
 ) (
@@ -27,54 +28,89 @@ module lane_xbar #(
 );
 
   localparam int LOOKUP_DEPTH = 12;
-  localparam int INDEX_BITS = $clog2(PLACES);
+  localparam int WAITING = PLACES - 2;
+  localparam int POINTER_BITS = WAITING > 1 ? $clog2(WAITING) : 1;
 
-  // queue places
-  logic [PLACES-1:0]            place_valid;
-  logic [PLACES-1:0][7:0]       place_pending;
-  logic [PLACES-1:0][3:0]       place_slot;
-  logic [PLACES-1:0][1:0]       place_beat;
-  logic [PLACES-1:0][7:0][31:0] place_tag;
-  logic [PLACES-1:0][7:0][2:0]  place_word;
-  logic [PLACES-1:0][7:0][1:0]  place_bank;
+  typedef struct packed {
+    logic [3:0]       slot;
+    logic [1:0]       beat;
+    logic [7:0][31:0] tag;
+    logic [7:0][2:0]  word;
+    logic [7:0][1:0]  bank;
+  } beat_t;
 
-  // candidates of the two beat registers, oldest first
-  logic [15:0]       candidate_pending;
-  logic [15:0][1:0]  candidate_bank;
-  logic [15:0][31:0] candidate_tag;
-  logic [15:0][11:0] candidate_waiter;
+  beat_t incoming;
 
-  for (genvar lane = 0; lane < 16; lane++) begin : g_candidate
-    localparam int PLACE = lane / 8;
-    localparam int LANE = lane % 8;
+  assign incoming = '{slot: beat_slot, beat: beat_number, tag: lane_tag, word: lane_word,
+                      bank: lane_bank};
 
-    assign candidate_pending[lane] = place_pending[PLACE][LANE];
-    assign candidate_bank[lane] = place_bank[PLACE][LANE];
-    assign candidate_tag[lane] = place_tag[PLACE][LANE];
-    assign candidate_waiter[lane] = {place_slot[PLACE], place_beat[PLACE], 3'(LANE),
-                                     place_word[PLACE][LANE]};
+  // beat registers (0 is the older) and the waiting FIFO
+  logic [1:0]              held_valid;
+  logic [1:0][7:0]         held_pending;
+  beat_t                   older;
+  beat_t                   younger;
+  logic [WAITING-1:0][7:0] waiting_error;
+  beat_t [WAITING-1:0]     waiting;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS:0]   waiting_count;
+  logic                    waiting_empty;
+
+  assign waiting_empty = waiting_count == '0;
+
+  // The stage B beat stands in for an empty beat register. The FIFO is empty
+  // whenever a beat register is, so this keeps the beats in order.
+  logic [1:0]      candidate_valid;
+  logic [1:0][7:0] candidate_pending;
+  beat_t [1:0]     candidate;
+
+  always_comb begin
+    candidate_valid = held_valid;
+    candidate_pending = held_pending;
+    if (!held_valid[0]) begin
+      candidate_valid = {1'b0, beat_valid};
+      candidate_pending = {8'b0, beat_valid ? ~lane_error : 8'b0};
+    end else if (!held_valid[1]) begin
+      candidate_valid[1] = beat_valid;
+      candidate_pending[1] = beat_valid ? ~lane_error : 8'b0;
+    end
   end
 
-  // lookup credits
+  always_comb begin
+    candidate = {younger, older};
+    if (!held_valid[0]) begin
+      candidate[0] = incoming;
+    end else if (!held_valid[1]) begin
+      candidate[1] = incoming;
+    end
+  end
+
+  // lookup credits, with a registered flag for a nonzero count. The flag is
+  // formed so that the late send decision only enters its last gates.
   logic [3:0][1:0][3:0] credits;
   logic [3:0][1:0]      credit_available;
+  logic [3:0][1:0]      send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= {8{4'(LOOKUP_DEPTH)}};
+      credit_available <= '1;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int port = 0; port < 2; port++) begin
-          credits[bank][port] <= credits[bank][port] + 4'(lookup_credit[bank][port])
-                               - 4'(lookup_valid[bank][port]);
+          logic [3:0] count;
+          logic       returned;
+          count = credits[bank][port];
+          returned = lookup_credit[bank][port];
+          if (send[bank][port] && !returned) begin
+            credits[bank][port] <= count - 4'd1;
+          end else if (returned && !send[bank][port]) begin
+            credits[bank][port] <= count + 4'd1;
+          end
+          credit_available[bank][port] <= count > 4'd1 || returned
+                                       || (count == 4'd1 && !send[bank][port]);
         end
       end
-    end
-  end
-
-  for (genvar bank = 0; bank < 4; bank++) begin : g_available
-    for (genvar port = 0; port < 2; port++) begin : g_port
-      assign credit_available[bank][port] = credits[bank][port] != 4'd0;
     end
   end
 
@@ -84,51 +120,53 @@ module lane_xbar #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [15:0] wanted;
-    logic [15:0] first;
-    logic [15:0] second;
     logic [15:0] seen_one;
     logic [15:0] seen_two;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic        any_wanted;
+    logic        two_wanted;
 
     always_comb begin
       for (int lane = 0; lane < 16; lane++) begin
-        wanted[lane] = candidate_pending[lane] && candidate_bank[lane] == 2'(bank);
+        wanted[lane] = candidate_pending[lane / 8][lane % 8]
+                    && candidate[lane / 8].bank[lane % 8] == 2'(bank);
       end
     end
 
-    // seen_one[j] and seen_two[j]: at least one or two wanted lanes below j
+    // seen_one and seen_two: at least one or two wanted lanes below this one,
+    // from a log-depth prefix over the lanes
     always_comb begin
-      logic one;
-      logic two;
-      one = 1'b0;
-      two = 1'b0;
-      for (int lane = 0; lane < 16; lane++) begin
-        seen_one[lane] = one;
-        seen_two[lane] = two;
-        two = two || (one && wanted[lane]);
-        one = one || wanted[lane];
+      logic [15:0] one;
+      logic [15:0] two;
+      one = wanted;
+      two = '0;
+      for (int level = 0; level < 4; level++) begin
+        for (int lane = 0; lane < 16; lane++) begin
+          if (lane[level]) begin
+            logic [3:0] below;
+            below = 4'(((lane >> level) << level) - 1);
+            two[lane] = two[lane] || two[below] || (one[lane] && one[below]);
+            one[lane] = one[lane] || one[below];
+          end
+        end
       end
+      seen_one = {one[14:0], 1'b0};
+      seen_two = {two[14:0], 1'b0};
     end
 
     assign first = wanted & ~seen_one;
     assign second = wanted & seen_one & ~seen_two;
+    assign any_wanted = wanted != '0;
+    assign two_wanted = (wanted & seen_one) != '0;
 
     // port 0 takes the first lane when it has a credit, port 1 the next one
     assign port_select[bank][0] = credit_available[bank][0] ? first : '0;
     assign port_select[bank][1] = !credit_available[bank][1] ? '0
                                 : credit_available[bank][0] ? second : first;
-
-    for (genvar port = 0; port < 2; port++) begin : g_port
-      always_comb begin
-        lookup_tag[bank][port] = '0;
-        lookup_waiter[bank][port] = '0;
-        for (int lane = 0; lane < 16; lane++) begin
-          lookup_tag[bank][port] |= port_select[bank][port][lane] ? candidate_tag[lane] : '0;
-          lookup_waiter[bank][port] |= port_select[bank][port][lane] ? candidate_waiter[lane] : '0;
-        end
-      end
-
-      assign lookup_valid[bank][port] = port_select[bank][port] != '0;
-    end
+    assign send[bank][0] = credit_available[bank][0] && any_wanted;
+    assign send[bank][1] = credit_available[bank][1]
+                        && (credit_available[bank][0] ? two_wanted : any_wanted);
   end
 
   always_comb begin
@@ -138,108 +176,206 @@ module lane_xbar #(
     end
   end
 
-  // beats that leave this cycle
+  // lookup registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= '0;
+    end else begin
+      lookup_valid <= send;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_lookup
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      logic        lookup_clk;
+      logic [31:0] tag;
+      logic [11:0] waiter;
+      logic [31:0] tag_reg;
+      logic [11:0] waiter_reg;
+
+      always_comb begin
+        tag = '0;
+        waiter = '0;
+        for (int lane = 0; lane < 16; lane++) begin
+          if (port_select[bank][port][lane]) begin
+            tag |= candidate[lane / 8].tag[lane % 8];
+            waiter |= {candidate[lane / 8].slot, candidate[lane / 8].beat, 3'(lane % 8),
+                       candidate[lane / 8].word[lane % 8]};
+          end
+        end
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (send[bank][port] || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+      );
+
+      always_ff @(posedge lookup_clk) begin
+        tag_reg <= tag;
+        waiter_reg <= waiter;
+      end
+
+      assign lookup_tag[bank][port] = tag_reg;
+      assign lookup_waiter[bank][port] = waiter_reg;
+    end
+  end
+
+  // A beat is finished after this cycle's picks when no bank has more of its
+  // lanes, together with the older beat's, than ports with a credit. Counting
+  // per bank keeps this off the pick muxes.
   logic [1:0][7:0] pending_left;
+  logic [1:0][3:0] bank_fits;
   logic [1:0]      done;
-  logic [1:0]      shift_first;
-  logic [1:0]      shift_rest;
 
-  assign pending_left[0] = place_pending[0] & ~picked[7:0];
-  assign pending_left[1] = place_pending[1] & ~picked[15:8];
-  assign done[0] = place_valid[0] && pending_left[0] == 8'b0;
-  assign done[1] = place_valid[1] && pending_left[1] == 8'b0;
+  assign pending_left[0] = candidate_pending[0] & ~picked[7:0];
+  assign pending_left[1] = candidate_pending[1] & ~picked[15:8];
 
-  // Place 0 moves by the beats that leave from places 0 and 1, every later
-  // place by both, which closes the gap that a finished place 1 leaves.
-  assign shift_first = done[0] ? (done[1] ? 2'd2 : 2'd1) : 2'd0;
-  assign shift_rest = 2'(done[0]) + 2'(done[1]);
+  for (genvar bank = 0; bank < 4; bank++) begin : g_fit
+    logic [1:0][1:0] count;
+    logic [1:0]      ports;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      place_free <= 2'd0;
-    end else begin
-      place_free <= shift_rest;
-    end
-  end
-
-  // queue update
-  logic [PLACES-1:0]      kept_valid;
-  logic [PLACES-1:0][INDEX_BITS:0] source;
-  logic [PLACES-1:0]      take_beat;
-  logic [PLACES-1:0]      load;
-
-  always_comb begin
-    for (int place = 0; place < PLACES; place++) begin
-      source[place] = (INDEX_BITS+1)'(place) + (INDEX_BITS+1)'(place == 0 ? shift_first : shift_rest);
-      kept_valid[place] = source[place] < (INDEX_BITS+1)'(PLACES)
-                       && place_valid[source[place][INDEX_BITS-1:0]];
-    end
-    for (int place = 0; place < PLACES; place++) begin
-      take_beat[place] = beat_valid && !kept_valid[place]
-                      && (place == 0 || kept_valid[place == 0 ? 0 : place - 1]);
-      load[place] = take_beat[place] || (kept_valid[place] && source[place] != (INDEX_BITS+1)'(place));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      place_valid <= '0;
-      place_pending <= '0;
-    end else begin
-      for (int place = 0; place < PLACES; place++) begin
-        place_valid[place] <= kept_valid[place] || take_beat[place];
-        if (take_beat[place]) begin
-          place_pending[place] <= ~lane_error;
-        end else if (!kept_valid[place]) begin
-          place_pending[place] <= 8'b0;
-        end else if (source[place] < (INDEX_BITS+1)'(2)) begin
-          place_pending[place] <= pending_left[source[place][0]];
-        end else begin
-          place_pending[place] <= place_pending[source[place][INDEX_BITS-1:0]];
+    always_comb begin
+      for (int beat = 0; beat < 2; beat++) begin
+        count[beat] = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (candidate_pending[beat][lane] && candidate[beat].bank[lane] == 2'(bank)
+              && count[beat] != 2'd3) begin
+            count[beat] = count[beat] + 2'd1;
+          end
         end
       end
     end
+
+    assign ports = 2'(credit_available[bank][0]) + 2'(credit_available[bank][1]);
+    assign bank_fits[0][bank] = count[0] <= ports;
+    assign bank_fits[1][bank] = count[1] == 2'd0 || 3'(count[0]) + 3'(count[1]) <= 3'(ports);
   end
 
-  for (genvar place = 0; place < PLACES; place++) begin : g_place
-    logic                  place_clk;
-    logic [3:0]            slot;
-    logic [1:0]            beat;
-    logic [7:0][31:0]      tag;
-    logic [7:0][2:0]       word;
-    logic [7:0][1:0]       bank;
-    logic [INDEX_BITS-1:0] from;
+  assign done[0] = candidate_valid[0] && bank_fits[0] == 4'b1111;
+  assign done[1] = candidate_valid[1] && bank_fits[1] == 4'b1111;
 
+  // moves
+  logic       incoming_held;
+  logic       younger_from_next;
+  logic       older_load;
+  logic       younger_load;
+  logic       next_valid;
+  beat_t      next_beat;
+  logic [7:0] next_pending;
+  logic       push;
+  logic       pop;
+
+  assign incoming_held = held_valid == 2'b11;
+  assign next_valid = !waiting_empty || beat_valid;
+  assign next_beat = waiting_empty ? incoming : waiting[read_pointer];
+  assign next_pending = waiting_empty ? ~lane_error : ~waiting_error[read_pointer];
+
+  // A finished older beat leaves and the younger one moves up, even when it
+  // is finished too, in which case it leaves from place 0 in the next cycle.
+  // The stage B beat leaves at once when all its lanes are sent.
+  assign younger_from_next = incoming_held && (done[0] || done[1]);
+  assign older_load = !held_valid[0] && candidate_valid[0] && !done[0]
+                   || held_valid[0] && done[0] && candidate_valid[1] && !(done[1] && !held_valid[1]);
+  assign younger_load = held_valid == 2'b01 && !done[0] && candidate_valid[1] && !done[1]
+                     || younger_from_next && next_valid;
+  assign pop = younger_from_next && !waiting_empty;
+  assign push = incoming_held && beat_valid && !(younger_from_next && waiting_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_pending <= '0;
+      place_free <= '0;
+    end else begin
+      held_valid[0] <= held_valid[0] && !done[0] || older_load;
+      held_valid[1] <= held_valid[1] && !done[0] && !done[1] || younger_load;
+
+      if (older_load) begin
+        held_pending[0] <= held_valid[0] ? pending_left[1] : pending_left[0];
+      end else if (held_valid[0] && !done[0]) begin
+        held_pending[0] <= pending_left[0];
+      end else begin
+        held_pending[0] <= 8'b0;
+      end
+
+      if (younger_from_next) begin
+        held_pending[1] <= next_valid ? next_pending : 8'b0;
+      end else if (younger_load || held_valid[1] && !done[0] && !done[1]) begin
+        held_pending[1] <= pending_left[1];
+      end else begin
+        held_pending[1] <= 8'b0;
+      end
+
+      place_free <= 2'(done[0]) + 2'(done[1] && !(held_valid[1] && done[0]));
+    end
+  end
+
+  // beat register data
+  logic older_clk;
+  logic younger_clk;
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (older_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  clock_gate u_younger_gate (
+    .clk         (clk),
+    .enable      (younger_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (younger_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    older <= candidate[held_valid[0]];
+  end
+
+  always_ff @(posedge younger_clk) begin
+    younger <= incoming_held ? next_beat : incoming;
+  end
+
+  // waiting FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      waiting_count <= '0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(WAITING - 1) ? '0 : read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(WAITING - 1) ? '0 : write_pointer + 1'b1;
+      end
+      waiting_count <= waiting_count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  for (genvar place = 0; place < WAITING; place++) begin : g_waiting
+    logic       place_clk;
+    beat_t      beat;
+    logic [7:0] error;
+
+    // The place under the write pointer is free, so it takes the stage B beat
+    // whenever one could be pushed, and only the pointers wait for the picks.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[place] || !rst_n),
+      .enable      (incoming_held && beat_valid && write_pointer == POINTER_BITS'(place) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (place_clk)
     );
 
-    assign from = source[place][INDEX_BITS-1:0];
-
     always_ff @(posedge place_clk) begin
-      if (take_beat[place]) begin
-        slot <= beat_slot;
-        beat <= beat_number;
-        tag <= lane_tag;
-        word <= lane_word;
-        bank <= lane_bank;
-      end else begin
-        slot <= place_slot[from];
-        beat <= place_beat[from];
-        tag <= place_tag[from];
-        word <= place_word[from];
-        bank <= place_bank[from];
-      end
+      beat <= incoming;
+      error <= lane_error;
     end
 
-    assign place_slot[place] = slot;
-    assign place_beat[place] = beat;
-    assign place_tag[place] = tag;
-    assign place_word[place] = word;
-    assign place_bank[place] = bank;
+    assign waiting[place] = beat;
+    assign waiting_error[place] = error;
   end
 
 endmodule

@@ -57,18 +57,13 @@ module reset_control (
 
   assign core_ready = ready_stages[READY_STAGES-1];
 
-  // APB reset
-  logic apb_synced;
-
+  // APB reset, which drives only the bridge's few registers at 100 MHz, so
+  // the synchronizer output serves as the reset without a further register
   sync_2ff u_apb_sync (
     .clk      (pclk),
     .async_in (presetn),
-    .sync_out (apb_synced)
+    .sync_out (apb_rst_n)
   );
-
-  always_ff @(posedge pclk) begin
-    apb_rst_n <= apb_synced;
-  end
 
   // core reset state seen from pclk
   sync_2ff u_ready_sync (
