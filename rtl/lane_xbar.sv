@@ -41,8 +41,7 @@ module lane_xbar #(
 
   beat_t incoming;
 
-  assign incoming = '{slot: beat_slot, beat: beat_number, tag: lane_tag, word: lane_word,
-                      bank: lane_bank};
+  assign incoming = {beat_slot, beat_number, lane_tag, lane_word, lane_bank};
 
   // beat registers (0 is the older) and the waiting FIFO
   logic [1:0]              held_valid;
@@ -91,32 +90,53 @@ module lane_xbar #(
   logic [3:0][1:0]      credit_available;
   logic [3:0][1:0]      send;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= {8{4'(LOOKUP_DEPTH)}};
-      credit_available <= '1;
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int port = 0; port < 2; port++) begin
-          logic [3:0] count;
-          logic       returned;
-          count = credits[bank][port];
-          returned = lookup_credit[bank][port];
-          if (send[bank][port] && !returned) begin
+  for (genvar bank = 0; bank < 4; bank++) begin : g_credit
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      logic [3:0] count;
+      logic       returned;
+      logic       sent;
+
+      assign count = credits[bank][port];
+      assign returned = lookup_credit[bank][port];
+      assign sent = send[bank][port];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          credits[bank][port] <= 4'(LOOKUP_DEPTH);
+          credit_available[bank][port] <= 1'b1;
+        end else begin
+          if (sent && !returned) begin
             credits[bank][port] <= count - 4'd1;
-          end else if (returned && !send[bank][port]) begin
+          end else if (returned && !sent) begin
             credits[bank][port] <= count + 4'd1;
           end
-          credit_available[bank][port] <= count > 4'd1 || returned
-                                       || (count == 4'd1 && !send[bank][port]);
+          credit_available[bank][port] <= count > 4'd1 || returned || (count == 4'd1 && !sent);
         end
       end
     end
   end
 
+  // the 16 candidate lanes, older beat first
+  logic [15:0]       lane_pending;
+  logic [15:0][1:0]  lane_bank_of;
+  logic [15:0][31:0] lane_tag_of;
+  logic [15:0][11:0] lane_waiter_of;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_candidate
+    localparam int BEAT = lane / 8;
+    localparam int LANE = lane % 8;
+
+    assign lane_pending[lane] = candidate_pending[BEAT][LANE];
+    assign lane_bank_of[lane] = candidate[BEAT].bank[LANE];
+    assign lane_tag_of[lane] = candidate[BEAT].tag[LANE];
+    assign lane_waiter_of[lane] = {candidate[BEAT].slot, candidate[BEAT].beat, 3'(LANE),
+                                   candidate[BEAT].word[LANE]};
+  end
+
   // pick up to two lanes per bank
   logic [3:0][1:0][15:0] port_select;
   logic [15:0]           picked;
+  logic [3:0][1:0][1:0]  bank_count;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [15:0] wanted;
@@ -129,8 +149,7 @@ module lane_xbar #(
 
     always_comb begin
       for (int lane = 0; lane < 16; lane++) begin
-        wanted[lane] = candidate_pending[lane / 8][lane % 8]
-                    && candidate[lane / 8].bank[lane % 8] == 2'(bank);
+        wanted[lane] = lane_pending[lane] && lane_bank_of[lane] == 2'(bank);
       end
     end
 
@@ -157,8 +176,9 @@ module lane_xbar #(
 
     assign first = wanted & ~seen_one;
     assign second = wanted & seen_one & ~seen_two;
-    assign any_wanted = wanted != '0;
-    assign two_wanted = (wanted & seen_one) != '0;
+    assign any_wanted = bank_count[bank] != 4'b0;
+    assign two_wanted = bank_count[bank][0] > 2'd1 || bank_count[bank][1] > 2'd1
+                     || bank_count[bank][0] != 2'd0 && bank_count[bank][1] != 2'd0;
 
     // port 0 takes the first lane when it has a credit, port 1 the next one
     assign port_select[bank][0] = credit_available[bank][0] ? first : '0;
@@ -169,12 +189,8 @@ module lane_xbar #(
                         && (credit_available[bank][0] ? two_wanted : any_wanted);
   end
 
-  always_comb begin
-    picked = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      picked |= port_select[bank][0] | port_select[bank][1];
-    end
-  end
+  assign picked = port_select[0][0] | port_select[0][1] | port_select[1][0] | port_select[1][1]
+                | port_select[2][0] | port_select[2][1] | port_select[3][0] | port_select[3][1];
 
   // lookup registers
   always_ff @(posedge clk) begin
@@ -198,9 +214,8 @@ module lane_xbar #(
         waiter = '0;
         for (int lane = 0; lane < 16; lane++) begin
           if (port_select[bank][port][lane]) begin
-            tag |= candidate[lane / 8].tag[lane % 8];
-            waiter |= {candidate[lane / 8].slot, candidate[lane / 8].beat, 3'(lane % 8),
-                       candidate[lane / 8].word[lane % 8]};
+            tag |= lane_tag_of[lane];
+            waiter |= lane_waiter_of[lane];
           end
         end
       end
@@ -223,8 +238,9 @@ module lane_xbar #(
   end
 
   // A beat is finished after this cycle's picks when no bank has more of its
-  // lanes, together with the older beat's, than ports with a credit. Counting
-  // per bank keeps this off the pick muxes.
+  // lanes, together with the older beat's, than ports with a credit. The lanes
+  // are counted per bank in each source register, ahead of the candidate mux,
+  // so the counts, the sends and the moves stay off the pick logic.
   logic [1:0][7:0] pending_left;
   logic [1:0][3:0] bank_fits;
   logic [1:0]      done;
@@ -232,22 +248,33 @@ module lane_xbar #(
   assign pending_left[0] = candidate_pending[0] & ~picked[7:0];
   assign pending_left[1] = candidate_pending[1] & ~picked[15:8];
 
+  logic [23:0]      source_pending;
+  logic [23:0][1:0] source_bank;
+
+  assign source_pending = {beat_valid ? ~lane_error : 8'b0, held_pending[1], held_pending[0]};
+  assign source_bank = {lane_bank, younger.bank, older.bank};
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_fit
+    logic [2:0][1:0] source_count;
     logic [1:0][1:0] count;
     logic [1:0]      ports;
 
+    // sources: older and younger beat register, stage B
     always_comb begin
-      for (int beat = 0; beat < 2; beat++) begin
-        count[beat] = '0;
+      for (int source = 0; source < 3; source++) begin
+        source_count[source] = '0;
         for (int lane = 0; lane < 8; lane++) begin
-          if (candidate_pending[beat][lane] && candidate[beat].bank[lane] == 2'(bank)
-              && count[beat] != 2'd3) begin
-            count[beat] = count[beat] + 2'd1;
+          if (source_pending[8 * source + lane] && source_bank[8 * source + lane] == 2'(bank)
+              && source_count[source] != 2'd3) begin
+            source_count[source] = source_count[source] + 2'd1;
           end
         end
       end
     end
 
+    assign count[0] = held_valid[0] ? source_count[0] : source_count[2];
+    assign count[1] = !held_valid[0] ? 2'd0 : held_valid[1] ? source_count[1] : source_count[2];
+    assign bank_count[bank] = count;
     assign ports = 2'(credit_available[bank][0]) + 2'(credit_available[bank][1]);
     assign bank_fits[0][bank] = count[0] <= ports;
     assign bank_fits[1][bank] = count[1] == 2'd0 || 3'(count[0]) + 3'(count[1]) <= 3'(ports);
@@ -351,7 +378,11 @@ module lane_xbar #(
       if (push) begin
         write_pointer <= write_pointer == POINTER_BITS'(WAITING - 1) ? '0 : write_pointer + 1'b1;
       end
-      waiting_count <= waiting_count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      if (push && !pop) begin
+        waiting_count <= waiting_count + 1'b1;
+      end else if (pop && !push) begin
+        waiting_count <= waiting_count - 1'b1;
+      end
     end
   end
 
