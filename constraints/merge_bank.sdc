@@ -66,7 +66,13 @@ source $grade_dir/derate.tcl
 grade_derate $role
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views leave the clock port undriven, because write_timing_model
+# would count its driver into every arc.
+if {[info exists ::env(LEVEL_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets

@@ -20,8 +20,8 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 BANK_RTL = $(sort $(wildcard rtl/bank_*.sv)) rtl/merge_bank.sv rtl/ram_64x256.sv rtl/regfile_128x64.sv rtl/clock_gate.sv
 GRADE_INPUTS = flow/common/grade_setup.py
-BANK_SYNTH_INPUTS = $(or $(BANK_VERILOG),$(BANK_RTL)) flow/merge_bank/config.mk constraints/merge_bank.sdc $(GRADE_OUT)/merge_bank.mk
-BANK_FLOORPLAN_INPUTS = flow/merge_bank/floorplan.py flow/merge_bank/macros.tcl flow/merge_bank/pdn.tcl \
+BANK_SYNTH_INPUTS = $(or $(BANK_VERILOG),$(BANK_RTL)) flow/merge_bank/config.mk $(GRADE_OUT)/merge_bank.mk
+BANK_FLOORPLAN_INPUTS = constraints/merge_bank.sdc flow/merge_bank/floorplan.py flow/merge_bank/macros.tcl flow/merge_bank/pdn.tcl \
   flow/merge_bank/pins.tcl flow/merge_bank/post_pdn.tcl flow/common/scan_swap.tcl flow/common/flow_checks.tcl \
   $(GRADE_OUT)/derate.tcl
 BANK_PLACE_INPUTS = flow/merge_bank/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
@@ -75,8 +75,11 @@ $(BANK_OUT)/synth.done: $(BANK_OUT)/synth.sha
 bank-synth: $(BANK_OUT)/synth.done
 
 # Floorplan
+# Synthesis does not read the SDC, so a change of constraints starts here
+# with a fresh copy in place of the one that synthesis left.
 $(BANK_OUT)/floorplan.done: $(BANK_OUT)/synth.done $(BANK_OUT)/floorplan.sha
 	rm -f $(BANK_RESULTS)/2_* $(BANK_RESULTS)/3_*
+	cp constraints/merge_bank.sdc $(BANK_RESULTS)/1_synth.sdc
 	mkdir -p $(BANK_OUT)/plan
 	openroad -python -exit -no_init -threads $(NUM_CORES) flow/merge_bank/floorplan.py \
 	  $(BANK_RESULTS)/1_synth.odb $(BANK_OUT)/plan > $(BANK_OUT)/plan/floorplan.log 2>&1

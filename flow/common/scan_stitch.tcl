@@ -7,6 +7,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
 set limit $::env(SCAN_CHAIN_LIMIT)
+set first_port 0
+if {[info exists ::env(SCAN_FIRST_PORT)] && $::env(SCAN_FIRST_PORT) ne ""} {
+  set first_port $::env(SCAN_FIRST_PORT)
+}
 set buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
 proc pin_net {block inst pin} {
@@ -83,11 +87,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -decreasing -index 1 [lrange $strip $middle end]]]
 
   # Scan input, buffered at its pin
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port [expr {$first_port + $chain}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  if {$scan_in eq "NULL"} {
+    error "scan_stitch.tcl: no port scan_in\[$port\]"
+  }
   set into [odb::dbNet_create $block "scan_chain${chain}_in"]
   port_buffer $block $buffer "scan_in_buffer$chain" [port_location $scan_in] [$scan_in getNet] $into
 
-  puts $report "chain $chain [llength $path] scan_in\[$chain\]"
+  puts $report "chain $chain [llength $path] scan_in\[$port\]"
   foreach flop $path {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $into
@@ -97,13 +105,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Scan output, buffered at its pin
   # The RTL ties the output low, so the tie loses this load.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$scan_out eq "NULL"} {
+    error "scan_stitch.tcl: no port scan_out\[$port\]"
+  }
   set old [$scan_out getNet]
   set out [odb::dbNet_create $block "scan_chain${chain}_out"]
   $scan_out disconnect
   $scan_out connect $out
   port_buffer $block $buffer "scan_out_buffer$chain" [port_location $scan_out] $into $out
-  puts $report "  scan_out\[$chain\]"
+  puts $report "  scan_out\[$port\]"
   remove_dead_driver $old
 }
 close $report
