@@ -7,7 +7,7 @@ messages between the lookups, the bank's entries, the router and the lane
 store, with core resets and stray responses. ``formal/merge_pipeline.m``
 follows the bank cycle by cycle, with both lookup ports, the lookup array,
 the unpaired-waiter flops, the waiter write queue, the waiter list, the
-fill-order queue and the drain engine. Both are checked with rumur, and
+request queue, the fill-order queue and the drain engine. Both are checked with rumur, and
 ``make model`` builds and runs them (outside CI, about two minutes on two
 threads).
 
@@ -90,6 +90,8 @@ on the registered state as the RTL does:
   port 0 did not take. A port without an entry stalls and keeps its lookup.
 * The waiter write queue writes one word to the waiter list and takes the
   pairs that this cycle's joins complete, port 0 first.
+* The request queue takes the entry numbers of this cycle's allocations and
+  sends its head to the router with the line read from the lookup array.
 * An entry becomes FULL when it holds 2W or more waiters.
 
 The size is the smallest at which requests collide. W = 1 gives three
@@ -105,10 +107,11 @@ What the models leave out
 
 * Lookup FIFOs, credits and strip registers. A lookup may appear on a port
   in any cycle, which covers every arrival pattern.
-* The request path (request queue, strips, arbiter) in the pipeline model.
-  The router may answer in any cycle after the allocation, which covers every
-  latency. The request queue is in the message model.
-* The register stage in front of the line buffer, for the same reason.
+* The request credit, strips and arbiter. The request queue sends its head
+  in every cycle, and the router may answer in any later cycle, which covers
+  every latency. With request credits as a free choice the model ran past
+  five minutes.
+* The register stages in front of the line buffer, for the same reason.
 * Drain credits. The pipeline model's drain never waits for the top. It does
   wait in every cycle with a fill, and the router chooses those cycles freely.
 * The lane store, slots and vectors. A waiter is done when its word leaves
@@ -120,7 +123,7 @@ What the models leave out
 * The reset pipeline between the top and the banks, by which a bank leaves
   reset a few cycles after the top's response registers. No response can be
   in flight then, because no request is sent before ``vc_idx_ready`` rises.
-* Progress at three entries. The liveness pass over 727,251 states takes far
+* Progress at three entries. The liveness pass over 730,221 states takes far
   longer than five minutes, so the pipeline's progress check runs at two
   entries.
 
@@ -133,8 +136,8 @@ Every run that should pass reports no error.
 ==========================  ==============================  ===========  =======
 run                         configuration                   states       time
 ==========================  ==============================  ===========  =======
-``pipeline``                3 entries, safety               727,251      73 s
-``pipeline_progress``       2 entries, safety and progress  25,275       5 s
+``pipeline``                3 entries, safety               730,221      72 s
+``pipeline_progress``       2 entries, safety and progress  25,329       5 s
 ``messages``                2 entries, safety and progress  76,932       3 s
 ==========================  ==============================  ===========  =======
 

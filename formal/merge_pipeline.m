@@ -61,7 +61,10 @@ var
   waiter_queue_count : 0..QUEUE_DEPTH;
   waiter_ram : array [address_t] of pair_r;
 
+  request_queue : array [entry_t] of entry_t;
+  request_count : 0..ENTRIES;
   router_busy : array [entry_t] of boolean;
+  router_line : array [entry_t] of line_t;
   line_buffer : array [entry_t] of line_t;
 
   fill_queue : array [entry_t] of entry_t;
@@ -183,11 +186,14 @@ begin
     entry[e].state := FREE;
     entry[e].count := 0;
     router_busy[e] := false;
+    undefine router_line[e];
     undefine line_buffer[e];
   end;
   undefine waiter_queue;
   waiter_queue_count := 0;
   undefine waiter_ram;
+  undefine request_queue;
+  request_count := 0;
   undefine fill_queue;
   fill_count := 0;
   drain_step := 0;
@@ -199,9 +205,10 @@ end;
 
 -- One cycle. The choices are a new lookup on each port (LINES for none, and
 -- whether it is watched) and the response in the bank's response register (an
--- entry with its request outstanding, ENTRIES for a stray with an out-of-range
--- entry field, ENTRIES + 1 for none). The router's latency is free, so the
--- register stage in front of the line buffer adds no behaviour and is left out.
+-- entry with its request at the router, ENTRIES for a stray with an
+-- out-of-range entry field, ENTRIES + 1 for none). The router's latency is
+-- free, so the register stages on the request and response paths add no
+-- behaviour and are left out, and the request queue sends every cycle.
 ruleset choice0 : 0..LINES; watch0 : boolean; choice1 : 0..LINES; watch1 : boolean; answer : 0..ENTRIES + 1 do
 rule "cycle"
   (answer >= ENTRIES | router_busy[answer]) &
@@ -229,7 +236,9 @@ begin
     if entry[answer].state = PENDING | entry[answer].state = FULL then
       fill := true;
       fill_entry := answer;
+      assert router_line[answer] = entry[answer].key "response carries another line";
       router_busy[answer] := false;
+      undefine router_line[answer];
     end;
   end;
 
@@ -336,7 +345,8 @@ begin
         entry[target[p]].state := PENDING;
         entry[target[p]].key := lookup[p].key;
         entry[target[p]].count := 0;
-        router_busy[target[p]] := true;
+        request_queue[request_count] := target[p];
+        request_count := request_count + 1;
       end;
       join(target[p], lookup[p].watched);
       undefine lookup[p];
@@ -357,6 +367,20 @@ begin
     line_buffer[fill_entry] := entry[fill_entry].key;
     fill_queue[fill_count] := fill_entry;
     fill_count := fill_count + 1;
+  end;
+
+  -- request queue head to the router, tag read from the array
+  if request_count > 0 then
+    assert !router_busy[request_queue[0]] "second request for one entry";
+    router_busy[request_queue[0]] := true;
+    router_line[request_queue[0]] := entry[request_queue[0]].key;
+    for i : 0..ENTRIES - 2 do
+      if i + 1 < request_count then
+        request_queue[i] := request_queue[i + 1];
+      end;
+    end;
+    undefine request_queue[request_count - 1];
+    request_count := request_count - 1;
   end;
 
   -- new lookups
