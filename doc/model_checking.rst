@@ -123,7 +123,7 @@ What the models leave out
 * The reset pipeline between the top and the banks, by which a bank leaves
   reset a few cycles after the top's response registers. No response can be
   in flight then, because no request is sent before ``vc_idx_ready`` rises.
-* Progress at three entries. Its liveness pass over the 730,221 states ran
+* Progress at three entries. Its liveness pass at that size ran
   past five minutes, so the pipeline's progress check runs at two entries.
 
 Results
