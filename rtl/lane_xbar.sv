@@ -1,10 +1,9 @@
-// Lane crossbar: picks up to two lookups per bank each cycle from the two
-// oldest beats and registers them as the lookup outputs. The candidates are
-// the two beat registers, and the beat in address stage B takes the place of
-// an empty one, so an idle unit sends in the cycle after stage B. Within a
-// bank the older beat goes first and then the lower lane, and a port sends
-// only while it holds a credit. Beats that cannot move up wait in a short
-// FIFO, and every beat that leaves returns its place to the input stage.
+// Lane crossbar: each cycle it picks up to two lookups per bank from the two
+// oldest beats, the older beat first and then the lower lane, on the ports
+// that hold a credit, and registers them as the lookup outputs. The beat in
+// address stage B stands in for an empty beat register, so an idle unit sends
+// in the cycle after stage B. Beats that cannot move up wait in a short FIFO,
+// and every beat that leaves returns its place to the input stage.
 module lane_xbar #(
   parameter int PLACES = 4
 ) (
