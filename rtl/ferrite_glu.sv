@@ -124,7 +124,7 @@ module ferrite_glu (
   // input and address generation
   logic                   slot_free_valid;
   logic [3:0]             slot_free_id;
-  logic                   place_free;
+  logic [1:0]             place_free;
   logic                   issue_valid;
   logic [7:0][31:0]       issue_index;
   logic [3:0]             issue_slot;

@@ -54,7 +54,9 @@ module output_sequencer (
   assign replay = flight_valid & !accept;
   assign advance = active & !replay;
 
-  assign read_enable = replay | active;
+  // The read enable leaves out vc_vec_ready, so a beat in flight that is taken
+  // costs one spare read when nothing else is issued.
+  assign read_enable = flight_valid | active;
   assign read_slot = replay ? flight_slot : slot;
   assign read_beat = replay ? flight_beat : beat;
 
@@ -86,7 +88,7 @@ module output_sequencer (
       flight_beat <= '0;
       flight_error <= '0;
     end else begin
-      flight_valid <= read_enable;
+      flight_valid <= replay | active;
       flight_slot <= read_slot;
       flight_beat <= read_beat;
       if (!replay) begin

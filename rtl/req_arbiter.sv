@@ -1,8 +1,9 @@
 // Request arbiter at the east edge. Each bank's requests arrive from the north
 // strip into a credited FIFO, which is bypassed when empty so that an idle unit
-// adds no cycle. A rotating priority picks one bank's head for the east output
-// register whenever that register is empty or its request is taken, and the
-// picked bank gets its credit back.
+// adds no cycle. A rotating priority picks one bank's head whenever the east
+// output stage has a free place, and the picked bank gets its credit back. The
+// output stage is the register on the pins plus one spare, so a request picked
+// in a cycle where the router holds rt_req_ready low waits in the spare.
 module req_arbiter (
   input  logic            clk,
   input  logic            rst_n,
@@ -29,12 +30,17 @@ module req_arbiter (
   logic [3:0]       grant;
   logic [3:0]       first;
   logic [3:0]       pop;
-  logic             take;
   logic             fire;
-  logic             out_valid;
+  logic             handshake;
+  logic             shown_load;
+  logic             shown_valid;
+  logic             spare_valid;
   logic [37:0]      picked;
   logic [1:0]       picked_bank;
-  logic             gated_clk;
+  logic [41:0]      request;
+  logic [41:0]      spare;
+  logic             shown_clk;
+  logic             spare_clk;
 
   // bank FIFOs
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -69,40 +75,62 @@ module req_arbiter (
     end
   end
 
-  assign take = !out_valid | rt_req_ready;
-  assign fire = take & (|head_valid);
-  assign pop = grant & {4{take}};
+  // The arbiter fires only when the spare place is free, so rt_req_ready
+  // reaches no further than the two output registers.
+  assign fire = (|head_valid) & !spare_valid;
+  assign pop = grant & {4{fire}};
+  assign handshake = shown_valid & rt_req_ready;
+  assign shown_load = !shown_valid | handshake;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first <= 4'b0001;
       strip_credit <= '0;
-      out_valid <= 1'b0;
     end else begin
       if (fire) begin
         first <= {grant[2:0], grant[3]};
       end
       strip_credit <= pop;
-      if (take) begin
-        out_valid <= |head_valid;
-      end
     end
   end
 
-  // east output register
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (fire | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
+  assign request = {picked[37:30], picked[29:6], picked_bank ^ picked[31:30], picked_bank, picked[5:0]};
 
-  always_ff @(posedge gated_clk) begin
-    rt_req_node <= picked[37:30];
-    rt_req_line <= {picked[29:6], picked_bank ^ picked[31:30]};
-    rt_req_tag <= {picked_bank, picked[5:0]};
+  // east output register and its spare
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shown_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (shown_load) begin
+      shown_valid <= spare_valid | fire;
+      spare_valid <= 1'b0;
+    end else if (fire) begin
+      spare_valid <= 1'b1;
+    end
   end
 
-  assign rt_req_valid = out_valid & rst_core_n;
+  clock_gate u_shown_gate (
+    .clk         (clk),
+    .enable      ((shown_load & (spare_valid | fire)) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shown_clk)
+  );
+
+  always_ff @(posedge shown_clk) begin
+    {rt_req_node, rt_req_line, rt_req_tag} <= spare_valid ? spare : request;
+  end
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      ((fire & !shown_load) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= request;
+  end
+
+  assign rt_req_valid = shown_valid & rst_core_n;
 
 endmodule
