@@ -1,0 +1,56 @@
+# make test: what CI runs on every landing
+
+CI_OUT := $(BUILD)/ci
+PYTEST ?= python3 -m pytest
+BANK_GLOBAL_ODB = $(BANK_RESULTS)/3_3_place_gp.odb
+BANK_START_ODB = $(BANK_RESULTS)/2_floorplan.odb
+
+.PHONY: test test-bench test-model test-bank-flow test-early test-floorplan
+test: test-bench test-model test-bank-flow test-early test-floorplan
+	@echo "make test: every part passed"
+
+# Benches of both levels
+test-bench:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/ferrite_glu.toml --only lock,design,bench --out $(CI_OUT)/ferrite_glu_bench -j $(NUM_CORES)
+	signoff run signoff/merge_bank.toml --only lock,design,bench --out $(CI_OUT)/merge_bank_bench -j $(NUM_CORES)
+
+# Reference model
+# pytest exits with 5 when it collects nothing, which fails here like any
+# other error once the model's tests exist.
+test-model:
+	@if [ -n "$$(find tests -name 'test_*.py' -o -name '*_test.py' 2>/dev/null)" ]; then \
+	  $(PYTEST) -q -p no:cacheprovider tests/; \
+	else \
+	  echo "test-model: no model tests in the tree yet"; \
+	fi
+
+# This file sorts ahead of the flows' own, so their targets are made from
+# the recipes below, where every variable is known.
+
+# Partition flow through global placement, and its health
+test-bank-flow:
+	$(MAKE) --no-print-directory bank-global-place
+	CHECK_DB=$(BANK_GLOBAL_ODB) CHECK_LOGS=$(BANK_LOGS) openroad -exit -no_init scripts/check_flow.tcl
+
+# Constraints of every level before routing
+test-early: test-bank-flow
+	$(MAKE) --no-print-directory top-netlist
+	signoff run signoff/merge_bank.toml --early $(BANK_GLOBAL_ODB) --out $(CI_OUT)/merge_bank_early -j $(NUM_CORES)
+	signoff run signoff/ferrite_glu.toml --early $(TOP_OUT)/ferrite_glu_synth.v --out $(CI_OUT)/ferrite_glu_early -j $(NUM_CORES)
+
+# Floorplan and scan targets of the placed partition
+test-floorplan: test-bank-flow
+	openroad -python -exit -no_init scripts/check_floorplan.py merge_bank flow/merge_bank/config.mk \
+	  $(BANK_GLOBAL_ODB) $(BANK_START_ODB)
+
+# The floorplan check, seen to fail on a copy of the partition with one
+# fault planted for each of its items
+.PHONY: test-floorplan-faults
+test-floorplan-faults: test-bank-flow
+	openroad -python -exit -no_init tests/cases/floorplan_faults.py $(BANK_GLOBAL_ODB) $(BANK_START_ODB) \
+	  flow/merge_bank/config.mk $(CI_OUT)/floorplan_faults
+	openroad -python -exit -no_init scripts/check_floorplan.py merge_bank $(CI_OUT)/floorplan_faults/config.mk \
+	  $(CI_OUT)/floorplan_faults/placed.odb $(CI_OUT)/floorplan_faults/start.odb > $(CI_OUT)/floorplan_faults/check.log; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CI_OUT)/floorplan_faults/check.log; \
+	  [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(CI_OUT)/floorplan_faults/check.log) -eq 6 ]
