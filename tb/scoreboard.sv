@@ -1,0 +1,549 @@
+// Watches every port of ferrite_glu and checks it against the bench's own model of the unit.
+// Window fields are tracked as versions, one for each write of a control word, so a beat can be
+// checked against every version that may have been in force when it passed address generation.
+module scoreboard
+  import glu_tb_pkg::*;
+(
+  input logic         clk_core,
+  input logic         rst_core_n,
+  input logic         pclk,
+  input logic         presetn,
+
+  input logic         vc_idx_valid,
+  input logic         vc_idx_ready,
+  input logic [255:0] vc_idx_data,
+  input logic [3:0]   vc_idx_slot,
+  input logic [2:0]   vc_idx_window,
+  input logic [1:0]   vc_idx_beat,
+
+  input logic         vc_vec_valid,
+  input logic         vc_vec_ready,
+  input logic [511:0] vc_vec_data,
+  input logic [3:0]   vc_vec_slot,
+  input logic [1:0]   vc_vec_beat,
+  input logic [7:0]   vc_vec_error,
+
+  input logic         rt_req_valid,
+  input logic         rt_req_ready,
+  input logic [7:0]   rt_req_node,
+  input logic [25:0]  rt_req_line,
+  input logic [7:0]   rt_req_tag,
+
+  input logic         rt_rsp_valid,
+  input logic         rt_rsp_ready,
+  input logic [7:0]   rt_rsp_tag,
+
+  input logic         apb_psel,
+  input logic         apb_penable,
+  input logic         apb_pwrite,
+  input logic [11:0]  apb_paddr,
+  input logic [31:0]  apb_pwdata,
+  input logic [31:0]  apb_prdata,
+  input logic         apb_pready,
+  input logic         apb_pslverr
+);
+
+  typedef struct packed {
+    window_t fields;
+    longint  start;
+    longint  finish;
+    logic    maybe;
+    logic    unknown;
+  } version_t;
+
+  typedef struct packed {
+    longint      cycle;
+    logic [33:0] key;
+    logic [7:0]  tag;
+  } request_record_t;
+
+  longint cycle = 0;
+  longint core_reset_first = -1;
+  bit core_in_reset = 1'b0;
+
+  // Window state
+  version_t versions [8][$];
+  window_t shadow [8];
+  bit shadow_known [8];
+
+  // Gathers in flight, per slot in arrival order
+  beat_t slot_beats [16][$];
+
+  // Requests at the router
+  int outstanding [logic [33:0]];
+  int requests_per_key [logic [33:0]];
+  logic [33:0] tag_key [256];
+  bit tag_outstanding [256];
+  request_record_t request_log [$];
+
+  logic [3:0] strays_seen = '0;
+  longint strays_count = 0;
+
+  // Output sequence
+  bit output_open = 1'b0;
+  logic [3:0] output_slot;
+  logic [1:0] output_next_beat;
+  logic [3:0] completion_order [$];
+
+  longint vectors_checked = 0;
+  longint requests_checked = 0;
+  longint beats_recorded = 0;
+  longint unknown_versions_used = 0;
+
+  // Port values of the previous cycle, for the hold rule of valid/ready
+  bit vec_stalled = 1'b0;
+  logic [525:0] vec_held;
+  bit req_stalled = 1'b0;
+  logic [41:0] req_held;
+  int cycles_out_of_reset = 0;
+
+  // APB access under way
+  int apb_reset_edges = 0;
+  bit apb_open = 1'b0;
+  bit apb_open_write;
+  logic [11:0] apb_open_address;
+  logic [31:0] apb_open_data;
+  longint apb_open_start;
+
+  function automatic void reset_windows();
+    version_t version;
+    version.fields = '0;
+    version.start = cycle;
+    version.finish = cycle;
+    version.maybe = 1'b0;
+    version.unknown = 1'b0;
+    for (int window = 0; window < 8; window++) begin
+      versions[window].delete();
+      versions[window].push_back(version);
+      shadow[window] = '0;
+      shadow_known[window] = 1'b1;
+    end
+  endfunction
+
+  function automatic int live_beats();
+    int count = 0;
+    for (int slot = 0; slot < 16; slot++) begin
+      count += slot_beats[slot].size();
+    end
+    return count;
+  endfunction
+
+  function automatic int outstanding_requests();
+    int count = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      count += int'(tag_outstanding[tag]);
+    end
+    return count;
+  endfunction
+
+  function automatic int requests_for(logic [33:0] key);
+    return requests_per_key.exists(key) ? requests_per_key[key] : 0;
+  endfunction
+
+  function automatic void clear_logs();
+    requests_per_key.delete();
+    request_log.delete();
+    completion_order.delete();
+    strays_seen = '0;
+  endfunction
+
+  // Versions of a window that a beat may have used
+  function automatic void candidate_versions(input int window, input longint handshake, input longint latest, output version_t list [$]);
+    longint superseded;
+    list.delete();
+    for (int position = 0; position < versions[window].size(); position++) begin
+      superseded = -1;
+      for (int later = position + 1; later < versions[window].size(); later++) begin
+        if (!versions[window][later].maybe && (superseded < 0 || versions[window][later].finish < superseded)) begin
+          superseded = versions[window][later].finish;
+        end
+      end
+      if (versions[window][position].start <= latest && (superseded < 0 || superseded > handshake)) begin
+        list.push_back(versions[window][position]);
+      end
+    end
+  endfunction
+
+  // Live indices that may need the line of this key
+  function automatic int live_demand(logic [33:0] key);
+    int count = 0;
+    version_t list [$];
+    beat_t entry;
+    target_t target;
+    bit needs;
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int position = 0; position < slot_beats[slot].size(); position++) begin
+        entry = slot_beats[slot][position];
+        candidate_versions(int'(entry.window), entry.handshake_cycle, cycle, list);
+        for (int lane = 0; lane < 8; lane++) begin
+          needs = 1'b0;
+          foreach (list[choice]) begin
+            if (!list[choice].unknown) begin
+              target = map_index(list[choice].fields, entry.indices[32 * lane +: 32]);
+              if (!target.error && line_key(target.node, target.line) == key) begin
+                needs = 1'b1;
+              end
+            end
+          end
+          count += int'(needs);
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void flush_core_state();
+    for (int slot = 0; slot < 16; slot++) begin
+      slot_beats[slot].delete();
+    end
+    outstanding.delete();
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_outstanding[tag] = 1'b0;
+    end
+    output_open = 1'b0;
+    vec_stalled = 1'b0;
+    req_stalled = 1'b0;
+    cycles_out_of_reset = 0;
+  endfunction
+
+  // Index beat
+  function automatic void record_beat();
+    beat_t entry;
+    entry.handshake_cycle = cycle;
+    entry.slot = vc_idx_slot;
+    entry.window = vc_idx_window;
+    entry.beat = vc_idx_beat;
+    entry.indices = vc_idx_data;
+    slot_beats[vc_idx_slot].push_back(entry);
+    beats_recorded++;
+  endfunction
+
+  // Line request
+  function automatic void check_request();
+    logic [33:0] key;
+    int demand;
+    int already;
+
+    key = line_key(rt_req_node, rt_req_line);
+    requests_checked++;
+
+    if (rt_req_tag[7:6] != bank_of(rt_req_node, rt_req_line)) begin
+      bench_error($sformatf("request node %02h line %07h carries bank %0d, expected bank %0d", rt_req_node, rt_req_line, rt_req_tag[7:6], bank_of(rt_req_node, rt_req_line)));
+    end
+    if (int'(rt_req_tag[5:0]) >= ENTRIES) begin
+      bench_error($sformatf("request node %02h line %07h carries entry %0d of %0d", rt_req_node, rt_req_line, rt_req_tag[5:0], ENTRIES));
+    end
+
+    demand = live_demand(key);
+    already = outstanding.exists(key) ? outstanding[key] : 0;
+    if (demand == 0) begin
+      bench_error($sformatf("request for node %02h line %07h, which no index in flight needs", rt_req_node, rt_req_line));
+    end else if (demand < FULL_WAITERS * already + 1) begin
+      bench_error($sformatf("node %02h line %07h requested again (tag %02h) while %0d request(s) for it are outstanding and only %0d indices need it", rt_req_node, rt_req_line, rt_req_tag, already, demand));
+    end
+
+    outstanding[key] = already + 1;
+    requests_per_key[key] = requests_for(key) + 1;
+    tag_key[rt_req_tag] = key;
+    tag_outstanding[rt_req_tag] = 1'b1;
+    request_log.push_back({cycle, key, rt_req_tag});
+  endfunction
+
+  // Line response
+  function automatic void record_response();
+    logic [33:0] key;
+    if (tag_outstanding[rt_rsp_tag]) begin
+      key = tag_key[rt_rsp_tag];
+      tag_outstanding[rt_rsp_tag] = 1'b0;
+      outstanding[key] = outstanding[key] - 1;
+      if (outstanding[key] == 0) begin
+        outstanding.delete(key);
+      end
+    end else begin
+      strays_seen[rt_rsp_tag[7:6]] = 1'b1;
+      strays_count++;
+    end
+  endfunction
+
+  function automatic void expected_beat(window_t fields, logic [255:0] indices, output logic [511:0] data, output logic [7:0] error);
+    target_t target;
+    for (int lane = 0; lane < 8; lane++) begin
+      target = map_index(fields, indices[32 * lane +: 32]);
+      error[lane] = target.error;
+      data[64 * lane +: 64] = target.error ? 64'd0 : line_word(target.node, target.line, target.word);
+    end
+  endfunction
+
+  // Vector beat
+  function automatic void check_vector();
+    beat_t entry;
+    version_t list [$];
+    logic [511:0] data;
+    logic [7:0] error;
+    bit matched;
+    bit unknown;
+    string detail;
+
+    vectors_checked++;
+
+    if (output_open && (vc_vec_slot != output_slot || vc_vec_beat != output_next_beat)) begin
+      bench_error($sformatf("vector beat slot %0d beat %0d came while slot %0d beat %0d was due", vc_vec_slot, vc_vec_beat, output_slot, output_next_beat));
+    end
+
+    if (slot_beats[vc_vec_slot].size() == 0) begin
+      bench_error($sformatf("vector beat for slot %0d, which holds no gather", vc_vec_slot));
+      return;
+    end
+
+    entry = slot_beats[vc_vec_slot][0];
+    if (entry.beat != vc_vec_beat) begin
+      bench_error($sformatf("slot %0d sent beat %0d, expected beat %0d", vc_vec_slot, vc_vec_beat, entry.beat));
+    end
+
+    if (vc_vec_beat == 2'd0) begin
+      completion_order.push_back(vc_vec_slot);
+      if (slot_beats[vc_vec_slot].size() < 4 || slot_beats[vc_vec_slot][3].beat != 2'd3) begin
+        bench_error($sformatf("slot %0d sent its vector before all four index beats were accepted", vc_vec_slot));
+      end
+    end
+
+    output_open = (vc_vec_beat != 2'd3);
+    output_slot = vc_vec_slot;
+    output_next_beat = vc_vec_beat + 2'd1;
+
+    candidate_versions(int'(entry.window), entry.handshake_cycle, cycle, list);
+    matched = 1'b0;
+    unknown = 1'b0;
+    detail = "";
+    foreach (list[choice]) begin
+      if (list[choice].unknown) begin
+        unknown = 1'b1;
+      end else begin
+        expected_beat(list[choice].fields, entry.indices, data, error);
+        if (data == vc_vec_data && error == vc_vec_error) begin
+          matched = 1'b1;
+        end else if (detail == "") begin
+          for (int lane = 0; lane < 8; lane++) begin
+            if (data[64 * lane +: 64] != vc_vec_data[64 * lane +: 64] || error[lane] != vc_vec_error[lane]) begin
+              detail = {detail, $sformatf(" lane %0d index %08h: got %016h error %0d, expected %016h error %0d;", lane, entry.indices[32 * lane +: 32], vc_vec_data[64 * lane +: 64], vc_vec_error[lane], data[64 * lane +: 64], error[lane])};
+            end
+          end
+        end
+      end
+    end
+    if (!matched && unknown) begin
+      unknown_versions_used++;
+      bench_error($sformatf("slot %0d beat %0d may have used window %0d while the bench did not know its fields", vc_vec_slot, vc_vec_beat, entry.window));
+    end else if (!matched) begin
+      bench_error($sformatf("slot %0d beat %0d (window %0d, accepted in cycle %0d, %0d window version(s) possible):%s", vc_vec_slot, vc_vec_beat, entry.window, entry.handshake_cycle, list.size(), detail));
+    end
+
+    void'(slot_beats[vc_vec_slot].pop_front());
+  endfunction
+
+  // Handshake outputs must drop as soon as the raw reset is asserted.
+  function automatic void check_forced_outputs(string moment);
+    if (vc_idx_ready || vc_vec_valid || rt_req_valid || rt_rsp_ready) begin
+      bench_error($sformatf("%s with rst_core_n asserted: vc_idx_ready %0d vc_vec_valid %0d rt_req_valid %0d rt_rsp_ready %0d", moment, vc_idx_ready, vc_vec_valid, rt_req_valid, rt_rsp_ready));
+    end
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    #0.1;
+    if (!rst_core_n) begin
+      check_forced_outputs("0.1 ns after the fall");
+    end
+  end
+
+  // Core clock side
+  always @(posedge clk_core) begin
+    cycle++;
+
+    if (!rst_core_n) begin
+      check_forced_outputs("clock edge");
+      if ((vc_idx_valid && vc_idx_ready) || (vc_vec_valid && vc_vec_ready) || (rt_req_valid && rt_req_ready) || (rt_rsp_valid && rt_rsp_ready)) begin
+        bench_error("handshake in a cycle with rst_core_n asserted");
+      end
+      flush_core_state();
+      reset_windows();
+      if (!core_in_reset) begin
+        core_reset_first = cycle;
+      end
+      core_in_reset = 1'b1;
+    end else begin
+      core_in_reset = 1'b0;
+
+      if (vec_stalled && (!vc_vec_valid || vec_held != {vc_vec_slot, vc_vec_beat, vc_vec_error, vc_vec_data})) begin
+        bench_error("vc_vec_valid or its fields changed before vc_vec_ready took the beat");
+      end
+      if (req_stalled && (!rt_req_valid || req_held != {rt_req_node, rt_req_line, rt_req_tag})) begin
+        bench_error("rt_req_valid or its fields changed before rt_req_ready took the request");
+      end
+
+      if (vc_idx_valid && vc_idx_ready) begin
+        record_beat();
+      end
+      if (rt_req_valid && rt_req_ready) begin
+        check_request();
+      end
+      if (rt_rsp_valid && rt_rsp_ready) begin
+        record_response();
+      end
+      if (vc_vec_valid && vc_vec_ready) begin
+        check_vector();
+      end
+
+      cycles_out_of_reset++;
+      if (cycles_out_of_reset >= 17 && !rt_rsp_ready) begin
+        bench_error($sformatf("rt_rsp_ready low %0d cycles after the core reset", cycles_out_of_reset));
+      end
+
+      vec_stalled = vc_vec_valid && !vc_vec_ready;
+      vec_held = {vc_vec_slot, vc_vec_beat, vc_vec_error, vc_vec_data};
+      req_stalled = rt_req_valid && !rt_req_ready;
+      req_held = {rt_req_node, rt_req_line, rt_req_tag};
+    end
+  end
+
+  // Register writes as the model sees them
+  function automatic bit is_window_register(logic [11:0] address);
+    return address >= 12'h100 && address <= 12'h17C && address[1:0] == 2'd0;
+  endfunction
+
+  // A control write may take effect at any time while it is under way, so its version is
+  // a candidate from its setup cycle on, and holds for certain only once it completes.
+  function automatic void open_control_write(logic [11:0] address, logic [31:0] data);
+    int window = int'(address[6:4]);
+    version_t version;
+    version.fields = shadow[window];
+    version.fields.enable = data[0];
+    version.start = cycle;
+    version.finish = cycle;
+    version.maybe = 1'b1;
+    version.unknown = !shadow_known[window];
+    versions[window].push_back(version);
+  endfunction
+
+  // A write pending when the core reset was asserted is either cleared by it or never performed.
+  function automatic void close_write(logic [11:0] address, logic [31:0] data, longint start, bit completed, bit error);
+    int window = int'(address[6:4]);
+    int last = versions[window].size() - 1;
+    window_t changed;
+
+    if (!is_window_register(address) || core_reset_first > start) begin
+      return;
+    end
+
+    if (address[3:2] == 2'd3) begin
+      if (versions[window][last].start != start) begin
+        return;
+      end
+      if (completed && error) begin
+        versions[window].delete(last);
+      end else begin
+        versions[window][last].finish = cycle;
+        versions[window][last].maybe = !completed;
+      end
+      return;
+    end
+
+    if (completed && error) begin
+      return;
+    end
+    changed = shadow[window];
+    case (address[3:2])
+      2'd0: changed.base_line = data[25:0];
+      2'd1: changed.limit = data;
+      default: begin
+        changed.node_base = data[7:0];
+        changed.node_log2 = data[11:8];
+        changed.block_log2 = data[20:16];
+      end
+    endcase
+    if (!completed && changed != shadow[window]) begin
+      shadow_known[window] = 1'b0;
+    end
+    shadow[window] = changed;
+  endfunction
+
+  // Bits outside the fields read as zero
+  function automatic void check_read(logic [11:0] address, logic [31:0] data);
+    int window;
+    int last;
+    logic [31:0] expected;
+    if (address == ADDR_ID) begin
+      if (data != ID_VALUE) begin
+        bench_error($sformatf("ID read %08h", data));
+      end
+      return;
+    end
+    if (address == ADDR_STATUS) begin
+      if (data[31:4] != '0) begin
+        bench_error($sformatf("STATUS read %08h, bits 31:4 must be zero", data));
+      end
+      return;
+    end
+    if (!is_window_register(address) || core_reset_first > apb_open_start) begin
+      return;
+    end
+    window = int'(address[6:4]);
+    last = versions[window].size() - 1;
+    case (address[3:2])
+      2'd0: expected = 32'(shadow[window].base_line);
+      2'd1: expected = shadow[window].limit;
+      2'd2: expected = {11'd0, shadow[window].block_log2, 4'd0, shadow[window].node_log2, shadow[window].node_base};
+      default: expected = 32'(versions[window][last].fields.enable);
+    endcase
+    if (address[3:2] == 2'd3 && (versions[window][last].maybe || versions[window][last].unknown)) begin
+      return;
+    end
+    if (address[3:2] != 2'd3 && !shadow_known[window]) begin
+      return;
+    end
+    if (data != expected) begin
+      bench_error($sformatf("read of %03h gave %08h, expected %08h", address, data, expected));
+    end
+  endfunction
+
+  // The APB outputs are reset through the synchronizer, so they are low from the third
+  // pclk edge after presetn falls.
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges++;
+      if (apb_reset_edges > 3 && (apb_pready || apb_pslverr)) begin
+        bench_error($sformatf("apb_pready %0d apb_pslverr %0d on the pclk edge %0d after presetn fell", apb_pready, apb_pslverr, apb_reset_edges));
+      end
+      if (apb_open && apb_open_write) begin
+        close_write(apb_open_address, apb_open_data, apb_open_start, 1'b0, 1'b0);
+      end
+      apb_open = 1'b0;
+    end else if (apb_psel && !apb_penable && !apb_open) begin
+      apb_reset_edges = 0;
+      apb_open = 1'b1;
+      apb_open_write = apb_pwrite;
+      apb_open_address = apb_paddr;
+      apb_open_data = apb_pwdata;
+      apb_open_start = cycle;
+      if (apb_pwrite && is_window_register(apb_paddr) && apb_paddr[3:2] == 2'd3) begin
+        open_control_write(apb_paddr, apb_pwdata);
+      end
+    end else if (apb_psel && apb_penable && apb_pready && apb_open) begin
+      apb_reset_edges = 0;
+      apb_open = 1'b0;
+      if (apb_open_write) begin
+        close_write(apb_open_address, apb_open_data, apb_open_start, 1'b1, apb_pslverr);
+      end else if (!apb_pslverr) begin
+        check_read(apb_open_address, apb_prdata);
+      end else if (apb_prdata != '0) begin
+        bench_error($sformatf("read of %03h ended with pslverr and data %08h", apb_open_address, apb_prdata));
+      end
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
+  initial begin
+    reset_windows();
+  end
+
+endmodule
