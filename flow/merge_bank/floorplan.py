@@ -1,7 +1,4 @@
-"""Outline, macro places and pin order of merge_bank, from its synthesized netlist.
-
-Run as: openroad -python -exit floorplan.py 1_synth.odb PLAN_DIR
-"""
+"""Outline, macro places and pin order of merge_bank, from its synthesized netlist."""
 
 import math
 import re
@@ -15,9 +12,10 @@ WIDTH = 80.0
 # and M4 pitch 0.048 every 2.16 um.
 X_GRID = 0.432
 Y_GRID = 2.16
-# Rows shorter than 14 um get no tap, so the two line buffers stand apart by
-# twice the row halo in y and never leave a short row between them.
+# Rows shorter than 14 um get no tap. The two line buffers stand 4.32 um apart
+# in y, more than both row halos and a row, so no row is cut by both of them.
 ROW_HALO = 2.0
+LINE_BUFFER_GAP = 2 * Y_GRID
 PIN_MARGIN = 0.5
 # The bottom and top rails need room inside the die for their vias to the
 # straps, so the core stands two rows in from the north and south edges.
@@ -109,7 +107,7 @@ def lanes(block, base, width, count):
 
 def main():
     if len(sys.argv) < 3:
-        raise SystemExit("usage: floorplan.py 1_synth.odb PLAN_DIR")
+        raise SystemExit("usage: openroad -python -exit floorplan.py 1_synth.odb PLAN_DIR")
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -148,7 +146,7 @@ def main():
     ram_width = microns(block, north_ram.getMaster().getWidth())
     ram_height = microns(block, north_ram.getMaster().getHeight())
     north_y = round(snap_down(CORE_MARGIN + height - ram_height, M4_PITCH), 3)
-    east_y = round(north_y - ram_height - 2 * Y_GRID, 3)
+    east_y = round(north_y - ram_height - LINE_BUFFER_GAP, 3)
     east_x = round(width - ram_width, 3)
 
     # Waiter list
