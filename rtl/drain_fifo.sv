@@ -42,7 +42,8 @@ module drain_fifo #(
   logic [WORD-1:0]              next_word;
   logic                         head_full;
   logic                         stored_any;
-  logic                         head_free;
+  logic                         load_early;
+  logic                         load_late;
   logic                         head_load;
   logic                         push;
   logic                         pop;
@@ -53,15 +54,17 @@ module drain_fifo #(
 
   // head
   assign leave = head_full & (!head_pending | grant);
-  assign head_free = !head_full | leave;
 
   // An arriving entry goes straight to the head only when the head and the
   // storage are both empty. Keeping the grant out of this choice keeps the
   // arbitration off the storage clock gates, at the cost of one idle head
-  // cycle when the head empties while only the new entry is waiting.
+  // cycle when the head empties while only the new entry is waiting. The
+  // grant is applied last in the head load, which ends on a clock gate.
   assign push = in_valid & (head_full | stored_any);
-  assign pop = head_free & stored_any;
-  assign head_load = pop | (in_valid & !head_full & !stored_any);
+  assign pop = stored_any & (!head_full | !head_pending | grant);
+  assign load_early = (!head_full & (stored_any | in_valid)) | (head_full & !head_pending & stored_any);
+  assign load_late = head_full & stored_any;
+  assign head_load = load_early | (grant & load_late);
 
   always_comb begin
     oldest_pending = 1'b0;
@@ -89,7 +92,7 @@ module drain_fifo #(
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | !rst_n),
+    .enable      (load_early | !rst_n | (grant & load_late)),
     .test_enable (scan_en),
     .gated_clk   (head_gated_clk)
   );
