@@ -12,7 +12,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(TOP_DONT_USE)' \
   $(if $(TOP_GRADE),GRADE_DIR=$(TOP_GRADE)) $(if $(TOP_BANK_VIEWS),BANK_VIEWS=$(TOP_BANK_VIEWS))
 
-TOP_RTL = $(filter-out rtl/bank_%.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL = $(filter-out rtl/bank_%.sv rtl/merge_bank.sv rtl/ram_64x256.sv rtl/regfile_128x64.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SYNTH_INPUTS = $(TOP_RTL) flow/ferrite_glu/config.mk constraints/ferrite_glu.sdc $(GRADE_OUT)/ferrite_glu.mk
 TOP_FLOORPLAN_INPUTS = flow/ferrite_glu/floorplan.py flow/ferrite_glu/macros.tcl flow/ferrite_glu/pins.tcl \
   flow/ferrite_glu/pdn.tcl flow/ferrite_glu/post_pdn.tcl flow/common/scan_swap.tcl flow/common/flow_checks.tcl
@@ -29,8 +29,6 @@ $(TOP_OUT)/place.sha: FORCE
 	$(call content_hash,$(TOP_PLACE_INPUTS))
 
 # Synthesis
-# The netlist needs only the RTL, so CI can hold it to its constraints before
-# the partition has views. The database step reads the partition's abstract.
 $(TOP_OUT)/netlist.done: $(TOP_OUT)/synth.sha
 	rm -f $(TOP_RESULTS)/1_* $(TOP_RESULTS)/clock_period.txt
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
@@ -50,7 +48,7 @@ top-synth: $(TOP_OUT)/synth.done
 $(TOP_OUT)/floorplan.done: $(TOP_OUT)/synth.done $(TOP_OUT)/floorplan.sha
 	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	mkdir -p $(TOP_OUT)/plan
-	openroad -python -exit -no_init -threads $(NUM_CORES) flow/ferrite_glu/floorplan.py \
+	set -o pipefail; openroad -python -exit -no_init -threads $(NUM_CORES) flow/ferrite_glu/floorplan.py \
 	  $(TOP_RESULTS)/1_synth.odb $(TOP_OUT)/plan 2>&1 | tee $(TOP_OUT)/plan/floorplan.log
 	$(TOP_ORFS) floorplan
 	touch $@
@@ -69,13 +67,29 @@ $(TOP_OUT)/place_gp.done: $(TOP_OUT)/floorplan.done $(TOP_OUT)/place.sha
 top-global-place: $(TOP_OUT)/place_gp.done
 
 # Placement with timing repair
+# The report times the placed top at the aged slow corner alone, in the
+# functional mode, with the partitions by their timing views.
+TOP_GRADE_MK = $(or $(TOP_GRADE),$(GRADE_OUT))/ferrite_glu.mk
+TOP_SLOW_LIBS = $(shell sed -n 's/^export SS_LIB_FILES = //p' $(TOP_GRADE_MK))
+
 $(TOP_OUT)/place.done: $(TOP_OUT)/place_gp.done
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/ferrite_glu_placed.odb
+	$(TOP_ORFS) do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_OUT)/ferrite_glu_placed.odb
+	REPORT_ODB=$(TOP_OUT)/ferrite_glu_placed.odb REPORT_SDC=constraints/ferrite_glu.sdc \
+	  REPORT_OUT=$(TOP_OUT)/place SLOW_LIB_FILES="$(TOP_SLOW_LIBS)" PLATFORM_DIR=$(KIT) \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/common/place_report.tcl > $(TOP_OUT)/place_report.log 2>&1
+	cat $(TOP_OUT)/place/place_report.txt
 	touch $@
 
 .PHONY: top-place
 top-place: $(TOP_OUT)/place.done
+
+# Floorplan and scan targets of the placed top
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_OUT)/place.done
+	openroad -python -exit -no_init scripts/check_floorplan.py ferrite_glu flow/ferrite_glu/config.mk \
+	  $(TOP_OUT)/ferrite_glu_placed.odb
 
 .PHONY: top-clean
 top-clean:

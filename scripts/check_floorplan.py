@@ -254,10 +254,13 @@ def check_layers(report, block, settings, level):
     if layer_number(lowest) > limit:
         problems.append(f"MIN_ROUTING_LAYER is {lowest}")
     for bterm in block.getBTerms():
+        supply = bterm.getSigType() in ("POWER", "GROUND")
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 layer = box.getTechLayer()
-                if layer is not None and layer_number(layer.getName()) > limit:
+                if layer is None or layer_number(layer.getName()) <= limit:
+                    continue
+                if not (supply and layer.getName() in LEVELS[level]["power_only"]):
                     problems.append(f"pin {bterm.getName()} on {layer.getName()}")
     for net in block.getNets():
         supply = net.getSigType() in ("POWER", "GROUND")

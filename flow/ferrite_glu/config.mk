@@ -1,7 +1,7 @@
 # ferrite_glu top level, ORFS configuration
 
-TOP_FLOW := $(PROJECT_ROOT)/flow/ferrite_glu
-COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+export TOP_FLOW := $(PROJECT_ROOT)/flow/ferrite_glu
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 TOP_PLAN := $(WORK_HOME)/plan
 
 export DESIGN_NAME = ferrite_glu
@@ -9,10 +9,11 @@ export DESIGN_NICKNAME = ferrite_glu
 export PLATFORM = asap7
 
 # Design
-# merge_bank is a black box, read for its ports only. Its abstract and
-# Liberty view come from its own run and are needed from the floorplan on.
-export VERILOG_FILES = $(filter-out $(PROJECT_ROOT)/rtl/bank_%.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-export SYNTH_BLACKBOXES = merge_bank
+# merge_bank is a black box given by its own run's abstract and timing view,
+# so neither its RTL nor its SRAM wrappers are read here.
+PARTITION_RTL = $(wildcard $(PROJECT_ROOT)/rtl/bank_*.sv) $(PROJECT_ROOT)/rtl/merge_bank.sv \
+  $(PROJECT_ROOT)/rtl/ram_64x256.sv $(PROJECT_ROOT)/rtl/regfile_128x64.sv
+export VERILOG_FILES = $(filter-out $(PARTITION_RTL),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ferrite_glu.sdc
 export TOP_SDC = $(SDC_FILE)
 export GRADE_DIR = $(PROJECT_ROOT)/build/grade
@@ -24,7 +25,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(GRADE_MACRO_LEFS) $(BANK_VIEWS)/merge_bank.lef
-export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS) $(wildcard $(BANK_VIEWS)/merge_bank_ss.lib)
+export ADDITIONAL_LIBS = $(GRADE_MACRO_LIBS) $(BANK_VIEWS)/merge_bank_ss.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
