@@ -35,8 +35,9 @@ test-bank-flow:
 
 # Constraints of every level before routing
 # The top's synthesis reads the partition as a black box from its timing
-# view, which CI writes from the partition's global placement, in a folder of
-# its own so that no view of a full partition run is touched.
+# view, which CI writes from the partition's global placement, one corner a
+# session, in a folder of its own so that no view of a full partition run is
+# touched.
 CI_ABSTRACT = $(CI_OUT)/bank_abstract
 CI_ABSTRACT_RESULTS = $(CI_ABSTRACT)/results/asap7/merge_bank/base
 CI_VIEWS = $(CI_OUT)/bank_views
@@ -44,9 +45,13 @@ test-early: test-bank-flow
 	rm -rf $(CI_ABSTRACT) $(CI_VIEWS)
 	mkdir -p $(CI_ABSTRACT_RESULTS) $(CI_VIEWS)
 	cp $(BANK_GLOBAL_ODB) $(BANK_RESULTS)/2_floorplan.sdc $(CI_ABSTRACT_RESULTS)/
-	$(BANK_ORFS) WORK_HOME=$(CI_ABSTRACT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
+	for corner in slow typ fast; do \
+	  $(BANK_ORFS) WORK_HOME=$(CI_ABSTRACT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
 	cp $(CI_ABSTRACT_RESULTS)/merge_bank.lef $(CI_VIEWS)/merge_bank.lef
 	cp $(CI_ABSTRACT_RESULTS)/merge_bank_slow.lib $(CI_VIEWS)/merge_bank_ss.lib
+	cp $(CI_ABSTRACT_RESULTS)/merge_bank_typ.lib $(CI_VIEWS)/merge_bank_tt.lib
+	cp $(CI_ABSTRACT_RESULTS)/merge_bank_fast.lib $(CI_VIEWS)/merge_bank_ff.lib
 	$(MAKE) --no-print-directory top-netlist TOP_BANK_VIEWS=$(CI_VIEWS)
 	signoff run signoff/merge_bank.toml --early $(BANK_GLOBAL_ODB) --out $(CI_OUT)/merge_bank_early -j $(NUM_CORES)
 	signoff run signoff/ferrite_glu.toml --early $(TOP_OUT)/ferrite_glu_synth.v --out $(CI_OUT)/ferrite_glu_early -j $(NUM_CORES)
