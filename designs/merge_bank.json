@@ -6,6 +6,7 @@
     "rtl/regfile_128x64.sv",
     "rtl/bank_entry_fifo.sv",
     "rtl/bank_lookup_fifo.sv",
+    "rtl/bank_entry.sv",
     "rtl/bank_lookup.sv",
     "rtl/bank_request_queue.sv",
     "rtl/bank_waiter_queue.sv",
@@ -79,7 +80,10 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/glu_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": null,
   "goal": {

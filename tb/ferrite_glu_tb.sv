@@ -23,7 +23,11 @@ module ferrite_glu_tb;
   localparam int WINDOW_BANK0 = 3;
   localparam int WINDOW_CLOSED = 4;
   localparam int WINDOW_LIMITED = 5;
+  localparam int WINDOW_MODEL = 6;
   localparam int WINDOW_SPARE = 7;
+
+  // Index of the model-checking cases that falls past every limit
+  localparam logic [31:0] OUT_OF_BOUNDS = 32'hFFFF_FFF0;
 
   real core_period = 1.25;
   logic clk_core = 1'b0;
@@ -327,6 +331,35 @@ module ferrite_glu_tb;
     limited = unit_window(26'h030_0000, 8'h33);
     limited.limit = 32'd4096;
     program_window(WINDOW_LIMITED, limited);
+    program_model_window();
+  endtask
+
+  // Window of the model-checking cases: index i is word i % 8 of line i / 8 at node 0,
+  // so line L is in bank L % 4.
+  task automatic program_model_window();
+    window_t window = block_window(26'd0, 8'd0, 4'd0, 5'd31);
+    window.limit = 32'h0000_1000;
+    program_window(WINDOW_MODEL, window);
+  endtask
+
+  // One beat of the model window with the given lanes live and the rest out of bounds
+  function automatic logic [255:0] model_beat(logic [7:0] live, logic [31:0] first_index);
+    logic [255:0] indices;
+    for (int lane = 0; lane < 8; lane++) begin
+      indices[32 * lane +: 32] = live[lane] ? first_index + 32'(lane) : OUT_OF_BOUNDS;
+    end
+    return indices;
+  endfunction
+
+  task automatic push_single_beat(logic [3:0] slot, logic [1:0] beat, logic [255:0] indices);
+    u_core.push_beat(slot, 3'(WINDOW_MODEL), beat, indices);
+  endtask
+
+  // The rest of a gather whose beat 0 was sent alone: every element out of bounds
+  task automatic push_error_beats(logic [3:0] slot);
+    for (int beat = 1; beat < 4; beat++) begin
+      u_core.push_beat(slot, 3'(WINDOW_MODEL), 2'(beat), model_beat(8'h00, 32'd0));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -829,6 +862,7 @@ module ferrite_glu_tb;
     drain("sliding", 4000);
 
     test_completion_order();
+    test_model_cases();
   endtask
 
   // All requests for a line must come within a few cycles of the first, well before its fill
@@ -845,6 +879,69 @@ module ferrite_glu_tb;
         end
       end
     end
+  endtask
+
+  // Counterexamples of the merge models. Case A fills an entry with two lookups a cycle,
+  // case B moves the FULL boundary over every pairing, and case C puts a lookup within six
+  // cycles either side of its line's fill.
+  task automatic test_model_cases();
+    logic [1023:0] indices;
+    logic [255:0] beat_indices;
+    int requests;
+    int line;
+    longint start;
+    longint offset_low = 1000;
+    longint offset_high = -1000;
+
+    // Case A: elements e index e % 8, all in line 0
+    u_scoreboard.clear_logs();
+    for (int element = 0; element < 32; element++) begin
+      indices[32 * element +: 32] = 32'(element % 8);
+    end
+    u_core.push_gather(4'd0, 3'(WINDOW_MODEL), indices);
+    drain("model case A", 1000);
+    requests = u_scoreboard.requests_for(line_key(8'd0, 26'd0));
+    if (requests < (32 + ENTRY_CAPACITY - 1) / ENTRY_CAPACITY || requests > (32 + FULL_WAITERS - 1) / FULL_WAITERS) begin
+      bench_error($sformatf("model case A: %0d requests for line 0", requests));
+    end
+
+    // Case B: the first n elements in line 0, n = 1 to 32
+    for (int count = 1; count <= 32; count++) begin
+      for (int element = 0; element < 32; element++) begin
+        indices[32 * element +: 32] = (element < count) ? 32'(element % 8) : OUT_OF_BOUNDS;
+      end
+      u_core.push_gather(4'((count - 1) % 16), 3'(WINDOW_MODEL), indices);
+    end
+    drain("model case B", 4000);
+
+    // Case C: gather B looks up line L near the fill of gather A's request for it
+    line = 16;
+    for (int hits = 1; hits <= 2; hits++) begin
+      for (int bank = 0; bank <= 2; bank += 2) begin
+        for (int delay = 0; delay <= 12; delay++) begin
+          line = 4 * (line / 4 + 1) + bank;
+          push_single_beat(4'd0, 2'd0, model_beat(8'h01, 32'(8 * line)));
+          wait_handshake();
+          start = u_core.last_handshake_cycle;
+          push_error_beats(4'd0);
+          while (u_core.cycle < start + 89 + longint'(delay) - 1) begin
+            @(posedge clk_core);
+          end
+          beat_indices = model_beat((hits == 2) ? 8'h03 : 8'h01, 32'(8 * line + 1));
+          push_single_beat(4'd1, 2'd0, beat_indices);
+          wait_handshake();
+          if (u_core.last_handshake_cycle - start < offset_low) begin
+            offset_low = u_core.last_handshake_cycle - start;
+          end
+          if (u_core.last_handshake_cycle - start > offset_high) begin
+            offset_high = u_core.last_handshake_cycle - start;
+          end
+          push_error_beats(4'd1);
+          drain("model case C", 1000);
+        end
+      end
+    end
+    $display("model case C: second beat %0d to %0d cycles after the first", offset_low, offset_high);
   endtask
 
   // Slots whose indices are all errors complete without any response, in the order in
@@ -951,6 +1048,20 @@ module ferrite_glu_tb;
     u_apb.write_ok(ADDR_STATUS, 32'hF);
     expect_status(4'h0, "STATUS cleared");
 
+    model_case_reset();
+
+    // Out-of-range strays during full traffic, one for each bank
+    feed_number = 0;
+    start_feeding(PATTERN_INTERLEAVED);
+    for (int bank = 0; bank < 4; bank++) begin
+      core_cycles(150);
+      u_router.inject({2'(bank), 6'($urandom_range(63, ENTRIES))}, {16{32'hA5A5_5A5A}});
+    end
+    stop_feeding();
+    drain("out-of-range strays in traffic", 4000);
+    expect_status(4'hF, "out-of-range strays in traffic");
+    u_apb.write_ok(ADDR_STATUS, 32'hF);
+
     // Reset in a cycle with a handshake pending on every link
     feed_number = 0;
     start_feeding(PATTERN_INTERLEAVED);
@@ -980,6 +1091,39 @@ module ferrite_glu_tb;
     stop_feeding();
     drain("traffic after reset with handshakes pending", 4000);
     expect_status(4'h0, "end of core reset run");
+  endtask
+
+  // Model case D: a core reset 20 cycles after a beat whose request is outstanding, and
+  // that request's old response sent again 5 cycles after the release. It must find its
+  // entry free, be dropped and set STATUS bit 0, and a new gather to a line of the same
+  // bank must return its own data.
+  task automatic model_case_reset();
+    logic [7:0] tag;
+    longint start;
+
+    drain_requests();
+    u_scoreboard.clear_logs();
+    push_single_beat(4'd0, 2'd0, model_beat(8'h01, 32'd0));
+    wait_handshake();
+    start = u_core.last_handshake_cycle;
+    push_error_beats(4'd0);
+    while (u_core.cycle < start + 20) begin
+      @(posedge clk_core);
+    end
+    if (u_scoreboard.request_log.size() != 1 || u_router.outstanding.size() != 1) begin
+      bench_error($sformatf("model case D: %0d requests made and %0d outstanding at the reset", u_scoreboard.request_log.size(), u_router.outstanding.size()));
+    end
+    tag = u_scoreboard.request_log[0].tag;
+    core_reset_pulse(CORE_RESET_CYCLES);
+    core_cycles(5);
+    u_router.inject(tag, line_data(8'd0, 26'd0));
+    settle_after_core_reset();
+    expect_status(4'(1 << tag[7:6]), "model case D, old response after the reset");
+    u_apb.write_ok(ADDR_STATUS, 32'hF);
+    program_directed_windows();
+    push_single_beat(4'd0, 2'd0, model_beat(8'h01, 32'd32));
+    push_error_beats(4'd0);
+    drain("model case D", 1000);
   endtask
 
   // A gather and an APB write offered in the first cycle after rst_core_n is released.
