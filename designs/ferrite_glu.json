@@ -9,6 +9,7 @@
     "rtl/bank_entry_fifo.sv",
     "rtl/bank_lookup_fifo.sv",
     "rtl/bank_entry.sv",
+    "rtl/bank_free_pick.sv",
     "rtl/bank_lookup.sv",
     "rtl/bank_request_queue.sv",
     "rtl/bank_waiter_queue.sv",

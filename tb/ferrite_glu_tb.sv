@@ -1,6 +1,4 @@
-// Top-level testbench of ferrite_glu. One run per +test, each ending in BENCH PASS or BENCH FAIL.
-// The core, router and APB models drive the ports, and the scoreboard checks every beat,
-// request and register access against its own model of the unit.
+// Top-level testbench of ferrite_glu
 module ferrite_glu_tb;
   import glu_tb_pkg::*;
 
@@ -217,7 +215,6 @@ module ferrite_glu_tb;
     $finish;
   endtask
 
-  //--------------------------------------------------------------------------
   // Resets and waiting
 
   task automatic core_cycles(int count);
@@ -285,7 +282,6 @@ module ferrite_glu_tb;
     bench_error($sformatf("%s: not drained after %0d cycles (%0d beats queued, %0d beats in flight, %0d responses due)", where, limit, u_core.pending(), u_scoreboard.live_beats(), u_router.pending()));
   endtask
 
-  //--------------------------------------------------------------------------
   // Registers
 
   function automatic logic [31:0] node_word(window_t window);
@@ -362,7 +358,6 @@ module ferrite_glu_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Gathers
 
   // Four distinct words of each of eight lines, one word per beat
@@ -581,7 +576,6 @@ module ferrite_glu_tb;
     rate = 8.0 * real'(u_core.beats_accepted - first_beats) / real'(u_core.cycle - first_cycle);
   endtask
 
-  //--------------------------------------------------------------------------
   // Runs
 
   // Sustained workload: four indices per line, router at 90 cycles
@@ -795,7 +789,7 @@ module ferrite_glu_tb;
     drain("carries", 3000);
   endtask
 
-  // Merging: a full waiter list, overlapping and equal gathers, and slots that complete together
+  // Merging: a full waiter list, equal and overlapping gathers, the model cases and the output order
   task automatic test_merge();
     logic [1023:0] indices;
     logic [33:0] key;
@@ -1154,7 +1148,6 @@ module ferrite_glu_tb;
     u_apb.read_ok(window_address(WINDOW_SPARE, 0), value);
   endtask
 
-  //--------------------------------------------------------------------------
   // APB and reset runs
 
   // Register map basics
@@ -1460,8 +1453,7 @@ module ferrite_glu_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
-
+  // Run selection
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

@@ -1,6 +1,4 @@
-// Watches every port of ferrite_glu and checks it against the bench's own model of the unit.
-// Window fields are tracked as versions, one for each write of a control word, so a beat can be
-// checked against every version that may have been in force when it passed address generation.
+// Port monitor and reference model of ferrite_glu
 module scoreboard
   import glu_tb_pkg::*;
 (
@@ -61,7 +59,8 @@ module scoreboard
   longint core_reset_first = -1;
   bit core_in_reset = 1'b0;
 
-  // Window state
+  // Window fields are kept as versions, one for each control write, because a beat may use
+  // any version that was in force while it passed address generation.
   version_t versions [8][$];
   window_t shadow [8];
   bit shadow_known [8];
