@@ -1,7 +1,7 @@
 // Drain engine: sends every waiter of a filled entry its word of the line, then frees the entry.
 // Filled entries are taken in fill order, each once the waiter queue holds none of its pairs.
 // Each step reads one waiter word and the entry's line buffer row, and the output register takes both words a cycle later.
-// The unpaired waiter goes last, from the entry's own flops, and the step that sends it frees the entry.
+// The unpaired waiter goes last, from the entry's own flops, and the entry is freed after the last step.
 module bank_drain #(
   parameter int ENTRIES = 32,
   parameter int DRAIN_DEPTH = 12,
@@ -9,28 +9,28 @@ module bank_drain #(
   localparam int WORDS_PER_ENTRY = 128 / ENTRIES,
   localparam int COUNT_BITS = $clog2(2 * WORDS_PER_ENTRY + 2)
 ) (
-  input  logic                             clk,
-  input  logic                             reset,
-  input  logic                             scan_en,
-  input  logic                             fill_valid,
-  input  logic [ENTRY_BITS-1:0]            fill_entry,
-  input  logic                             line_busy,
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic                               scan_en,
+  input  logic                               fill_valid,
+  input  logic [ENTRY_BITS-1:0]              fill_entry,
+  input  logic                               line_busy,
   input  logic [ENTRIES-1:0][COUNT_BITS-1:0] entry_count,
-  input  logic [ENTRIES-1:0][11:0]         entry_unpaired,
-  output logic [ENTRY_BITS-1:0]            query_entry,
-  input  logic                             query_pending,
-  output logic [ENTRIES-1:0]               release_entry,
-  output logic                             waiter_read,
-  output logic [6:0]                       waiter_address,
-  input  logic [23:0]                      waiter_pair,
-  output logic                             line_read,
-  output logic [5:0]                       line_row,
-  input  logic [511:0]                     line_data,
-  input  logic                             pin_credit,
-  output logic [1:0]                       pin_valid,
-  output logic [127:0]                     pin_data,
-  output logic [7:0]                       pin_slot,
-  output logic [9:0]                       pin_element
+  input  logic [ENTRIES-1:0][11:0]           entry_unpaired,
+  output logic [ENTRY_BITS-1:0]              query_entry,
+  input  logic                               query_pending,
+  output logic [ENTRIES-1:0]                 release_entry,
+  output logic                               waiter_read,
+  output logic [6:0]                         waiter_address,
+  input  logic [23:0]                        waiter_pair,
+  output logic                               line_read,
+  output logic [5:0]                         line_row,
+  input  logic [511:0]                       line_data,
+  input  logic                               pin_credit,
+  output logic [1:0]                         pin_valid,
+  output logic [127:0]                       pin_data,
+  output logic [7:0]                         pin_slot,
+  output logic [9:0]                         pin_element
 );
 
   localparam int STEP_BITS = COUNT_BITS - 1;
@@ -133,8 +133,15 @@ module bank_drain #(
   assign line_read = issue;
   assign line_row = 6'(current_entry);
 
+  // The release is registered, so the entry turns FREE one cycle after its last step and the free picks start from a register.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_release
-    assign release_entry[entry] = issue && final_step && current_entry == ENTRY_BITS'(entry);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        release_entry[entry] <= 1'b0;
+      end else begin
+        release_entry[entry] <= issue && final_step && current_entry == ENTRY_BITS'(entry);
+      end
+    end
   end
 
   // read stage

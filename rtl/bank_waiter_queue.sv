@@ -1,6 +1,6 @@
 // Waiter write queue: takes up to two waiter pairs a cycle and writes one word of the waiter list a cycle.
 // Pairs land in two input registers first and move into the queue in the next cycle, so that the lookup cycle ends at a register.
-// The room flags count the input registers as taken, and the drain asks whether an entry still has a pair anywhere in here.
+// Room means two free places, counting the input registers as taken, and the drain asks whether an entry still has a pair anywhere in here.
 module bank_waiter_queue #(
   parameter int ENTRIES = 32,
   localparam int ENTRY_BITS = $clog2(ENTRIES),
@@ -14,8 +14,7 @@ module bank_waiter_queue #(
   input  logic [1:0][23:0]           pair_waiters,
   input  logic [1:0][ENTRY_BITS-1:0] pair_entry,
   input  logic [1:0][INDEX_BITS-1:0] pair_index,
-  output logic                       room_one,
-  output logic                       room_two,
+  output logic                       room,
   input  logic [ENTRY_BITS-1:0]      query_entry,
   output logic                       query_pending,
   output logic                       write_enable,
@@ -43,6 +42,7 @@ module bank_waiter_queue #(
   logic                            move_any;
   logic                            move_both;
 
+  logic [DEPTH+1:0]          places;
   logic [OCCUPANCY_BITS-1:0] occupancy;
   logic [ITEM_BITS-1:0]      head_item;
   logic [23:0]               head_waiters;
@@ -130,16 +130,17 @@ module bank_waiter_queue #(
     end
   end
 
-  // room for new pairs
+  // room for two new pairs
+  assign places = {slot_valid, staged_valid};
+
   always_comb begin
-    occupancy = OCCUPANCY_BITS'(staged_valid[0]) + OCCUPANCY_BITS'(staged_valid[1]);
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      occupancy = occupancy + OCCUPANCY_BITS'(slot_valid[slot]);
+    occupancy = '0;
+    for (int place = 0; place < DEPTH + 2; place++) begin
+      occupancy = occupancy + OCCUPANCY_BITS'(places[place]);
     end
   end
 
-  assign room_one = (occupancy <= OCCUPANCY_BITS'(DEPTH - 1));
-  assign room_two = (occupancy <= OCCUPANCY_BITS'(DEPTH - 2));
+  assign room = (occupancy <= OCCUPANCY_BITS'(DEPTH - 2));
 
   // waiter list write
   assign head_item = slot_item[read_pointer];
