@@ -136,9 +136,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$apb -max $apb_scan [get_ports presetn]
   set_input_delay {*}$apb -min 0 [get_ports presetn]
 } else {
-  # Both resets are asserted asynchronously and reach only their sync_2ff
-  # chains and the gates that hold the port handshakes inactive. The bound
-  # keeps that wire within one core period, and hold has no meaning for it.
+  # Both resets are asserted asynchronously. presetn reaches only its
+  # sync_2ff, and rst_core_n also the gates that hold the core and router
+  # handshakes inactive. The bound keeps those wires within one core period,
+  # and hold has no meaning for them.
   set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
   set_false_path -hold -from [get_ports {rst_core_n presetn}]
 }
