@@ -133,7 +133,7 @@ module bank_drain #(
   assign line_read = issue;
   assign line_row = 6'(current_entry);
 
-  // The release is registered, so the entry turns FREE one cycle after its last step and the free picks start from a register.
+  // The release is registered to let the free picks start from a register. The entry turns FREE one cycle after its last step.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_release
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -73,7 +73,7 @@ module bank_lookup #(
   logic [ENTRIES-1:0] add1;
 
   // free entry picks
-  // The picks for the next cycle are made for none, one and two allocations in this cycle, so the late allocate decision only selects.
+  // The picks for the next cycle are made for none, one and two allocations in this cycle, and the late allocate decision only selects among them.
   // Allocations always take the lowest pick first and then the second.
   assign candidate[0] = free | release_entry;
   assign candidate[1] = (free & ~lowest) | release_entry;
@@ -162,14 +162,14 @@ module bank_lookup #(
   assign go0 = head_valid[0] && queue_room && (hit[0] || any_free);
   assign allocate0 = go0 && !hit[0];
 
-  // Port 1 on port 0's line follows port 0, so a line never gets two entries in one cycle.
+  // Port 1 on port 0's line follows port 0 to keep a line from getting two entries in one cycle.
   assign port1_space = allocate0 ? two_free : any_free;
   assign go1 = head_valid[1] && (same_line ? go0 : queue_room && (hit[1] || port1_space));
   assign allocate1 = go1 && !same_line && !hit[1];
 
   assign head_done = {go1, go0};
 
-  // The allocation cases are decoded once, so each entry only combines them with its own picks.
+  // The allocation cases are decoded once, and each entry only combines them with its own picks.
   assign lowest_to_port0 = allocate0;
   assign lowest_to_port1 = allocate1 && !allocate0;
   assign second_to_port1 = allocate0 && allocate1;
@@ -179,7 +179,7 @@ module bank_lookup #(
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     assign allocate[entry] = (lowest[entry] && (lowest_to_port0 || lowest_to_port1)) || (second[entry] && second_to_port1);
 
-    // A hit goes ahead whenever the queue has room, so the join terms skip the port decisions.
+    // The join terms test the queue room directly, because a hit goes ahead whenever the queue has room.
     assign add0[entry] = (head_valid[0] && queue_room && match[0][entry]) || (lowest[entry] && lowest_to_port0);
     assign add1[entry] = (head_valid[1] && queue_room && match[1][entry]) || (lowest[entry] && (lowest_to_port1 || port1_joins_lowest))
                          || (second[entry] && second_to_port1);

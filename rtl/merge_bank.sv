@@ -92,7 +92,7 @@ module merge_bank #(
 
   assign reset = !reset_pin;
 
-  // Scan chains are stitched in the flow, so the RTL leaves them open.
+  // The scan chains are stitched in the flow.
   assign scan_out = '0;
 
   // lookup receive FIFOs
