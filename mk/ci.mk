@@ -29,8 +29,11 @@ test-model:
 # the recipes below, where every variable is known.
 
 # Partition flow through global placement, and its health
-test-bank-flow:
+.PHONY: ci-bank-place
+ci-bank-place:
 	$(MAKE) --no-print-directory bank-global-place
+
+test-bank-flow: ci-bank-place
 	CHECK_DB=$(BANK_GLOBAL_ODB) CHECK_LOGS=$(BANK_LOGS) openroad -exit -no_init scripts/check_flow.tcl
 
 # Constraints of every level before routing
@@ -41,7 +44,7 @@ test-bank-flow:
 CI_ABSTRACT = $(CI_OUT)/bank_abstract
 CI_ABSTRACT_RESULTS = $(CI_ABSTRACT)/results/asap7/merge_bank/base
 CI_VIEWS = $(CI_OUT)/bank_views
-test-early: test-bank-flow
+test-early: ci-bank-place
 	rm -rf $(CI_ABSTRACT) $(CI_VIEWS)
 	mkdir -p $(CI_ABSTRACT_RESULTS) $(CI_VIEWS)
 	cp $(BANK_GLOBAL_ODB) $(BANK_RESULTS)/2_floorplan.sdc $(CI_ABSTRACT_RESULTS)/
@@ -57,14 +60,14 @@ test-early: test-bank-flow
 	signoff run signoff/ferrite_glu.toml --early $(TOP_OUT)/ferrite_glu_synth.v --out $(CI_OUT)/ferrite_glu_early -j $(NUM_CORES)
 
 # Floorplan and scan targets of the placed partition
-test-floorplan: test-bank-flow
+test-floorplan: ci-bank-place
 	openroad -python -exit -no_init scripts/check_floorplan.py merge_bank flow/merge_bank/config.mk \
 	  $(BANK_GLOBAL_ODB) $(BANK_START_ODB)
 
 # The floorplan check, seen to fail on a copy of the partition with one
 # fault planted for each of its items
 .PHONY: test-floorplan-faults
-test-floorplan-faults: test-bank-flow
+test-floorplan-faults: ci-bank-place
 	openroad -python -exit -no_init tests/cases/floorplan_faults.py $(BANK_GLOBAL_ODB) $(BANK_START_ODB) \
 	  flow/merge_bank/config.mk $(CI_OUT)/floorplan_faults
 	openroad -python -exit -no_init scripts/check_floorplan.py merge_bank $(CI_OUT)/floorplan_faults/config.mk \

@@ -8,7 +8,7 @@ from pathlib import Path
 
 import odb
 
-# Targets of the plan
+# Figures of the plan
 ASPECT = 2.0
 BITS_PER_UM = 25.0
 CHANNEL = 10.0
@@ -130,16 +130,15 @@ def main():
     row_width = 4 * bank_width + 3 * CHANNEL
 
     # West and east regions
-    area_west = logic_area * counts["west"] / len(registers) / LOGIC_DENSITY
-    area_east = logic_area * counts["east"] / len(registers) / LOGIC_DENSITY
     # Each region gets its logic at the target density, the west one the lane
     # store too, and the slack is split evenly between them.
+    area_west = logic_area * counts["west"] / len(registers) / LOGIC_DENSITY
+    area_east = logic_area * counts["east"] / len(registers) / LOGIC_DENSITY
     lane_width = 2 * EDGE_CHANNEL + LANE_COLUMNS * sram_width
     lane_area = LANE_BANKS * (sram_width + 2 * HALO) * (sram_height + HALO)
     free = core_width - row_width
     west_need = max(lane_width, (area_west + lane_area) / core_height)
     east_need = area_east / core_height
-    print(f"registers by region: {counts}, logic area {logic_area:.0f} um2, west {area_west:.0f} um2, east {area_east:.0f} um2")
     if west_need + east_need + 4 * HALO > free:
         fail(f"the west and east regions need {west_need:.1f} and {east_need:.1f} um of the {free:.1f} um beside the partitions")
     west_width = west_need + (free - west_need - east_need) / 2
