@@ -21,6 +21,7 @@ module core_model
   longint cycle = 0;
   longint beats_accepted = 0;
   longint last_handshake_cycle = -1;
+  longint handshake_cycles [$];
   longint vectors_taken = 0;
 
   // Percent of cycles in which a waiting beat is offered, and vc_vec_ready is high
@@ -72,6 +73,7 @@ module core_model
         void'(queue.pop_front());
         beats_accepted++;
         last_handshake_cycle = cycle;
+        handshake_cycles.push_back(cycle);
       end
       if (vc_vec_valid && vc_vec_ready) begin
         vectors_taken++;

@@ -600,6 +600,7 @@ module ferrite_glu_tb;
     int fresh = 1;
     int first_live;
     int requests_before;
+    int beats_before;
     logic [255:0] indices;
     logic [2:0] window;
 
@@ -625,9 +626,10 @@ module ferrite_glu_tb;
 
         drain_requests();
         requests_before = u_router.request_cycles.size();
+        beats_before = u_core.handshake_cycles.size();
         u_core.push_beat(4'(gather), window, 2'(beat), indices);
         wait_handshake();
-        wait_first_request(requests_before, latency);
+        wait_first_request(beats_before, requests_before, latency);
         beats++;
         if (latency > worst) begin
           worst = latency;
@@ -661,11 +663,12 @@ module ferrite_glu_tb;
     bench_error("index beat not accepted in 1000 cycles");
   endtask
 
-  task automatic wait_first_request(input int position, output int latency);
+  // Cycles from the handshake of beat number beat to the request number position
+  task automatic wait_first_request(input int beat, input int position, output int latency);
     for (int count = 0; count < 200; count++) begin
       @(posedge clk_core);
-      if (u_router.request_cycles.size() > position) begin
-        latency = int'(u_router.request_cycles[position] - u_core.last_handshake_cycle);
+      if (u_router.request_cycles.size() > position && u_core.handshake_cycles.size() > beat) begin
+        latency = int'(u_router.request_cycles[position] - u_core.handshake_cycles[beat]);
         return;
       end
     end
@@ -697,6 +700,7 @@ module ferrite_glu_tb;
     real rate;
     int latency;
     int requests_before;
+    int beats_before;
 
     program_directed_windows();
 
@@ -715,9 +719,10 @@ module ferrite_glu_tb;
     // Burst to bank 0, first beat on an idle unit
     drain_requests();
     requests_before = u_router.request_cycles.size();
+    beats_before = u_core.handshake_cycles.size();
     feed_number = 0;
     start_feeding(PATTERN_SINGLE_BANK);
-    wait_first_request(requests_before, latency);
+    wait_first_request(beats_before, requests_before, latency);
     $display("single bank: first request %0d cycles after the first beat", latency);
     if (latency > 11) begin
       bench_error($sformatf("first request of a burst to one bank came after %0d cycles, bound 11", latency));
@@ -731,7 +736,30 @@ module ferrite_glu_tb;
     end
     drain("single bank", 4000);
 
+    test_entry_exhaustion();
     test_carries();
+  endtask
+
+  // Sixty-four lines of bank 0 with eight indices each while the router holds every
+  // response. The bank must use all its entries, each one FULL, and then wait for a
+  // free entry without losing or repeating an index.
+  task automatic test_entry_exhaustion();
+    int requests;
+
+    drain_requests();
+    u_scoreboard.clear_logs();
+    u_router.hold_responses = 1'b1;
+    for (int gather = 0; gather < 16; gather++) begin
+      u_core.push_gather(4'(gather), 3'(WINDOW_BANK0), single_bank_gather(1000 + gather));
+    end
+    core_cycles(300);
+    requests = u_scoreboard.request_log.size();
+    $display("entry exhaustion: %0d requests with every response held", requests);
+    if (requests != ENTRIES) begin
+      bench_error($sformatf("bank 0 with every response held made %0d requests, expected one for each of its %0d entries", requests, ENTRIES));
+    end
+    u_router.hold_responses = 1'b0;
+    drain("entry exhaustion", 4000);
   endtask
 
   // Address and node sums at their limits
