@@ -3,7 +3,7 @@
 // A response fills the entry's row of the line buffer, and the drain then sends every waiter its 64-bit word, two words a cycle.
 // Every port except the clock and the scan controls is registered next to its pin, and the scan chains are stitched in the flow.
 module merge_bank #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 28
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -2,7 +2,7 @@
 package glu_tb_pkg;
 
   // Must follow ENTRIES in merge_bank.sv
-  localparam int ENTRIES = 32;
+  localparam int ENTRIES = 28;
   localparam int WAITER_WORDS = 128 / ENTRIES;
   localparam int FULL_WAITERS = 2 * WAITER_WORDS;
   localparam int ENTRY_CAPACITY = FULL_WAITERS + 1;
