@@ -13,7 +13,7 @@ FOUR_STATE_ELABORATE ?=
 FOUR_STATE_ELABORATED = $(foreach module,$(FOUR_STATE_ELABORATE),$(OWN_OUT)/elaborated/$(module).sv)
 FOUR_STATE_STANDINS = $(FOUR_STATE_REPLACE) $(FOUR_STATE_ELABORATED)
 FOUR_STATE_RTL = $(filter-out $(addprefix rtl/,$(notdir $(FOUR_STATE_STANDINS))),$(wildcard rtl/*.sv)) $(FOUR_STATE_STANDINS)
-FOUR_STATE_SOURCES = $(FOUR_STATE_RTL) $(wildcard rtl/macro_models/*.sv) scripts/four_state_icg.sv scripts/four_state_tb.sv
+FOUR_STATE_SOURCES = $(FOUR_STATE_RTL) $(wildcard rtl/macro_models/*.sv) scripts/icg_model.sv scripts/four_state_tb.sv
 
 .PHONY: four-state four-state-fault
 four-state: $(FOUR_STATE_ELABORATED)
@@ -30,7 +30,7 @@ four-state: $(FOUR_STATE_ELABORATED)
 	  [ $$status -eq 0 ] || echo "FOUR-STATE FAIL: vvp ended with status $$status"; \
 	  [ $$status -eq 0 ] && [ "$${verdict%%:*}" = "FOUR-STATE PASS" ]
 
-ELABORATE_SOURCES = $(wildcard rtl/*.sv) $(wildcard rtl/macro_models/*.sv) scripts/four_state_icg.sv
+ELABORATE_SOURCES = $(wildcard rtl/*.sv) $(wildcard rtl/macro_models/*.sv) scripts/icg_model.sv
 $(OWN_OUT)/elaborated/%.sv: rtl/%.sv FORCE
 	@mkdir -p $(dir $@)
 	yosys -q -l $@.log -p 'read_slang --top $* $(ELABORATE_SOURCES); hierarchy -top $*; proc; opt_clean; write_verilog -noattr $@' > /dev/null
@@ -48,3 +48,69 @@ four-state-fault:
 	@grep -q '^FOUR-STATE FAIL: [1-9][0-9]* unknown samples' $(FOUR_STATE_FAULT_OUT)/sim/run.log \
 	  || { echo "four-state-fault: the check did not find the planted fault"; exit 1; }
 	@echo "four-state-fault: the check failed on the planted fault, as it must"
+
+# Scan shift through every chain
+# A level passes its netlists, its stitch reports with the port offset of
+# each, and its clocks. Cell functions come from the level's typical Liberty,
+# the SRAMs from their models and the clock gates from our own model.
+
+# $(call write_netlist,ODB,VERILOG)
+define write_netlist
+	NETLIST_ODB=$(1) NETLIST_OUT=$(2) openroad -no_init -exit -threads 2 scripts/write_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -5 $(2).log; exit 1; }
+endef
+
+# $(call cell_models,OUT,GRADE_MK)
+define cell_models
+	@test -f $(2) || { echo "SCAN-SHIFT FAIL: no grade setup $(2)"; exit 1; }
+	yosys -q -l $(1)/cells.log -p '$(foreach lib,$(shell sed -n 's/^export TT_LIB_FILES = //p' $(2) | tr ' ' '\n' | grep -v /fake),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(1)/cells.v' > /dev/null
+endef
+
+# $(call scan_shift,OUT,TOP,NETLISTS,REPORTS,CLOCKS)
+scan_shift = timeout 1800 python3 scripts/scan_shift.py --top $(2) $(addprefix --netlist ,$(3)) $(addprefix --report ,$(4)) \
+  --models $(1)/cells.v $(addprefix --models ,$(wildcard rtl/macro_models/*.sv)) --clock-gate-model scripts/icg_model.sv \
+  $(addprefix --clock ,$(5)) --hold scan_en=1 --hold scan_mode=1 --out $(1)
+
+SCAN_BANK_ODB ?= $(BANK_OUT)/merge_bank_placed.odb
+SCAN_BANK_REPORT ?= $(BANK_RESULTS)/scan_chains.txt
+SCAN_BANK_OUT ?= $(OWN_OUT)/scan_bank
+
+.PHONY: scan-shift-bank scan-shift-bank-fault scan-shift-top
+scan-shift-bank:
+	rm -rf $(SCAN_BANK_OUT)
+	mkdir -p $(SCAN_BANK_OUT)
+	$(call write_netlist,$(SCAN_BANK_ODB),$(SCAN_BANK_OUT)/merge_bank.v)
+	$(call cell_models,$(SCAN_BANK_OUT),$(GRADE_OUT)/merge_bank.mk)
+	$(call scan_shift,$(SCAN_BANK_OUT),merge_bank,$(SCAN_BANK_OUT)/merge_bank.v,$(SCAN_BANK_REPORT),clk_core)
+
+# The same shift on a copy of the partition netlist in which two flops of
+# chains 2 and 5 have swapped scan inputs. Exactly those two chains must fail.
+SCAN_FAULT_OUT = $(OWN_OUT)/scan_bank_fault
+scan-shift-bank-fault:
+	rm -rf $(SCAN_FAULT_OUT)
+	mkdir -p $(SCAN_FAULT_OUT)
+	$(call write_netlist,$(SCAN_BANK_ODB),$(SCAN_FAULT_OUT)/merge_bank_good.v)
+	python3 tests/cases/scan_swap_fault.py $(SCAN_FAULT_OUT)/merge_bank_good.v $(SCAN_BANK_REPORT) $(SCAN_FAULT_OUT)/merge_bank.v
+	$(call cell_models,$(SCAN_FAULT_OUT),$(GRADE_OUT)/merge_bank.mk)
+	! $(call scan_shift,$(SCAN_FAULT_OUT),merge_bank,$(SCAN_FAULT_OUT)/merge_bank.v,$(SCAN_BANK_REPORT),clk_core) \
+	  > $(SCAN_FAULT_OUT)/check.log
+	cat $(SCAN_FAULT_OUT)/check.log
+	grep -qE '^ +2 .*reaches scan_out\[5\].*pattern never arrives' $(SCAN_FAULT_OUT)/check.log
+	grep -qE '^ +5 .*reaches scan_out\[2\].*pattern never arrives' $(SCAN_FAULT_OUT)/check.log
+	grep -q '^SCAN-SHIFT FAIL: 14 of 16 chains' $(SCAN_FAULT_OUT)/check.log
+	@echo "scan-shift-bank-fault: the check failed on chains 2 and 5 alone, as it must"
+
+# The top's chains 0 to 63 run through the partitions, 16 in each, and its
+# own chains start at scan_in[64].
+SCAN_TOP_ODB ?= $(TOP_OUT)/ferrite_glu_placed.odb
+SCAN_TOP_REPORT ?= $(TOP_RESULTS)/scan_chains.txt
+SCAN_TOP_BANK_ODB ?= $(SCAN_BANK_ODB)
+SCAN_TOP_OUT ?= $(OWN_OUT)/scan_top
+scan-shift-top:
+	rm -rf $(SCAN_TOP_OUT)
+	mkdir -p $(SCAN_TOP_OUT)
+	$(call write_netlist,$(SCAN_TOP_ODB),$(SCAN_TOP_OUT)/ferrite_glu.v)
+	$(call write_netlist,$(SCAN_TOP_BANK_ODB),$(SCAN_TOP_OUT)/merge_bank.v)
+	$(call cell_models,$(SCAN_TOP_OUT),$(GRADE_OUT)/ferrite_glu.mk)
+	$(call scan_shift,$(SCAN_TOP_OUT),ferrite_glu,$(SCAN_TOP_OUT)/ferrite_glu.v $(SCAN_TOP_OUT)/merge_bank.v,\
+	  $(foreach offset,0 16 32 48,$(SCAN_BANK_REPORT):$(offset)) $(SCAN_TOP_REPORT),clk_core pclk)

@@ -1,4 +1,4 @@
-// Behavioural clock gate for the four-state simulation
+// Behavioural model of the kit clock gate for the own simulations
 module ICGx1_ASAP7_75t_R (
   input  wire CLK,
   input  wire ENA,
