@@ -740,17 +740,29 @@ module ferrite_glu_tb;
     test_carries();
   endtask
 
-  // Sixty-four lines of bank 0 with eight indices each while the router holds every
-  // response. The bank must use all its entries, each one FULL, and then wait for a
-  // free entry without losing or repeating an index.
+  // Forty-eight lines of bank 0, twelve or eight indices each, while the router holds
+  // every response. The bank must use all its entries, fill them to FULL, and then wait
+  // for a free entry without losing or repeating an index.
+  function automatic logic [1023:0] exhaustion_gather(int number);
+    logic [1023:0] indices;
+    int line;
+    for (int element = 0; element < 32; element++) begin
+      line = 4 * (3 * number + ((element < 12) ? 0 : (element < 24) ? 1 : 2));
+      indices[32 * element +: 32] = 32'(8 * line + element % 8);
+    end
+    return indices;
+  endfunction
+
   task automatic test_entry_exhaustion();
     int requests;
+    int line;
+    int expected;
 
     drain_requests();
     u_scoreboard.clear_logs();
     u_router.hold_responses = 1'b1;
     for (int gather = 0; gather < 16; gather++) begin
-      u_core.push_gather(4'(gather), 3'(WINDOW_BANK0), single_bank_gather(1000 + gather));
+      u_core.push_gather(4'(gather), 3'(WINDOW_BANK0), exhaustion_gather(1000 + gather));
     end
     core_cycles(300);
     requests = u_scoreboard.request_log.size();
@@ -760,6 +772,15 @@ module ferrite_glu_tb;
     end
     u_router.hold_responses = 1'b0;
     drain("entry exhaustion", 4000);
+
+    for (int number = 0; number < 48; number++) begin
+      line = 4 * (3 * 1000 + number);
+      expected = (number % 3 == 2) ? 1 : 2;
+      requests = u_scoreboard.requests_for(line_key(8'h10, 26'h000_4000 + 26'(line)));
+      if (requests != expected) begin
+        bench_error($sformatf("entry exhaustion: line %0d requested %0d times, expected %0d", line, requests, expected));
+      end
+    end
   endtask
 
   // Address and node sums at their limits
