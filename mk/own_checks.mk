@@ -52,7 +52,7 @@ four-state-fault:
 # Scan shift through every chain
 # A level passes its netlists, its stitch reports with the port offset of
 # each, and its clocks. Cell functions come from the level's typical Liberty,
-# the SRAMs from their models and the clock gates from our own model.
+# the SRAMs from their models, the partition from its netlist and the clock gates from our own model.
 
 # $(call write_netlist,ODB,VERILOG)
 define write_netlist
@@ -63,7 +63,7 @@ endef
 # $(call cell_models,OUT,GRADE_MK)
 define cell_models
 	@test -f $(2) || { echo "SCAN-SHIFT FAIL: no grade setup $(2)"; exit 1; }
-	yosys -q -l $(1)/cells.log -p '$(foreach lib,$(shell sed -n 's/^export TT_LIB_FILES = //p' $(2) | tr ' ' '\n' | grep -v /fake),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(1)/cells.v' > /dev/null
+	yosys -q -l $(1)/cells.log -p '$(foreach lib,$(shell sed -n 's/^export TT_LIB_FILES = //p' $(2) | tr ' ' '\n' | grep /asap7sc7p5t_),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(1)/cells.v' > /dev/null
 endef
 
 # $(call scan_shift,OUT,TOP,NETLISTS,REPORTS,CLOCKS)

@@ -263,9 +263,11 @@ def trace_chains(nets, cells, top, ports):
         net, length, parity, problem = ("", "scan_in", port), 0, 0, None
         while problem is None:
             stops = next_stops(net)
-            if len(stops) != 1:
-                where = cells[stops[0][1]][0] if stops and stops[0][0] == "flop" else "scan_in"
-                problem = f"{len(stops)} scan loads after {length} flops ({where})"
+            if not stops:
+                problem = f"ends after {length} flops without a scan load"
+                break
+            if len(stops) > 1:
+                problem = f"forks into {len(stops)} scan loads after {length} flops"
                 break
             kind, target, inverted = stops[0]
             parity ^= inverted
@@ -289,17 +291,20 @@ def trace_chains(nets, cells, top, ports):
 def read_reports(arguments):
     expected = {}
     for argument in arguments:
-        path, _, offset = argument.partition(":")
+        path, offset = re.fullmatch(r"(.*?)(?::(\d+))?", argument).groups()
         text = Path(path).read_text()
         found = re.findall(r"^chain\s+\d+\s+(\d+)\s+scan_in\[(\d+)\]\s*$", text, flags=re.M)
         if not found:
             raise NetlistError(f"{path}: no chain lines")
         for length, port in found:
-            expected[int(port) + int(offset or 0)] = int(length)
+            port = int(port) + int(offset or 0)
+            if port in expected:
+                raise NetlistError(f"two reports give the chain at scan_in[{port}]")
+            expected[port] = int(length)
     return expected
 
 
-def write_bench(path, top, modules, ports, cycles, clocks, holds, patterns):
+def write_bench(path, top, ports, cycles, clocks, holds, patterns):
     width = len(top.bits("scan_in"))
     lines = ["`timescale 1ns / 1ps", "", "module scan_shift_tb;", "",
              f"  reg clock = 1'b1;", f"  always #{PERIOD_NS / 2} clock = !clock;", "",
@@ -421,7 +426,7 @@ def main():
     for hold in arguments.hold:
         name, _, value = hold.partition("=")
         holds[name] = int(value)
-    write_bench(out / "scan_shift_tb.v", top, modules, ports, cycles, set(arguments.clock), holds, patterns)
+    write_bench(out / "scan_shift_tb.v", top, ports, cycles, set(arguments.clock), holds, patterns)
     sources = arguments.netlist + models + [str(out / "clock_gates.v"), str(out / "empty_cells.v"), str(out / "scan_shift_tb.v")]
     compile_log = out / "compile.log"
     with open(compile_log, "w") as log:
