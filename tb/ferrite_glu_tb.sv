@@ -740,15 +740,25 @@ module ferrite_glu_tb;
     test_carries();
   endtask
 
-  // Forty-eight lines of bank 0, twelve or eight indices each, while the router holds
-  // every response. The bank must use all its entries, fill them to FULL, and then wait
+  // Forty-eight lines of bank 0 while the router holds every response. Line X takes 12
+  // indices and line Y 10, starting with odd groups of seven so that some entries are hit
+  // twice in one cycle just below FULL. The bank must use all its entries and then wait
   // for a free entry without losing or repeating an index.
   function automatic logic [1023:0] exhaustion_gather(int number);
     logic [1023:0] indices;
     int line;
+    int beat;
+    int lane;
     for (int element = 0; element < 32; element++) begin
-      line = 4 * (3 * number + ((element < 12) ? 0 : (element < 24) ? 1 : 2));
-      indices[32 * element +: 32] = 32'(8 * line + element % 8);
+      beat = element / 8;
+      lane = element % 8;
+      case (beat)
+        0: line = (lane < 7) ? 0 : -1;
+        1: line = (lane < 5) ? 0 : 1;
+        2: line = (lane < 7) ? 1 : -1;
+        default: line = 2;
+      endcase
+      indices[32 * element +: 32] = (line < 0) ? OUT_OF_BOUNDS : 32'(8 * 4 * (3 * number + line) + lane);
     end
     return indices;
   endfunction
@@ -932,6 +942,7 @@ module ferrite_glu_tb;
     logic [255:0] beat_indices;
     int requests;
     int line;
+    int background;
     longint start;
     longint offset_low = 1000;
     longint offset_high = -1000;
@@ -957,17 +968,35 @@ module ferrite_glu_tb;
     end
     drain("model case B", 4000);
 
-    // Case C: gather B looks up line L near the fill of gather A's request for it
+    // Case C: gather B looks up line L near the fill of gather A's request for it. A
+    // gather in slot 2 first takes a growing number of other entries of the bank, so that
+    // A's line is not always in the lowest entry.
     line = 16;
     for (int hits = 1; hits <= 2; hits++) begin
       for (int bank = 0; bank <= 2; bank += 2) begin
         for (int delay = 0; delay <= 12; delay++) begin
           line = 4 * (line / 4 + 1) + bank;
+          background = (26 * (hits - 1) + 13 * (bank / 2) + delay) % (ENTRIES - 1);
+          for (int element = 0; element < 32; element++) begin
+            indices[32 * element +: 32] = (element < background) ? 32'(8 * (4 * (64 + element) + bank)) : OUT_OF_BOUNDS;
+          end
+          u_core.push_gather(4'd2, 3'(WINDOW_MODEL), indices);
+          u_scoreboard.clear_logs();
           push_single_beat(4'd0, 2'd0, model_beat(8'h01, 32'(8 * line)));
-          wait_handshake();
-          start = u_core.last_handshake_cycle;
           push_error_beats(4'd0);
-          while (u_core.cycle < start + 89 + longint'(delay) - 1) begin
+          start = -1;
+          for (int count = 0; count < 200 && start < 0; count++) begin
+            @(posedge clk_core);
+            for (int position = 0; position < u_scoreboard.request_log.size(); position++) begin
+              if (u_scoreboard.request_log[position].key == line_key(8'd0, 26'(line))) begin
+                start = u_scoreboard.request_log[position].cycle;
+              end
+            end
+          end
+          if (start < 0) begin
+            bench_error($sformatf("model case C: no request for line %0d", line));
+          end
+          while (u_core.cycle < start + 78 + longint'(delay)) begin
             @(posedge clk_core);
           end
           beat_indices = model_beat((hits == 2) ? 8'h03 : 8'h01, 32'(8 * line + 1));
@@ -984,7 +1013,7 @@ module ferrite_glu_tb;
         end
       end
     end
-    $display("model case C: second beat %0d to %0d cycles after the first", offset_low, offset_high);
+    $display("model case C: second beat %0d to %0d cycles after the first request", offset_low, offset_high);
   endtask
 
   // Slots whose indices are all errors complete without any response, in the order in
