@@ -10,7 +10,7 @@ from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB\d)x\w*_ASAP7_75t_")
-INVERTER = re.compile(r"^INVx\w*_ASAP7_75t_")
+INVERTER = re.compile(r"^(INV|CKINVDC)x\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w*_ASAP7_75t_")
 TRACED_PINS = {"flop": {"SI", "QN"}, "buffer": {"A", "Y"}, "inverter": {"A", "Y"}}
 COMPARE_BITS = 128
