@@ -36,7 +36,9 @@ $(TOP_OUT)/netlist.done: $(TOP_OUT)/synth.sha
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/ferrite_glu_synth.v
 	touch $@
 
-$(TOP_OUT)/synth.done: $(TOP_OUT)/netlist.done
+TOP_BANK_LEF = $(or $(TOP_BANK_VIEWS),$(BUILD)/merge_bank/views)/merge_bank.lef
+
+$(TOP_OUT)/synth.done: $(TOP_OUT)/netlist.done $(TOP_BANK_LEF)
 	$(TOP_ORFS) synth
 	touch $@
 
