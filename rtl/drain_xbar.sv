@@ -86,14 +86,13 @@ module drain_xbar (
   end
 
   // lane bank requests
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int word = 0; word < 2; word++) begin
-          want[lane][bank][word] = head_valid[bank][word] & head_lane[bank][word][lane];
-        end
-        bank_request[lane][bank] = |want[lane][bank];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_request
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      for (genvar word = 0; word < 2; word++) begin : g_word
+        assign want[lane][bank][word] = head_valid[bank][word] & head_lane[bank][word][lane];
       end
+
+      assign bank_request[lane][bank] = |want[lane][bank];
     end
   end
 
@@ -104,44 +103,61 @@ module drain_xbar (
       .first   (first[lane]),
       .grant   (bank_grant[lane])
     );
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first <= {8{4'b0001}};
-    end else begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (|bank_request[lane]) begin
-          first[lane] <= {bank_grant[lane][2:0], bank_grant[lane][3]};
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        first[lane] <= 4'b0001;
+      end else if (|bank_request[lane]) begin
+        first[lane] <= {bank_grant[lane][2:0], bank_grant[lane][3]};
       end
     end
   end
 
-  // word grants and lane bank writes
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        word_grant[lane][bank][0] = bank_grant[lane][bank] & want[lane][bank][0];
-        word_grant[lane][bank][1] = bank_grant[lane][bank] & want[lane][bank][1] & !want[lane][bank][0];
-      end
+  // word grants
+  for (genvar lane = 0; lane < 8; lane++) begin : g_grant
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      assign word_grant[lane][bank][0] = bank_grant[lane][bank] & want[lane][bank][0];
+      assign word_grant[lane][bank][1] = bank_grant[lane][bank] & want[lane][bank][1] & !want[lane][bank][0];
     end
   end
 
-  always_comb begin
-    head_grant = '0;
-    write_slot = '0;
-    write_row = '0;
-    write_data = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      write_valid[lane] = |bank_request[lane];
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int word = 0; word < 2; word++) begin
-          head_grant[bank][word] = head_grant[bank][word] | word_grant[lane][bank][word];
-          write_slot[lane] = write_slot[lane] | (head_slot[bank][word] & {4{word_grant[lane][bank][word]}});
-          write_row[lane] = write_row[lane] | (head_row[bank][word] & {2{word_grant[lane][bank][word]}});
-          write_data[lane] = write_data[lane] | (head_data[bank][word] & {64{word_grant[lane][bank][word]}});
-        end
+  // head words taken
+  for (genvar bank = 0; bank < 4; bank++) begin : g_take
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      logic [7:0] lane_grant;
+
+      for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+        assign lane_grant[lane] = word_grant[lane][bank][word];
+      end
+
+      assign head_grant[bank][word] = |lane_grant;
+    end
+  end
+
+  // lane bank writes
+  for (genvar lane = 0; lane < 8; lane++) begin : g_write
+    logic [7:0][3:0]  offer_slot;
+    logic [7:0][1:0]  offer_row;
+    logic [7:0][63:0] offer_data;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      for (genvar word = 0; word < 2; word++) begin : g_word
+        assign offer_slot[2 * bank + word] = head_slot[bank][word] & {4{word_grant[lane][bank][word]}};
+        assign offer_row[2 * bank + word] = head_row[bank][word] & {2{word_grant[lane][bank][word]}};
+        assign offer_data[2 * bank + word] = head_data[bank][word] & {64{word_grant[lane][bank][word]}};
+      end
+    end
+
+    assign write_valid[lane] = |bank_request[lane];
+
+    always_comb begin
+      write_slot[lane] = '0;
+      write_row[lane] = '0;
+      write_data[lane] = '0;
+      for (int source = 0; source < 8; source++) begin
+        write_slot[lane] = write_slot[lane] | offer_slot[source];
+        write_row[lane] = write_row[lane] | offer_row[source];
+        write_data[lane] = write_data[lane] | offer_data[source];
       end
     end
   end

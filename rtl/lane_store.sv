@@ -46,9 +46,11 @@ module lane_store (
   logic [15:0]           complete;
   logic [15:0]           pending;
   logic [15:0][15:0]     order;
+  logic [15:0][15:0]     order_next;
   logic [15:0][15:0]     ahead;
   logic [15:0]           oldest;
   logic [15:0]           taken;
+  logic [31:0]           slot_error;
 
   // lane banks
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -90,19 +92,19 @@ module lane_store (
   end
 
   // element hits
-  always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
-      for (int row = 0; row < 4; row++) begin
-        error_select[slot][row] = error_valid & (error_slot == 4'(slot)) & (error_beat == 2'(row));
-        for (int lane = 0; lane < 8; lane++) begin
-          done_hit[slot][8 * row + lane] = (error_select[slot][row] & error_mask[lane])
-                                         | (mark_valid[lane]
-                                            & (mark_slot[lane] == 4'(slot))
-                                            & (mark_row[lane] == 2'(row)));
-        end
+  for (genvar slot = 0; slot < 16; slot++) begin : g_hit
+    for (genvar row = 0; row < 4; row++) begin : g_row
+      assign error_select[slot][row] = error_valid & (error_slot == 4'(slot)) & (error_beat == 2'(row));
+
+      for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+        assign done_hit[slot][8 * row + lane] = (error_select[slot][row] & error_mask[lane])
+                                              | (mark_valid[lane]
+                                                 & (mark_slot[lane] == 4'(slot))
+                                                 & (mark_row[lane] == 2'(row)));
       end
-      complete[slot] = &done[slot];
     end
+
+    assign complete[slot] = &done[slot];
   end
 
   // slot masks
@@ -150,11 +152,17 @@ module lane_store (
   end
 
   // completion order
-  always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
+  for (genvar slot = 0; slot < 16; slot++) begin : g_oldest
+    logic [15:0] behind;
+
+    for (genvar other = 0; other < 16; other++) begin : g_other
+      assign behind[other] = pending[other] & ahead[other][slot];
+    end
+
+    always_comb begin
       oldest[slot] = pending[slot];
       for (int other = 0; other < 16; other++) begin
-        if (other != slot && pending[other] && ahead[other][slot]) begin
+        if (other != slot && behind[other]) begin
           oldest[slot] = 1'b0;
         end
       end
@@ -182,37 +190,33 @@ module lane_store (
   // order[i][j] says that slot i goes before slot j. It is kept for i < j
   // only, and ahead[j][i] is its inverse. A slot that completes goes after
   // every slot already waiting, and slots completing together go in slot order.
+  for (genvar first = 0; first < 16; first++) begin : g_first
+    for (genvar second = 0; second < 16; second++) begin : g_second
+      if (first < second) begin : g_kept
+        assign order_next[first][second] = complete[second] ? (pending[first] | complete[first])
+                                         : complete[first] ? !pending[second]
+                                         : order[first][second];
+        assign ahead[first][second] = order[first][second];
+      end else if (first > second) begin : g_inverse
+        assign order_next[first][second] = order[first][second];
+        assign ahead[first][second] = !order[second][first];
+      end else begin : g_same
+        assign order_next[first][second] = order[first][second];
+        assign ahead[first][second] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order <= '0;
     end else begin
-      for (int first = 0; first < 16; first++) begin
-        for (int second = first + 1; second < 16; second++) begin
-          if (complete[second]) begin
-            order[first][second] <= pending[first] | complete[first];
-          end else if (complete[first]) begin
-            order[first][second] <= !pending[second];
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int first = 0; first < 16; first++) begin
-      for (int second = 0; second < 16; second++) begin
-        if (first < second) begin
-          ahead[first][second] = order[first][second];
-        end else if (first > second) begin
-          ahead[first][second] = !order[second][first];
-        end else begin
-          ahead[first][second] = 1'b0;
-        end
-      end
+      order <= order_next;
     end
   end
 
   // error bits of the beat being output
-  assign vector_error = error[vector_slot][8 * vector_beat +: 8];
+  assign slot_error = error[vector_slot];
+  assign vector_error = slot_error[8 * vector_beat +: 8];
 
 endmodule
