@@ -9,9 +9,15 @@ import odb
 
 # Targets of the specification
 UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 2.0
 CHANNEL_LIMIT = 12.0
 CHAIN_LIMIT = 400
+
+# Tolerances of this check
+# Utilization may stray two points from its target, because the partition's
+# outline snaps to rows and pin pitches. An SRAM faces its logic when rows
+# lie within PIN_FRONT um of its pin edge, past its halo. clk_core may sit
+# CLOCK_CENTRE of the die width from the middle of the south edge.
+UTILIZATION_TOLERANCE = 2.0
 MINIMUM_HALO = 1.0
 PIN_FRONT = 3.0
 CLOCK_CENTRE = 0.05
@@ -286,7 +292,6 @@ def check_layers(report, block, settings, level):
     if problems:
         detail += f": {len(problems)} problems (first {problems[0]})"
     report.item("routing layers", not problems, detail)
-    return problems
 
 
 # Scan chains
