@@ -21,7 +21,7 @@ module drain_xbar (
   output logic [7:0][63:0]     write_data
 );
 
-  localparam int DRAIN_DEPTH = 12;
+  localparam int DRAIN_DEPTH = 8;
 
   logic [3:0][1:0]           head_valid;
   logic [3:0][1:0][7:0]      head_lane;

@@ -54,15 +54,8 @@ module lane_store (
 
   // lane banks
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    logic mask_on;
-
-    // The write mask comes from a register that is 1 out of reset. Tie cells
-    // would take one cell per mask pin, and the write enable cannot carry 65
-    // loads spread along the macro within its cycle.
-    always_ff @(posedge clk) begin
-      mask_on <= rst_n;
-    end
-
+    // The mask is tied high. A register out of reset would be merged by
+    // synthesis into one flop driving all 512 mask pins.
     regfile_64x64 u_bank (
       .clk           (clk),
       .read_enable   (read_enable),
@@ -71,7 +64,7 @@ module lane_store (
       .write_enable  (write_valid[lane]),
       .write_address ({write_slot[lane], write_row[lane]}),
       .write_data    (write_data[lane]),
-      .write_mask    ({64{mask_on}})
+      .write_mask    ({64{1'b1}})
     );
   end
 

@@ -36,7 +36,7 @@ module merge_bank #(
   localparam int INDEX_BITS = $clog2(WORDS_PER_ENTRY);
   localparam int COUNT_BITS = $clog2(2 * WORDS_PER_ENTRY + 2);
   localparam int LOOKUP_DEPTH = 12;
-  localparam int DRAIN_DEPTH = 12;
+  localparam int DRAIN_DEPTH = 8;
   localparam int REQUEST_DEPTH = 6;
 
   logic reset_pin;
