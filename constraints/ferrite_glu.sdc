@@ -35,6 +35,12 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
 }
 
+# Constant entry bit
+# At 28 entries the partition drives bit 5 of req_entry from a tie cell, so its
+# timing views have no arc from that pin and the top's register behind it would
+# count as unconstrained. The case analysis states the constant.
+set_case_analysis 0 [get_pins {u_bank*/req_entry[5]}]
+
 # Derates
 # SS is timed aged: 5% OCV with 4% aging on top of the late cell delay. The
 # SRAMs have a typical view only, so they get 10% and the same aging.

@@ -57,7 +57,7 @@ test-early: ci-bank-place
 	cp $(CI_ABSTRACT_RESULTS)/merge_bank_fast.lib $(CI_VIEWS)/merge_bank_ff.lib
 	$(MAKE) --no-print-directory top-netlist TOP_BANK_VIEWS=$(CI_VIEWS)
 	signoff run signoff/merge_bank.toml --early $(BANK_GLOBAL_ODB) --out $(CI_OUT)/merge_bank_early -j $(NUM_CORES)
-	signoff run signoff/ferrite_glu.toml --early $(TOP_OUT)/ferrite_glu_synth.v --out $(CI_OUT)/ferrite_glu_early -j $(NUM_CORES)
+	signoff run signoff/ferrite_glu.toml -D bank_views=$(CI_VIEWS) --early $(TOP_OUT)/ferrite_glu_synth.v --out $(CI_OUT)/ferrite_glu_early -j $(NUM_CORES)
 
 # Floorplan and scan targets of the placed partition
 test-floorplan: ci-bank-place

@@ -1,6 +1,11 @@
 include = "signoff/ferrite_glu.limits.toml"
 design = "designs/ferrite_glu.json"
 
+# Views of the hardened partition. CI points this at views written from the
+# partition's global placement, a full build at those of its routed layout.
+[vars]
+bank_views = "build/merge_bank/views"
+
 # SRAMs of the partitions and of the lane store
 [[macro]]
 name = "fakeram7_64x256"
@@ -13,6 +18,13 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+# The hardened partition
+[[macro]]
+name = "merge_bank"
+lef = "$bank_views/merge_bank.lef"
+gds = "build/merge_bank/merge_bank_final.gds"
+lib = { slow = "$bank_views/merge_bank_ss.lib", typical = "$bank_views/merge_bank_tt.lib", fast = "$bank_views/merge_bank_ff.lib" }
 
 # Flow products
 [files]
