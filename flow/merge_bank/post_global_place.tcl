@@ -4,3 +4,6 @@ source $::env(COMMON_FLOW)/scan_stitch.tcl
 source $::env(COMMON_FLOW)/flow_checks.tcl
 check_constraints
 check_macros
+
+# Timing-driven placement adds buffers without supplies
+global_connect
