@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at SS
+aged in the functional mode unless the record says otherwise. A dash means
+the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`entries_sizing`
+     - a153bf2
+     - merge_bank
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,173 logic cells at 28 entries
+   * - :doc:`top_synthesis`
+     - 17676b8
+     - ferrite_glu
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 47,853 logic cells
