@@ -73,6 +73,7 @@
       "+test=random +seed=2",
       "+test=banks",
       "+test=merge",
+      "+test=entries",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=window_rewrite",

@@ -28,6 +28,9 @@ module core_model
   int valid_percent = 100;
   int ready_percent = 100;
 
+  // Raise vc_vec_ready only in the cycle after vc_vec_valid is seen, as valid/ready allows
+  bit ready_after_valid = 1'b0;
+
   initial begin
     vc_idx_valid = 1'b0;
     vc_idx_data = '0;
@@ -90,7 +93,11 @@ module core_model
       end
     end
 
-    vc_vec_ready <= $urandom_range(99) < ready_percent;
+    if (ready_after_valid) begin
+      vc_vec_ready <= vc_vec_valid && !vc_vec_ready && $urandom_range(99) < ready_percent;
+    end else begin
+      vc_vec_ready <= $urandom_range(99) < ready_percent;
+    end
   end
 
 endmodule

@@ -1226,6 +1226,116 @@ module ferrite_glu_tb;
     u_apb.read_ok(window_address(WINDOW_SPARE, 0), value);
   endtask
 
+  // Entry use in every bank
+
+  // Requests that n indices to one line may cause while it is in flight
+  function automatic int fewest_requests(int indices);
+    return (indices + ENTRY_CAPACITY - 1) / ENTRY_CAPACITY;
+  endfunction
+
+  function automatic int most_requests(int indices);
+    return (indices + FULL_WAITERS - 1) / FULL_WAITERS;
+  endfunction
+
+  task automatic wait_requests(int count, int limit);
+    for (int cycle = 0; cycle < limit && u_scoreboard.request_log.size() < count; cycle++) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Seven lines of one bank take one index each from every beat, 32 in all, while the
+  // router holds every response. Each entry then turns FULL by a single hit, and the lines
+  // need exactly all of the bank's entries.
+  localparam int LINES_PER_BANK = ENTRIES / ((32 + ENTRY_CAPACITY - 1) / ENTRY_CAPACITY);
+
+  function automatic logic [31:0] single_hit_line(int bank, int line);
+    return 32'(4 * (100 + line) + bank);
+  endfunction
+
+  task automatic single_hit_entries(int bank);
+    logic [1023:0] indices;
+    int requests;
+    int held_low = LINES_PER_BANK * fewest_requests(32);
+    int held_high = LINES_PER_BANK * most_requests(32);
+
+    drain_requests();
+    u_scoreboard.clear_logs();
+    u_router.hold_responses = 1'b1;
+    for (int gather = 0; gather < 8; gather++) begin
+      for (int element = 0; element < 32; element++) begin
+        if (element % 8 < LINES_PER_BANK) begin
+          indices[32 * element +: 32] = 8 * single_hit_line(bank, element % 8) + 32'((element + gather) % 8);
+        end else begin
+          indices[32 * element +: 32] = OUT_OF_BOUNDS;
+        end
+      end
+      u_core.push_gather(4'(gather), 3'(WINDOW_MODEL), indices);
+    end
+
+    wait_requests(held_low, 2000);
+    core_cycles(100);
+    requests = u_scoreboard.request_log.size();
+    $display("bank %0d single hits: %0d requests with every response held", bank, requests);
+    if (requests < held_low || requests > held_high) begin
+      bench_error($sformatf("bank %0d, %0d lines of 32 single hits with every response held: %0d requests, expected %0d to %0d", bank, LINES_PER_BANK, requests, held_low, held_high));
+    end
+    u_router.hold_responses = 1'b0;
+    drain("single hits", 4000);
+
+    for (int line = 0; line < LINES_PER_BANK; line++) begin
+      requests = u_scoreboard.requests_for(line_key(8'd0, 26'(single_hit_line(bank, line))));
+      if (requests < fewest_requests(32) || requests > most_requests(32)) begin
+        bench_error($sformatf("bank %0d single hits: line %0d requested %0d times, expected %0d to %0d", bank, single_hit_line(bank, line), requests, fewest_requests(32), most_requests(32)));
+      end
+    end
+  endtask
+
+  // One held line for every entry of every bank, then each entry answered twice in
+  // consecutive cycles. The second copy finds its entry filled and is a stray.
+  task automatic repeated_responses();
+    logic [1023:0] indices;
+    logic [31:0] line;
+
+    drain_requests();
+    u_scoreboard.clear_logs();
+    u_router.hold_responses = 1'b1;
+    for (int gather = 0; gather < (4 * ENTRIES + 31) / 32; gather++) begin
+      for (int element = 0; element < 32; element++) begin
+        line = 32'(32 * gather + element);
+        indices[32 * element +: 32] = (line < 4 * ENTRIES) ? 8 * (200 + line) + 32'(element % 8) : OUT_OF_BOUNDS;
+      end
+      u_core.push_gather(4'(8 + gather), 3'(WINDOW_MODEL), indices);
+    end
+
+    wait_requests(4 * ENTRIES, 2000);
+    core_cycles(50);
+    if (u_scoreboard.request_log.size() != 4 * ENTRIES) begin
+      bench_error($sformatf("one line for every entry: %0d requests with every response held, expected %0d", u_scoreboard.request_log.size(), 4 * ENTRIES));
+    end
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!u_router.answer_now({2'(bank), 6'(entry)}, 2)) begin
+          bench_error($sformatf("no request outstanding with tag %02h", {2'(bank), 6'(entry)}));
+        end
+      end
+      core_cycles(40);
+      expect_status(4'hF, $sformatf("entry %0d of every bank answered twice", entry));
+      u_apb.write_ok(ADDR_STATUS, 32'hF);
+    end
+    u_router.hold_responses = 1'b0;
+    drain("repeated responses", 2000);
+  endtask
+
+  task automatic test_entries();
+    program_directed_windows();
+    u_core.ready_after_valid = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      single_hit_entries(bank);
+    end
+    repeated_responses();
+  endtask
+
   // APB and reset runs
 
   // Register map basics
@@ -1550,6 +1660,7 @@ module ferrite_glu_tb;
       "random": test_random();
       "banks": test_banks();
       "merge": test_merge();
+      "entries": test_entries();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "window_rewrite": test_window_rewrite();

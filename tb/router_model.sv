@@ -59,6 +59,21 @@ module router_model
     injected.push_back(response);
   endfunction
 
+  // Answer one held request at once, sent copies times in consecutive cycles
+  function automatic bit answer_now(logic [7:0] tag, int copies);
+    for (int position = 0; position < outstanding.size(); position++) begin
+      if (outstanding[position].tag == tag) begin
+        for (int copy = 0; copy < copies; copy++) begin
+          inject(tag, line_data(outstanding[position].node, outstanding[position].line));
+        end
+        tag_busy[tag] = 1'b0;
+        outstanding.delete(position);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int pending();
     return outstanding.size() + injected.size() + int'(rt_rsp_valid);
   endfunction
