@@ -19,8 +19,9 @@ derivation. The rule in the specification is a receive FIFO of at least its
 credit loop times its peak rate. The drain credit loop measures eight cycles
 (drain output register, strip register, FIFO, credit register, strip
 register back, credit count in the bank), and a bank sends at most one pair
-a cycle, so eight pairs keep the link at its peak. The change removed 2,440
-flops and 4,755 logic cells.
+a cycle, so eight pairs keep the link at its peak. Between the two runs the FIFOs
+shrank to eight pairs and the write masks were tied (below), and the counts
+fell by 2,440 flops and 4,755 logic cells.
 
 The same run found the eight lane banks' write-mask registers merged into
 one flop driving 512 mask pins, which gave -499 ps at the top's placement
