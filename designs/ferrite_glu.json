@@ -93,12 +93,13 @@
   "spec": "doc/interface.rst",
   "model": "model/glu_model.py",
   "macros": [
+    "merge_bank",
     "fakeram7_64x256",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/ferrite_glu/config.mk", "sdc": ["constraints/ferrite_glu.sdc"]},
   "goal": {
     "figure": null,
     "claimed": null

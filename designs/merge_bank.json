@@ -87,7 +87,7 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/merge_bank/config.mk", "sdc": ["constraints/merge_bank.sdc"]},
   "goal": {
     "figure": null,
     "claimed": null
