@@ -12,8 +12,8 @@ test: test-bench test-model test-bank-flow test-early test-floorplan
 # Benches of both levels
 test-bench:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/ferrite_glu.toml --only lock,design,bench --out $(CI_OUT)/ferrite_glu_bench -j $(NUM_CORES)
-	signoff run signoff/merge_bank.toml --only lock,design,bench --out $(CI_OUT)/merge_bank_bench -j $(NUM_CORES)
+	signoff run signoff/ferrite_glu.toml --only lock,design,bench,mutants --out $(CI_OUT)/ferrite_glu_bench -j $(NUM_CORES)
+	signoff run signoff/merge_bank.toml --only lock,design,bench,mutants --out $(CI_OUT)/merge_bank_bench -j $(NUM_CORES)
 
 # Reference model
 # pytest exits with 5 when it collects nothing, which fails here like any
