@@ -6,5 +6,6 @@ Ferrite-GLU
 
    specification
    interface
+   model_checking
    integration
    design_review
