@@ -207,7 +207,7 @@ The unit has four merge banks. The line (node, line) belongs to bank::
 The XOR spreads a block-distributed window over all four banks even when
 every block is one line long. A request carries ``rt_req_tag`` = {bank,
 entry}, where the bank field always follows the rule above and the entry is
-below the bank's entry count ``ENTRIES`` (32 in the current design, at most
+below the bank's entry count ``ENTRIES`` (28 in the current design, at most
 64). Which entry is used is free. A tag is never used by two requests at once,
 so it is not reused before the response to its previous request has been
 accepted.
@@ -337,7 +337,7 @@ Where requests meet
 
 Inside a bank, each line in flight owns a merge entry from the lookup of its
 first index until its response has been written (the fill). An entry holds up
-to 2W + 1 waiters, where W = floor(128 / ``ENTRIES``) is 4 at 32 entries.
+to 2W + 1 waiters, where W = floor(128 / ``ENTRIES``) is 4 at 28 entries.
 Each bank looks up at most two indices per cycle, on ports 0 and 1, and the
 older beat's indices go first. These rules decide what a testbench sees
 wherever two requests meet on one line or one resource.
@@ -366,7 +366,7 @@ An entry becomes FULL as soon as it holds 2W waiters, and two hits in one
 cycle then still fit (2W - 1 + 2 = 2W + 1). So an entry ends with 2W or 2W + 1
 waiters, depending on how its hits pair up in cycles. When *n* indices to one
 line are looked up while the line is in flight, the line is requested at
-least ceil(n / (2W + 1)) and at most ceil(n / 2W) times. For example, at 32
+least ceil(n / (2W + 1)) and at most ceil(n / 2W) times. For example, at 28
 entries a gather of 32 equal indices causes exactly four requests, and a
 gather whose 32 indices fall in eight lines, four to a line, causes exactly
 eight.

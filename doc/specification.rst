@@ -34,7 +34,8 @@ scan shift mode ``shift``         ``scan_en`` = 1, ``scan_mode`` = 1, both clock
 
 The partition has only ``clk_core``, and every ``pclk`` register is in the
 top. The partition is instantiated without parameter overrides, so its sizing
-parameter ``ENTRIES`` is set in its own RTL (32 at present, 24 to 64 allowed).
+parameter ``ENTRIES`` is set in its own RTL. It is 28 (see `Cell counts`_),
+and 24 to 64 are allowed.
 
 Data flow
 ---------
@@ -78,13 +79,20 @@ Address generation
 
 The translation and its bounds rule are given in *Ferrite-GLU interface*,
 section Address translation. We split it over two stages to fit the period.
-When a window is loaded we precompute ``SHIFT_HIGH`` = ``BLOCK_LOG2`` +
-min(``NODE_LOG2``, 8). Stage A then forms the high part i >> ``SHIFT_HIGH``,
-the node offset, the low part i mod 2^``BLOCK_LOG2`` and the ``LIMIT``
-compare in parallel. Stage B joins the local element, adds ``NODE_BASE`` and
-``BASE_LINE`` * 64 with their carries, and derives line, word and bank.
-Errors go straight to the lane store, where the element counts as done with
-data zero and its error bit set.
+With B = ``BLOCK_LOG2`` and N = min(``NODE_LOG2``, 8), stage A forms the
+local element in one step by taking the node bits i[B+N-1:B] out of the
+index::
+
+    local = (i mod 2^B) | ((i >> N) with bits B-1:0 cleared)
+
+This equals ((i >> B) >> N) << B | (i mod 2^B) and needs only a shift of 0
+to 8 places. For index 1234 in a window with B = 3 and N = 6, i >> 6 is 19,
+clearing its low three bits gives 16, and the local element is 16 | 2 = 18.
+Stage A also takes the node offset and makes the ``LIMIT`` compare in
+parallel. Stage B adds ``NODE_BASE`` and ``BASE_LINE`` * 64 with their
+carries and derives line, word and bank. Errors go straight to the lane
+store, where the element counts as done with data zero and its error bit
+set.
 
 The lane crossbar keeps beats in a queue of about four places, whose two
 oldest places are the two beat registers it picks lookups from. On an idle
@@ -102,39 +110,79 @@ is bypassed when empty.
 
 The lookup array holds ``ENTRIES`` keys in flops, each FREE, PENDING, FULL or
 FILLED. In one cycle both ports compare their key with every PENDING entry
-and with each other's key. The array is written at the end of the cycle, so
-the next cycle's lookups see this cycle's allocation. The outcomes are these:
+and with each other's key. The compare uses only the state registered at the
+start of the cycle, with no bypass of that cycle's fill, release or FULL
+update. The array is written at the end of the cycle, so the next cycle's
+lookups see this cycle's allocation. The outcomes are these:
 
 * A hit joins the entry.
 * A miss takes the lowest free entry (port 1 the second lowest, both taken
   from the free vector registered at the start of the cycle) and queues one
   request.
 * When both ports miss on one key, port 0 allocates and port 1 joins.
-* A port stalls only when it needs a free entry and none is left, or when the
-  waiter write queue has no room.
+
+The ports stall exactly as follows, and in no other case. Both ports stall
+when the waiter write queue has fewer than two free places. Port 0 stalls on
+a miss with no free entry. Port 1 on port 0's key does what port 0 does and
+stalls with it. On another key it stalls on a miss when no free entry is left
+for it, which means two are needed when port 0 also allocates. A hit never
+waits for an entry, and a stalled port keeps its lookup without holding up
+the other port, so the two ports' lookups can complete out of order.
 
 The waiter list is one ``regfile_128x64``. Entry *e* owns W = floor(128 /
 ``ENTRIES``) words from e * W, and each word holds two waiters. An entry keeps
 its newest unpaired waiter in flops, so only full pairs are written, and an
-entry holds up to 2W + 1 waiters (9 at 32 entries). An entry becomes FULL as
-soon as it holds 2W waiters. It then stops matching, and the next index to
-its line allocates a new entry with its own request. The threshold sits one
-pair below capacity because two hits can join an entry in one cycle. With a
-threshold at capacity, an entry with 2W waiters would take two more, and the
-extra pair would be written into the first word of the next entry. The early
-threshold costs no logic in the lookup cycle.
+entry holds up to 2W + 1 waiters, 9 at 28 entries (W = 4). An entry becomes
+FULL as soon as it holds 2W waiters (8 at 28 entries). It then stops
+matching, and the next index to its line allocates a new entry with its own
+request. The threshold sits one pair below capacity because two hits can
+join an entry in one cycle. With a threshold at capacity, an entry with 2W
+waiters would take two more, and the extra pair would be written into the
+first word of the next entry. The early threshold costs no logic in the
+lookup cycle.
 
-Waiter pairs pass through a queue that takes two a cycle and writes one word
-a cycle. At four indices per cycle a bank writes about half a word a cycle.
+Waiter pairs made in the lookup cycle L land in two input registers in
+L + 1 and then move into a queue of four places, which writes one word a
+cycle. The input registers count as taken places for the stall rule above.
+At four indices per cycle a bank writes about half a word a cycle.
 
-A response is written into two ``ram_64x256`` at row *e*, and the fill moves
-the entry to FILLED, so it stops matching. The drain engine takes FILLED
-entries in fill order once their waiter writes have left the queue. In each
-cycle in which the line buffer is not being written, it reads one waiter word
-and the entry's row and sends up to two 64-bit words toward the lane store.
-The unpaired waiter comes from the entry's flops. After the last waiter the
-entry is FREE again. A response whose entry is out of range, or not PENDING
-or FULL, is dropped and pulses ``rsp_stray`` into ``STATUS``.
+A response reaches the bank's response register in its fill cycle F. The
+bank fills the entry when the entry field is below ``ENTRIES`` (all six bits
+are compared) and the entry is PENDING or FULL in the registered state. The
+line is then written into two ``ram_64x256`` at row *e*, and the entry ends F
+as FILLED. Fills are never delayed. A lookup of the line in F still finds
+the entry PENDING in the registered state, so it joins, and its waiter is
+drained with the line. From F + 1 the entry no longer matches, and the next
+index to the line allocates a new entry.
+
+The drain engine takes FILLED entries in fill order. It starts on the head
+entry only when none of that entry's words is in the waiter input registers
+or the queue at the start of the cycle. The word that the queue writes in
+that same cycle still counts, because a 1R1W read of the address being
+written returns the old data. So a pair made in L is read in L + 3 at the
+earliest. In each cycle without a response in the response register, the
+drain reads one waiter word and the entry's row and sends up to two 64-bit
+words toward the lane store. The unpaired waiter comes from the entry's flops
+and leaves last.
+
+The cycle that issues an entry's last read registers its release. The entry
+is FREE at the end of the next cycle and can be allocated by a lookup two
+cycles after its last read. The unpaired waiter is captured at that read, so
+a new owner cannot disturb it. Waiter words are never cleared, because the
+drain never reads a word that was not written for the entry's current owner.
+
+A response that fails the fill rule is accepted, dropped and pulses
+``rsp_stray`` into ``STATUS``. This covers entry fields of ``ENTRIES`` to 63,
+entries that are FREE, and a second response to a FILLED entry. A stray that names a PENDING
+or FULL entry cannot be told from the real fill. It would be taken as the
+fill, and the entry could drain and be allocated again while its own request
+is still queued, so a later genuine response would fill the wrong owner. It
+is therefore the router's duty never to send a response for a tag that it has
+not been asked for while that entry may be in use (*Ferrite-GLU
+integration*, section Router).
+
+These rules were settled with the Murphi models described in *Model checking
+of the merge bank*.
 
 Lane store
 ~~~~~~~~~~
@@ -200,7 +248,8 @@ An entry lives from its lookup until its last waiter is drained: 3 cycles to
 the east edge, 90 in the router, about 4 to the fill and about 5 to drain nine
 waiters at two a cycle, about 102 cycles in all. One line per cycle over
 102 cycles needs 102 entries, or about 25.5 per bank, so ``ENTRIES`` must be
-at least 26. At 32 the four banks cover 128 / 102 = 1.25 lines per cycle.
+at least 26. At 28 the four banks cover 4 x 28 / 102 = 1.10 lines per cycle
+against the 1.0 needed.
 
 Everything else has headroom. The crossbar peaks at eight lookups per cycle
 (four when each beat falls in one line), each bank drains two words per
@@ -208,13 +257,20 @@ cycle, and the lane store and output take eight words per cycle. Each
 credited link has a receive FIFO of at least its credit loop times its peak
 rate, so credits never throttle it:
 
-==================  ============  ==================  ======
+==================  ============  ==================  ======================
 link                loop, cycles  peak rate           places
-==================  ============  ==================  ======
+==================  ============  ==================  ======================
 lookup, per port    about 7       one per cycle       12
-drain, per bank     about 7       one pair per cycle  12
+drain, per bank     8             one pair per cycle  8 pairs (16 words)
 request, per bank   about 5       one per cycle       6
-==================  ============  ==================  ======
+==================  ============  ==================  ======================
+
+The drain loop runs from the bank's drain output register through the south
+strip register and the receive FIFO in the drain crossbar, and its credit
+comes back through a credit register, the strip register and the bank's pin
+register to the bank's count. It takes eight cycles, so eight pairs keep a
+bank at one pair a cycle. The FIFO is split by word lane into two FIFOs of
+eight words, and a place holds one cycle's pair.
 
 The testbench prints ``FIGURE indices_per_cycle`` over at least 4,000 steady
 cycles (goal at least 3.9) and ``FIGURE request_latency_cycles`` (goal at
@@ -265,19 +321,27 @@ registered at the pin, which leaves 1,250 - 560 - 40 = 650 ps and
 Partition
 ~~~~~~~~~
 
-============================  =========
-item                          um2
-============================  =========
-standard cells (estimate)     3,000
-two ``ram_64x256``            3,112
-one ``regfile_128x64``        281
-total                         6,393
-core at 52% utilization       12,294
-============================  =========
+The plan estimated 3,000 um2 of standard cells for 22,000 cells and gave the
+partition a core of 80 x 154 um. The floorplan script now sizes the core from
+the synthesized cell area at 52% utilization. It counts every flop at the
+area of its scan twin, because the flops are swapped for scan flops right
+after the floorplan. The figures below are from ``make bank-floorplan`` at
+commit 54c8a1b (28 entries).
 
-A core of 80 x 154 um (12,320 um2) holds this. The SRAM areas are from the
-kit's abstracts (33.25 x 46.8 um and 8.36 x 33.6 um). The cell area is an
-estimate for the planned 22,000 cells.
+====================================  =========
+item                                  um2
+====================================  =========
+standard cells                        3,185
+standard cells with scan flops        3,470
+two ``ram_64x256``                    3,112
+one ``regfile_128x64``                281
+total with scan flops                 6,863
+====================================  =========
+
+The core is 79.92 x 166.32 um (13,292 um2, 51.6%) in a die of 79.92 x
+167.4 um. It is taller than planned because the cells take 3,470 um2 rather
+than 3,000. The SRAM areas are from the kit's abstracts (33.25 x 46.8 um and
+8.36 x 33.6 um).
 
 Two line buffers side by side in 80 um would leave a 13.5 um gap for the
 response register, hold buffers and about 1,046 macro pins. So they are
@@ -308,28 +372,73 @@ The response bus runs east to west in one pass. Banks 2 and 3 are fed from
 the east input register and banks 0 and 1 through one register near the
 middle of the die, so no registered copy runs back over the bus.
 
-The height is 30 um (north strip) plus 154 um (partition) plus 40 um (south
-strip), about 225 um. The width is four partitions and three 10 um channels
-(350 um), plus the lane store, address generation and crossbars at the west
-end and the response input and arbiter at the east end, about 450 um. This
-gives the 2:1 die of about 450 x 225 um. Both figures are to be set again
-from the first synthesis.
+The height is the north strip (30 um), the partition and the south strip
+(40 um). The width is four partitions and three 10 um channels, plus a west
+region for the lane store, address generation and crossbars and an east
+region for the response input and arbiter, both sized by the top's floorplan
+script from the synthesized area. The plan took 154 um partitions and about
+450 x 225 um for the die.
+
+The top's floorplan run on the top synthesis of commit b30fa9e (57,542
+cells), with a partition abstract of 79.92 x 173.88 um from an earlier
+32-entry placement, gave these figures:
+
+=========================  ==================
+item                       um
+=========================  ==================
+die                        492.48 x 246.24
+partition row              349.7
+west region                103.5
+east region                39.3
+south and north strips     40 and 30
+channels                   10
+=========================  ==================
+
+The die keeps the 2:1 shape. Its size will change with the 28-entry
+partition and the smaller top synthesis of commit 17676b8.
 
 Cell counts
 ~~~~~~~~~~~
 
-The planned sizes stand until synthesis gives counts. They are corrected
-here from the first synthesis run, without padding or cutting any function.
+The counts are logic cells of the flow's synthesis, which leave out buffers
+and tie cells. The planned sizes were corrected from them without padding or
+cutting any function.
 
-============  ==============  =========================
-level         planned cells   measured cells
-============  ==============  =========================
-merge_bank    22,000          not yet synthesized
-ferrite_glu   17,000          not yet synthesized
-============  ==============  =========================
+============  ==============  ==============  =====================  ======  ==========================
+level         first estimate  planned now     measured logic cells   flops   run
+============  ==============  ==============  =====================  ======  ==========================
+merge_bank    22,000          22,000          22,173 (24,255 with    3,909   ``runs/entries_sizing.rst``
+                                              buffers), 28 entries           commit a153bf2
+ferrite_glu   17,000          47,853          47,853 (52,402 with    14,295  ``runs/top_synthesis.rst``
+                                              buffers)                       commit 17676b8
+============  ==============  ==============  =====================  ======  ==========================
 
-``ENTRIES`` is then set to come nearest 22,000 cells per partition, within 24
-to 64 and at least 26.
+``ENTRIES`` is set to come nearest 22,000 cells per partition, within 24 to
+64 and at least 26. The sizing syntheses (``runs/entries_sizing.rst``) gave
+these counts:
+
+=========  ===========  =========  ======
+ENTRIES    logic cells  all cells  flops
+=========  ===========  =========  ======
+32         24,487       26,847     4,163
+30         23,063       25,284     4,035
+28         22,173       24,255     3,909
+=========  ===========  =========  ======
+
+An entry costs about 580 logic cells, so 28 lies nearest 22,000 and 27 would
+lie about 400 below. At 28, W stays 4. The partition's synthesis in the
+floorplan run of commit 54c8a1b, whose partition RTL differs only in the
+drain credit depth, gave 22,968 logic cells (24,944 with buffers) and the
+same 3,909 flops.
+
+The plan's 17,000 cells for the top were far too low. The top's cells lie in
+the drain crossbar's receive FIFOs, the lane crossbar's 16-to-1 lookup
+multiplexers for eight bank ports, the window registers with their shadow
+copies, the strip registers, the address lanes, the lane store and the
+request and response paths. Between the two top runs of
+``runs/top_synthesis.rst`` the drain FIFOs went from 12 pairs to the 8 that
+their credit loop needs and the lane-bank write masks were tied high, which
+removed 2,440 flops and 4,755 logic cells.
 
 Power grid
 ~~~~~~~~~~
@@ -351,7 +460,7 @@ Floorplan
     | W  +--------+  +--------+  +--------+  +--------+          E  |
     | e  | bank 0 |  | bank 1 |  | bank 2 |  | bank 3 | response a  |
     | s  | 80 x   |  |        |  |        |  |        | input,   s  |
-    | t  | 154 um |  |        |  |        |  |        | arbiter  t  |
+    | t  | 167 um |  |        |  |        |  |        | arbiter  t  |
     |    +--------+  +--------+  +--------+  +--------+             |
     | lane store,  south strip: lookups east, drain west (40 um)    |
     | address gen, crossbars                                        |
@@ -445,9 +554,10 @@ Scan and clock gating
 ---------------------
 
 Every register except synchronizer stages is a scan flop. Each partition has
-16 chains on ``scan_in[16b+15:16b]`` and the top has 32 on
-``scan_in[95:64]``, each of at most 400 flops, and no chain ends on a
-synchronizer's first stage. In shift mode both clocks run at 10 ns (100 MHz).
+16 chains on ``scan_in[16b+15:16b]``. The top has 31 chains of its
+``clk_core`` registers on ``scan_in[94:64]`` and one chain of its ``pclk``
+registers on ``scan_in[95]``, so no chain mixes clocks. Every chain holds at
+most 400 flops, and none ends on a synchronizer's first stage. In shift mode both clocks run at 10 ns (100 MHz).
 Inside a partition ``scan_en`` and ``scan_mode`` are not registered, because
 a registered ``scan_en`` would load chain data during shift.
 
@@ -461,8 +571,9 @@ Verification
 
 The reference model in ``model/`` computes the translation, the bank
 mapping, the merge outcome at the ports and the vector data, and its
-hand-worked cases are in ``tests/cases/``. The merge bank's entry protocol is
-model-checked in Murphi before its RTL is written. The top-level testbench is
+hand-worked cases are in ``tests/cases/``. The merge bank's entry protocol
+was model-checked in Murphi before its RTL was written (*Model checking of
+the merge bank*). The top-level testbench is
 written from *Ferrite-GLU interface* by another author than the RTL's. The
 findings of the design review and the tests that cover them are listed in
 *Ferrite-GLU design review*.
