@@ -4,9 +4,15 @@ Ferrite-GLU design review
 The plan was reviewed before design work began, and reviewed again after its
 first fixes. Each row gives a case that failed on the plan, its severity, the
 fix now in *Ferrite-GLU specification* or *Ferrite-GLU interface*, and the
-test or run that must cover it. A cover reads "pending" until that test or
-run has been made. Rows R1 to R23 are from the first review, and rows S1 to
-S3 are cases 1 to 3 of the second.
+test or run that covers it. A cover reads "pending" until that test or run
+has been made. Rows R1 to R23 are from the first review, and rows S1 to S3
+are cases 1 to 3 of the second.
+
+A bench run named by its test (test=workload, for example) is one of the
+runs of ``signoff run signoff/ferrite_glu.toml --only design,bench`` at
+commit 17676b8, in which all 14 bench items pass. The Murphi runs are those
+of ``make model``, listed in *Model checking of the merge bank*, section
+Results.
 
 .. list-table::
    :header-rows: 1
@@ -25,16 +31,17 @@ S3 are cases 1 to 3 of the second.
      - A slot's life is the 128-cycle round trip. The unit's share is about
        35 cycles, so the testbench's router answers after 90. The entry
        budget (at least 26) is derived from the same numbers.
-     - Workload run, ``FIGURE indices_per_cycle`` at least 3.9 (pending)
+     - Bench test=workload, ``FIGURE indices_per_cycle`` 4.000 against the
+       goal of at least 3.9 (passed)
    * - R2
      - With bank = line[1:0], a window of 64 nodes with one-line blocks puts
        the first line of every node into bank 0, about one index per cycle.
      - serious
      - Bank = line[1:0] XOR node[1:0], and the bank recovers line[1:0] from
        its number.
-     - Model bank cases in ``tests/test_model.py`` (passed). Bench run with
-       a block-distributed window over many nodes, throughput printed
-       (pending)
+     - Model bank cases in ``tests/test_model.py`` (passed). Bench
+       test=banks, a window of 64 nodes with one-line blocks,
+       ``block_window_indices_per_cycle`` 4.000 (passed)
    * - R3
      - A gather with one index of each of eight lines per beat writes every
        waiter alone, which fills each bank's single waiter write port at four
@@ -42,8 +49,9 @@ S3 are cases 1 to 3 of the second.
      - serious
      - Each entry keeps its newest unpaired waiter in flops and writes only
        full pairs, about half a word per cycle per bank.
-     - Bench run with the interleaved pattern at full rate, waiter port
-       occupancy measured (pending)
+     - Bench test=workload, which uses the interleaved pattern, reaches
+       4.000 indices per cycle (passed). The waiter port occupancy is
+       internal to the partition and is not measured by the bench
    * - R4
      - A sliding-window gather, or 32 equal indices, fills a waiter list and
        stalls the port until the fill, about 0.25 indices per cycle.
@@ -51,18 +59,22 @@ S3 are cases 1 to 3 of the second.
      - An entry whose waiter list is nearly full becomes FULL and stops
        matching, so the next index allocates a new entry (threshold as in
        S1).
-     - Murphi pipeline model with a full waiter list. Bench runs with
-       overlapping gathers and with 32 equal indices, each with a bound
-       (pending)
+     - Murphi run ``pipeline`` with entries turning FULL, 730,221 states,
+       no error (passed). Bench test=merge: overlapping gathers at
+       ``sliding_indices_per_cycle`` 3.969 against a bound of 1.0, and 32
+       equal indices with the right request count within 200 cycles
+       (passed)
    * - R5
      - Credits cross a strip and back in 4 to 6 cycles, so with only the port
        register as buffer a bank takes two lookups per four cycles.
      - serious
      - Every credited link has a receive FIFO of at least its loop times its
-       peak rate (12 lookups per port, 12 drain entries and 6 requests per
+       peak rate (12 lookups per port, 8 drain pairs and 6 requests per
        bank), bypassed when empty.
-     - Bench run with a burst to one bank, latency run for the bypass
-       (pending)
+     - Bench test=banks, a burst to one bank at
+       ``single_bank_indices_per_cycle`` 1.5, with its first request 10
+       cycles after its first beat. Bench test=latency for the bypass
+       (passed)
    * - R6
      - A core reset while the router holds a request lets the old response
        fill a reallocated entry with the wrong line, without any flag.
@@ -70,8 +82,9 @@ S3 are cases 1 to 3 of the second.
      - The router's port is reset with the unit and drops responses to
        requests accepted before the reset. Stray responses are dropped and
        flagged in ``STATUS``.
-     - Bench core reset in mid-traffic with responses outstanding, and an
-       injected stray response (pending)
+     - Bench test=core_reset: a core reset with responses outstanding, then
+       stray responses to free entries and out-of-range strays, each
+       checked in ``STATUS`` (passed)
    * - R7
      - A reset in a cycle with a handshake on ``vc_idx`` lets the core count a
        beat that the unit drops. The same holds for ``vc_vec``.
@@ -79,7 +92,8 @@ S3 are cases 1 to 3 of the second.
      - The core's link and the router's port share ``rst_core_n``. A
        handshake during reset is no transfer, and the raw reset forces the
        handshake outputs inactive.
-     - Bench reset in a cycle with a handshake pending on each link (pending)
+     - Bench test=core_reset, a core reset asserted with a handshake pending
+       on all four links (passed)
    * - R8
      - Between the APB writes of a window's fields, a beat can pass the old
        ``LIMIT`` against the new base. Two address stages can also use
@@ -87,14 +101,15 @@ S3 are cases 1 to 3 of the second.
      - serious
      - Shadow fields, loaded together by a ``WIN_CTRL`` write. The active
        fields travel with the beat from the first address stage.
-     - Bench window rewrite during gathers, each beat checked against the
-       old or the new window (pending)
+     - Bench test=window_rewrite, each beat checked against the old or the
+       new window (passed)
    * - R9
      - The south strip needs about 960 wires at bank 0 against 700 in a
        28 um strip.
      - serious
      - South strip of 40 um, die about 450 x 225 um.
-     - Global-route congestion of the top, overflow 0 (pending)
+     - Global-route congestion of the top, overflow 0 (pending, the top has
+       no global route yet)
    * - R10
      - One north strip register for all banks sends a registered copy of the
        response bus back over the unregistered one, about 1,200 wires in
@@ -102,22 +117,24 @@ S3 are cases 1 to 3 of the second.
      - serious
      - Banks 2 and 3 are fed from the east input register and banks 0 and 1
        through one register near the middle. North strip of 30 um.
-     - Global-route congestion and placed timing of the response segments
-       (pending)
+     - Global-route congestion of the top (pending, no global route yet).
+       Placed timing of the response segments (pending)
    * - R11
      - Two line buffers side by side leave a 13.5 um gap for the response
        register, hold buffers and about 1,046 macro pins.
      - serious
      - Staggered line buffers facing the logic, each with half of the
        response register.
-     - Partition placement density and global-route congestion (pending)
+     - Partition placement density and global-route congestion (pending,
+       no routed run of the partition is recorded yet)
    * - R12
      - Measured as the worst beat to request, latency fails by itself, since
        a beat of eight misses sends its eighth request in cycle 17.
      - minor
      - Defined on the first request of a beat, worst over beats, on an idle
        unit.
-     - Directed run, ``FIGURE request_latency_cycles`` at most 11 (pending)
+     - Bench test=latency, ``FIGURE request_latency_cycles`` 10 against the
+       goal of at most 11 (passed)
    * - R13
      - Boundary budgets of 30% and 70% leave nothing for uncertainty and skew,
        and the flat path misses by 60 ps at SS aged.
@@ -128,34 +145,45 @@ S3 are cases 1 to 3 of the second.
      - The SRAM derate at SS aged left out aging.
      - minor
      - 1.10 x 1.04 = 1.144 late on SRAMs at SS aged.
-     - Derate report of the sign-off run (pending)
+     - The sdc check of the top's early sign-off run
+       (``signoff run signoff/ferrite_glu.toml --early``) passes 23 of 23
+       items on the SDC of commit 696dbe4, the derate items of both modes
+       included (passed). The derate report of a full sign-off run is
+       pending
    * - R15
      - The address and node sums can carry out, so a request wraps to another
        line or node.
      - minor
      - A carry is a bounds error.
-     - Model carry cases in ``tests/test_model.py`` (passed). Bench cases at
-       the address and node limits (pending)
+     - Model carry cases in ``tests/test_model.py`` (passed). Bench
+       test=banks, windows at the address and node carry limits (passed)
    * - R16
      - At 32 entries, a response with entry 32 to 63 aliases onto a PENDING
        entry when only five bits are decoded.
      - minor
      - An out-of-range entry counts as not PENDING, so the response is
        dropped and flagged.
-     - Bench stray response with an out-of-range entry (pending)
+     - Bench test=core_reset, a stray with an out-of-range entry while the
+       aliased entry is pending, and out-of-range strays in traffic, each
+       setting its ``STATUS`` bit (passed)
    * - R17
      - Up to eight slots can complete in one cycle, and completion order has
        no tie rule.
      - minor
      - The lowest slot leaves first among those completing together.
-     - Bench run in which several slots complete together (pending)
+     - Bench test=merge checks the order where the ports force it, with
+       slots that hold only errors (passed). It cannot make two slots
+       complete in one cycle from the ports, so the tie rule itself is not
+       covered. It prints the order of two slots that may tie
    * - R18
      - A registered ``scan_en`` inside a partition would load chain data
        during shift.
      - minor
      - ``clk_core``, ``scan_en`` and ``scan_mode`` are not registered at the
        partition's pins.
-     - Scan shift simulation through every chain (pending)
+     - ``make scan-shift-bank`` at commit 68d2400 passes all 16 chains of
+       the partition after clock tree synthesis. The top's own chains are not
+       stitched yet, so the shift through every chain is pending
    * - R19
      - After a reset of one side, a toggle handshake looks like a new APB
        access to the other side.
@@ -163,28 +191,34 @@ S3 are cases 1 to 3 of the second.
      - Four-phase level handshake. The core acts on a rising request, with
        its edge detector reset high, and the bridge starts only with the
        acknowledge low.
-     - Bench each reset alone and both together in each cycle of an APB
-       access (pending)
+     - Bench test=apb_reset, each reset alone and both together in each
+       cycle of an APB write, and test=reset_random (seed 3) from the state
+       that random traffic leaves (passed)
    * - R20
      - A clock-gate enable without the reset leaves gated registers at their
        power-up state, and the drain may start on a random FILLED entry.
      - minor
      - Every clock-gate enable includes the synchronous reset.
-     - Four-state simulation after reset, gate-level simulation from random
-       starts (pending)
+     - ``make four-state`` at commit 54c8a1b: 20 control outputs known in
+       400 ``clk_core`` cycles and 2 in 50 ``pclk`` cycles after release
+       (passed). Gate-level simulation from random starts (pending)
    * - R21
      - Port 1 needs the second lowest free entry inside the one-cycle lookup.
      - minor
      - Both free entries are found from the free vector registered at the
        start of the cycle.
-     - Placed timing of the lookup path (pending)
+     - Placed and routed timing of the lookup path in the partition
+       (pending a routed figure)
    * - R22
      - The top estimate of 17,000 cells looks low for about 6,000 flops,
        strip repeaters and SRAM hold buffers.
      - minor
      - Cells are counted at the first synthesis and the documents are
        corrected, without padding or cutting function.
-     - Synthesis cell count per level in the run table (pending)
+     - ``runs/entries_sizing.rst``: 22,173 logic cells per partition at 28
+       entries. ``runs/top_synthesis.rst``: 47,853 logic cells at the top
+       (commit 17676b8), now the planned size in *Ferrite-GLU
+       specification*, section Cell counts (done)
    * - R23
      - Unit-stride beats fall in one line, so two beat registers give four
        lookups per cycle, not eight.
@@ -202,8 +236,10 @@ S3 are cases 1 to 3 of the second.
        fit (7 + 2 = 9). The check adds no logic to the lookup cycle.
      - Model case of 16 indices to one line, two per cycle, in
        ``tests/test_model.py`` (passed, and it overflows to 10 waiters with
-       the threshold at capacity). Murphi pipeline model with two hits on a
-       nearly full entry (pending). Bench run of 32 equal indices (pending)
+       the threshold at capacity). Murphi runs ``pipeline`` and ``messages``
+       pass, and ``pipeline_full_rule`` and ``messages_full_rule`` report
+       the overflow under the old rule (passed). Bench test=merge, 32 equal
+       indices and sixteen indices to one line (passed)
    * - S2
      - A raw ``presetn`` that falls near the ``pclk`` edge where the bridge
        raises its request reaches synchronous-reset flops at different
@@ -213,9 +249,9 @@ S3 are cases 1 to 3 of the second.
      - Both the assertion and the release of each reset are synchronized.
        The raw ``rst_core_n`` only forces the core-side handshake outputs
        inactive, and the raw ``presetn`` drives only its synchronizer.
-     - Bench ``presetn`` asserted in each cycle of an APB access, each
-       window read back (pending). Crossing check of the sign-off run
-       (pending)
+     - Bench test=apb_reset, ``presetn`` falling in 1 ns steps around the
+       edges that start an APB write (passed). Crossing check of the full
+       sign-off run (pending)
    * - S3
      - A core reset of four cycles that falls between two ``pclk`` edges is
        never seen by the bridge. The core's edge detector resets high, so
@@ -225,5 +261,6 @@ S3 are cases 1 to 3 of the second.
      - Minimum low times: ``rst_core_n`` for 64 ``clk_core`` cycles, enough
        for the bridge to see the reset, end the access with ``apb_pslverr``
        and drop its request, and ``presetn`` for 4 ``pclk`` cycles.
-     - Bench core reset of minimum length in each cycle of an APB access
-       (pending)
+     - Bench test=apb_reset, a core reset of minimum length in each
+       ``clk_core`` cycle of the first two ``pclk`` cycles of a write
+       (passed)
