@@ -41,9 +41,11 @@ reset           minimum low time           also resets
 ``presetn``     4 ``pclk`` cycles (40 ns)  the APB master
 ==============  =========================  ==========================================
 
-Both clocks must run during either reset. A core reset clears the windows, so
-software must program them again afterwards. An APB reset leaves them as they
-are.
+Each assertion must last at least the minimum low time, and both clocks must
+run during either reset. The raw ``presetn`` reaches only its synchronizer, so
+``apb_pready`` and ``apb_pslverr`` go low from the third ``pclk`` edge after
+it falls. A core reset clears the windows, so software must program them
+again afterwards. An APB reset leaves them as they are.
 
 Port timing
 -----------
@@ -78,7 +80,15 @@ The router's port for this tile must do the following:
 * deliver at most one response per cycle, without flow control, since
   ``rt_rsp_ready`` is low only in reset,
 * be reset by ``rst_core_n`` with the block, count no handshake while it is
-  asserted, and drop every response to a request accepted before it.
+  asserted, and drop every response to a request accepted before it,
+* never send a response for a tag that it has not been asked for while that
+  entry may be in use.
+
+The block detects a stray response only when its entry field is 28 or more,
+or when the entry it names is free or already filled on arrival. Such a
+response is dropped and sets the bank's ``STATUS`` bit. A stray that finds
+its entry waiting is taken as that entry's line, and the gathers waiting on
+it receive wrong data without any flag.
 
 At four indices to a line the block needs one request per cycle, and its
 throughput holds for a router that answers within about 90 cycles of the
@@ -87,11 +97,19 @@ request handshake.
 Scan
 ----
 
-``scan_in`` and ``scan_out`` carry 96 chains of at most 400 flops each. Bits
-16b+15:16b belong to partition *b*, bits 94:64 to the top's ``clk_core``
-registers and bit 95 to its ``pclk`` registers, so no chain mixes clocks.
-In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. In the
-RTL the chains are not yet stitched and ``scan_out`` is 0.
+``scan_in`` and ``scan_out`` carry 96 chains of at most 400 flops each.
+
+==============  ======  ==========================================
+bits            chains  registers
+==============  ======  ==========================================
+16b+15:16b      16      partition *b* (``u_bank0`` to ``u_bank3``)
+94:64           31      the top's ``clk_core`` registers
+95              1       the top's ``pclk`` registers
+==============  ======  ==========================================
+
+No chain mixes clocks. The flow stitches the chains after placement, so in
+the RTL ``scan_out`` is 0. In functional mode ``scan_en`` and ``scan_mode``
+must be held at 0.
 
 Power
 -----
@@ -119,7 +137,10 @@ SPEF       extracted parasitics by corner
 SDC        the constraints of each mode
 =========  ===================================================
 
-Timing that rests on the SRAMs' typical-only views is an estimate.
+The partition's LEF abstract and its Liberty views at each corner come from
+the partition's own run, and the top's flow and sign-off read the partition
+through them alone. Timing that rests on the SRAMs' typical-only views is an
+estimate.
 
 What the chip provides
 ----------------------
