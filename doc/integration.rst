@@ -99,13 +99,13 @@ Scan
 
 ``scan_in`` and ``scan_out`` carry 96 chains of at most 400 flops each.
 
-==============  ======  ==========================================
-bits            chains  registers
-==============  ======  ==========================================
-16b+15:16b      16      partition *b* (``u_bank0`` to ``u_bank3``)
-94:64           31      the top's ``clk_core`` registers
-95              1       the top's ``pclk`` registers
-==============  ======  ==========================================
+==============  =======  ==========================================
+bits            chains   registers
+==============  =======  ==========================================
+16b+15:16b      16 each  partition *b* (``u_bank0`` to ``u_bank3``)
+94:64           31       the top's ``clk_core`` registers
+95              1        the top's ``pclk`` registers
+==============  =======  ==========================================
 
 No chain mixes clocks. The flow stitches the chains after placement, so in
 the RTL ``scan_out`` is 0. In functional mode ``scan_en`` and ``scan_mode``
