@@ -12,7 +12,8 @@ A bench run named by its test (test=workload, for example) is one of the
 runs of ``signoff run signoff/ferrite_glu.toml --only design,bench`` at
 commit 17676b8, in which all 14 bench items pass. The Murphi runs are those
 of ``make model``, listed in *Model checking of the merge bank*, section
-Results.
+Results. The same sign-off command at commit 00845d1 passes all 15 bench
+items, which add test=entries.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,9 @@ Results.
        no error (passed). Bench test=merge: overlapping gathers at
        ``sliding_indices_per_cycle`` 3.969 against a bound of 1.0, and 32
        equal indices with the right request count within 200 cycles
-       (passed)
+       (passed). Bench test=entries, every entry of every bank FULL with
+       the waiter write queue full and every response held, 28 requests per
+       bank (passed)
    * - R5
      - Credits cross a strip and back in 4 to 6 cycles, so with only the port
        register as buffer a bank takes two lookups per four cycles.
@@ -165,7 +168,8 @@ Results.
        dropped and flagged.
      - Bench test=core_reset, a stray with an out-of-range entry while the
        aliased entry is pending, and out-of-range strays in traffic, each
-       setting its ``STATUS`` bit (passed)
+       setting its ``STATUS`` bit (passed). Bench test=entries, a second
+       response to every filled entry (passed)
    * - R17
      - Up to eight slots can complete in one cycle, and completion order has
        no tie rule.
