@@ -1,4 +1,4 @@
-# merge_bank partition flow: grade setup, synthesis, floorplan, placement
+# merge_bank partition flow: grade setup, synthesis, floorplan, placement, clock tree, routing, views
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
@@ -27,6 +27,12 @@ BANK_FLOORPLAN_INPUTS = constraints/merge_bank.sdc flow/merge_bank/floorplan.py 
 BANK_PLACE_INPUTS = flow/merge_bank/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
 BANK_REPAIR_INPUTS = flow/merge_bank/post_detail_place.tcl flow/merge_bank/post_repair_timing.tcl \
   flow/common/place_report.tcl flow/common/layout_image.py
+BANK_CTS_INPUTS = flow/merge_bank/backend.mk flow/merge_bank/pre_cts.tcl flow/merge_bank/post_cts.tcl \
+  flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl flow/common/flow_checks.tcl
+BANK_GRT_INPUTS = flow/common/route_layers.tcl
+BANK_ECO_INPUTS = flow/merge_bank/eco.tcl
+BANK_FINAL_INPUTS = flow/common/final_timing.tcl
+BANK_VIEW_INPUTS = flow/common/write_views.tcl
 
 # Content hashes
 # A stage reruns only when the hash of its inputs changes, not when a file is
@@ -54,6 +60,21 @@ $(BANK_OUT)/place.sha: FORCE
 
 $(BANK_OUT)/repair.sha: FORCE
 	$(call content_hash,$(BANK_REPAIR_INPUTS))
+
+$(BANK_OUT)/cts.sha: FORCE
+	$(call content_hash,$(BANK_CTS_INPUTS))
+
+$(BANK_OUT)/grt.sha: FORCE
+	$(call content_hash,$(BANK_GRT_INPUTS))
+
+$(BANK_OUT)/eco.sha: FORCE
+	$(call content_hash,$(BANK_ECO_INPUTS))
+
+$(BANK_OUT)/final.sha: FORCE
+	$(call content_hash,$(BANK_FINAL_INPUTS))
+
+$(BANK_OUT)/views.sha: FORCE
+	$(call content_hash,$(BANK_VIEW_INPUTS) constraints/merge_bank.sdc)
 
 # Grade setup
 $(GRADE_OUT)/merge_bank.mk $(GRADE_OUT)/derate.tcl &: $(GRADE_OUT)/inputs.sha
@@ -120,6 +141,143 @@ $(BANK_OUT)/place.done: $(BANK_OUT)/place_gp.done $(BANK_OUT)/repair.sha
 
 .PHONY: bank-place
 bank-place: $(BANK_OUT)/place.done
+
+# Clock tree
+# ORFS keeps the repaired placement beside its own 3_place.odb, so the tree
+# starts from a copy of it.
+$(BANK_OUT)/cts.done: $(BANK_OUT)/place.done $(BANK_OUT)/cts.sha
+	rm -f $(BANK_RESULTS)/4_* $(BANK_RESULTS)/5_* $(BANK_RESULTS)/6_*
+	cp $(BANK_RESULTS)/3_6_place_repair_timing.odb $(BANK_RESULTS)/3_place.odb
+	$(BANK_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+.PHONY: bank-cts
+bank-cts: $(BANK_OUT)/cts.done
+
+# Global route
+# The router stops on any overflow left after its congestion iterations.
+$(BANK_OUT)/grt.done: $(BANK_OUT)/cts.done $(BANK_OUT)/grt.sha
+	rm -f $(BANK_RESULTS)/5_* $(BANK_RESULTS)/6_*
+	$(BANK_ORFS) do-5_1_grt
+	grep -A14 'Final congestion report' $(BANK_LOGS)/5_1_grt.log
+	touch $@
+
+.PHONY: bank-global-route
+bank-global-route: $(BANK_OUT)/grt.done
+
+# Detailed route and fill cells
+$(BANK_OUT)/route.done: $(BANK_OUT)/grt.done
+	rm -f $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_route.* $(BANK_RESULTS)/6_*
+	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	touch $@
+
+.PHONY: bank-route
+bank-route: $(BANK_OUT)/route.done
+
+# Timing ECO on the routed database
+# It reads the routed and filled database and writes the one that the
+# finishing steps take, so it always starts again from the router's result.
+$(BANK_OUT)/eco.done: $(BANK_OUT)/route.done $(BANK_OUT)/eco.sha
+	rm -f $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/6_*
+	mkdir -p $(BANK_OUT)/eco
+	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUT=$(BANK_OUT)/eco
+	touch $@
+
+.PHONY: bank-eco
+bank-eco: $(BANK_OUT)/eco.done
+
+# Final database, GDS and timing
+# The final report writes the database and DEF before extraction, and the
+# GDS is streamed from that DEF.
+BANK_LIBS_slow = $(BANK_SLOW_LIBS)
+BANK_LIBS_typical = $(shell sed -n 's/^export TT_LIB_FILES = //p' $(GRADE_OUT)/merge_bank.mk)
+BANK_LIBS_fast = $(shell sed -n 's/^export FF_LIB_FILES = //p' $(GRADE_OUT)/merge_bank.mk)
+BANK_SPEF = $(BANK_RESULTS)/6_final.spef
+
+# One session for each corner and mode, as sign-off times them
+define bank_final_timing
+	TIMING_ROLE=$(1) TIMING_MODE=$(2) TIMING_LIBS="$(BANK_LIBS_$(1))" TIMING_ODB=$(BANK_OUT)/merge_bank_final.odb \
+	  TIMING_SPEF=$(BANK_SPEF) TIMING_SDC=constraints/merge_bank.sdc TIMING_OUT=$(BANK_OUT)/final GRADE_DIR=$(GRADE_OUT) \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/common/final_timing.tcl > $(BANK_OUT)/final/$(1)_$(2).log 2>&1
+
+endef
+
+$(BANK_OUT)/final.done: $(BANK_OUT)/eco.done $(BANK_OUT)/final.sha
+	rm -f $(BANK_RESULTS)/6_*
+	$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_OUT)/merge_bank_final.odb
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_OUT)/merge_bank_final.gds
+	rm -rf $(BANK_OUT)/final && mkdir -p $(BANK_OUT)/final
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call bank_final_timing,$(corner),$(mode))))
+	cat $(BANK_OUT)/final/summary_*.txt
+	touch $@
+
+.PHONY: bank-final
+bank-final: $(BANK_OUT)/final.done
+
+# Abstract and timing views for the top
+# Each corner is written in a session of its own, because with several
+# corners loaded every view took the slow clock-to-output.
+BANK_VIEWS_OUT = $(BANK_OUT)/views
+define bank_view
+	VIEW_ROLE=$(1) VIEW_LIBS="$(BANK_LIBS_$(1))" VIEW_ODB=$(BANK_OUT)/merge_bank_final.odb VIEW_SPEF=$(BANK_SPEF) \
+	  VIEW_SDC=constraints/merge_bank.sdc VIEW_OUT=$(BANK_VIEWS_OUT) GRADE_DIR=$(GRADE_OUT) LEVEL_VIEWS=1 \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(BANK_VIEWS_OUT)/$(1).log 2>&1
+
+endef
+
+$(BANK_OUT)/views.done: $(BANK_OUT)/final.done $(BANK_OUT)/views.sha
+	rm -rf $(BANK_VIEWS_OUT) && mkdir -p $(BANK_VIEWS_OUT)
+	$(foreach corner,slow typical fast,$(call bank_view,$(corner)))
+	ls -l $(BANK_VIEWS_OUT)
+	touch $@
+
+.PHONY: bank-views
+bank-views: $(BANK_OUT)/views.done
+
+# Own checks of the routed partition
+# Each check has its own target, so that make -k runs all three. The trunk
+# report is handed to chip integration with the layout.
+BANK_CHECKS = $(BANK_OUT)/checks
+BANK_SLVT_LIMIT_PCT = 32
+BANK_CLOCK_SLEW_PS = 60
+BANK_CHECK_ODB = $(BANK_OUT)/merge_bank_final.odb
+
+define bank_clock_slew
+	SLEW_ROLE=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(BANK_LIBS_$(1))" SLEW_ODB=$(BANK_CHECK_ODB) SLEW_SPEF=$(BANK_SPEF) \
+	  SLEW_SDC=constraints/merge_bank.sdc SLEW_LIMIT_PS=$(BANK_CLOCK_SLEW_PS) SLEW_REPORT=$(BANK_CHECKS)/clock_slew_$(1)_$(2).txt \
+	  GRADE_DIR=$(GRADE_OUT) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_clock_slew.tcl \
+	  > $(BANK_CHECKS)/clock_slew_$(1)_$(2).log 2>&1 || status=1; tail -1 $(BANK_CHECKS)/clock_slew_$(1)_$(2).log;
+
+endef
+
+.PHONY: bank-own-checks bank-check-clock-trunk bank-check-clock-slew bank-check-vt-share
+bank-own-checks: bank-check-clock-trunk bank-check-clock-slew bank-check-vt-share
+
+bank-check-clock-trunk: $(BANK_OUT)/final.done
+	mkdir -p $(BANK_CHECKS)
+	openroad -python -exit -no_init scripts/check_clock_trunk.py merge_bank $(BANK_CHECK_ODB) $(BANK_CHECKS)/clock_trunk.txt
+
+bank-check-clock-slew: $(BANK_OUT)/final.done
+	mkdir -p $(BANK_CHECKS)
+	status=0; $(foreach corner,slow typical fast,$(foreach mode,func shift,$(call bank_clock_slew,$(corner),$(mode)))) exit $$status
+
+bank-check-vt-share: $(BANK_OUT)/final.done
+	mkdir -p $(BANK_CHECKS)
+	openroad -python -exit -no_init scripts/check_vt_share.py $(BANK_CHECK_ODB) $(BANK_SLVT_LIMIT_PCT) $(BANK_CHECKS)/vt_share.txt
+
+# The own checks, seen to fail on a copy of the layout with one fault for each
+# of them. The target passes only when all three fail.
+BANK_FAULTS = $(BANK_OUT)/check_faults
+.PHONY: bank-own-checks-faults
+bank-own-checks-faults: $(BANK_OUT)/final.done
+	rm -rf $(BANK_FAULTS) && mkdir -p $(BANK_FAULTS)
+	openroad -python -exit -no_init scripts/own_check_faults.py $(BANK_CHECK_ODB) $(BANK_FAULTS)/faulty.odb
+	$(MAKE) --no-print-directory -k bank-own-checks BANK_CHECK_ODB=$(BANK_FAULTS)/faulty.odb BANK_CHECKS=$(BANK_FAULTS) \
+	  > $(BANK_FAULTS)/checks.log 2>&1; \
+	  grep -E '^(PASS|FAIL)' $(BANK_FAULTS)/checks.log; \
+	  for check in 'clock trunk' 'clock slew' 'vt share'; do grep -q "^FAIL $$check" $(BANK_FAULTS)/checks.log || exit 1; done; \
+	  ! grep -q '^PASS' $(BANK_FAULTS)/checks.log
 
 # Early sign-off of the placed partition
 .PHONY: bank-early

@@ -61,6 +61,6 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# Clock tree, routing and finishing
+# They are kept apart so that a change there does not start synthesis again.
+include $(BANK_FLOW)/backend.mk

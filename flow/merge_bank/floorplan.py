@@ -20,6 +20,11 @@ PIN_MARGIN = 0.5
 # The bottom and top rails need room inside the die for their vias to the
 # straps, so the core stands two rows in from the north and south edges.
 CORE_MARGIN = 0.54
+# Half of the response bus enters over the north line buffer. Without rows
+# between that macro and the north edge its 256 wires had only M5 and M6 to
+# turn on, and global routing overflowed there, so the macro stands four
+# Y_GRID steps below the edge.
+RESPONSE_CHANNEL = 4 * Y_GRID
 # Macro pins sit on M4 tracks only when a macro's y is on the 0.048 um pitch.
 # The rest of a row height left between a macro and the core edge takes no row.
 M4_PITCH = 0.048
@@ -145,7 +150,7 @@ def main():
     (_, north_ram, north_bits), (_, east_ram, east_bits) = halves
     ram_width = microns(block, north_ram.getMaster().getWidth())
     ram_height = microns(block, north_ram.getMaster().getHeight())
-    north_y = round(snap_down(CORE_MARGIN + height - ram_height, M4_PITCH), 3)
+    north_y = round(snap_down(CORE_MARGIN + height - ram_height - RESPONSE_CHANNEL, M4_PITCH), 3)
     east_y = round(north_y - ram_height - LINE_BUFFER_GAP, 3)
     east_x = round(width - ram_width, 3)
 

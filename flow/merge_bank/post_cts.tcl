@@ -1,0 +1,16 @@
+# After the clock tree: SRAM clocks onto the register tree, then repair
+
+# The SRAM buffers are placed by timing, so the tree is propagated first.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+attach_macro_clocks
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# The flow takes the aged derates at the fast corner as well, which already
+# adds about 20 ps of hold pessimism on the tree, so the margin drops to 10 ps
+# here. Sign-off times each corner with its own derates.
+set ::env(HOLD_SLACK_MARGIN) 10
+source $::env(COMMON_FLOW)/post_cts.tcl
+global_connect
+source $::env(COMMON_FLOW)/flow_checks.tcl
+check_supplies
