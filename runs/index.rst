@@ -38,3 +38,13 @@ the stage was not reached.
      - \-
      - \-
      - 47,853 logic cells
+   * - :doc:`merge_bank_first_route`
+     - 7bc1cac
+     - merge_bank
+     - routed, GDS
+     - -50.7
+     - -222.3
+     - 4.8
+     - 0
+     - 0
+     - 4,666 um2 cells
