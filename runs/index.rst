@@ -48,3 +48,13 @@ the stage was not reached.
      - 0
      - 0
      - 4,666 um2 cells
+   * - :doc:`top_placement`
+     - 715d664
+     - ferrite_glu
+     - placed
+     - -88.1
+     - -4036.4
+     - 13.9
+     - \-
+     - \-
+     - 82,497 cells, 59.6%
