@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set bank_x [$core xMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq "merge_bank"} {
     set bank_x [expr {min($bank_x, [lindex [$inst getLocation] 0])}]
   }
 }
