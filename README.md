@@ -108,8 +108,8 @@ The test command is
 which installs what is missing and runs `make test`: the bench and mutants of
 both levels through `signoff run --only lock,design,bench,mutants`, the model
 tests, the partition flow through global placement with its health check,
-`signoff run --early` on both levels and the floorplan check. It took 988 s on
-four cores at commit 715d664.
+`signoff run --early` on both levels and the floorplan check. It took 1,193 s
+on four cores at commit 24d8318.
 
 Other targets: `make sim` (the bench without signoff), `make model`,
 `make four-state`, `make scan-shift-bank`, `make bank-place`, `make top-place`.
