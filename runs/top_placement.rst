@@ -42,17 +42,19 @@ Three kinds of violator make up the 67:
   east-edge output within its bound.
 
 Fix that followed: ``flow/ferrite_glu/post_pdn.tcl`` fences the drain
-crossbar west of the partitions, next to the lane store, so only the
-registered strip segment crosses the die. Its run had not finished when this
-record was written, so the placement target (WNS no worse than -62 ps) stays
-open for the top.
+crossbar west of the partitions, next to the lane store (commit 3dc49ee, its
+east edge corrected in the next commit to x = 91.3 um, 5,048 cells in the
+fence). The fenced run gave exactly the same figures as the first, to the
+cell count, so the region had no effect on placement as written. We have not
+yet found why. The placement target (WNS no worse than -62 ps) stays open for
+the top.
 
 ========================  ==========  ===============
 figure                    first run   with the fence
 ========================  ==========  ===============
-setup WNS (ps)            -88.1       not finished
-WNS without scan_in (ps)  -74.2       not finished
-hold WNS (ps)             13.9        not finished
+setup WNS (ps)            -88.1       -88.1
+WNS without scan_in (ps)  -74.2       not read
+hold WNS (ps)             13.9        13.9
 ========================  ==========  ===============
 
 Not checked: congestion after global route, the clock tree, and timing with

@@ -72,8 +72,8 @@ Open:
 - Timing views of the routed partition, the ECO stage, and a whole
   `signoff run` at either level.
 - The top's placement misses its target (-74.2 ps on the drain crossbar loop).
-  A fence that keeps the crossbar west of the partitions is in the flow and
-  has not yet given a figure. The top's clock tree and routing are not run.
+  A fence that keeps the crossbar west of the partitions is in the flow, but
+  its run gave the same figures, so it does not yet act on placement. The top's clock tree and routing are not run.
 - The top's own scan chains are not stitched, so `make scan-shift-top` fails.
 - Flat timing across the hierarchy, skew through the hierarchy, combined IR
   drop and the clock slew measurement on the final layout.
