@@ -184,6 +184,43 @@ integration*, section Router).
 These rules were settled with the Murphi models described in *Model checking
 of the merge bank*.
 
+Drain crossbar
+~~~~~~~~~~~~~~
+
+Each bank's pairs arrive from the south strip register and are split into
+two receive FIFOs, one for each word lane, so that a word that loses
+arbitration holds up only its own lane. An entry holds one cycle's pair. A
+word lane whose word was not sent keeps an empty place, so the two FIFOs of a
+bank stay in step, and a pair's credit is returned once both word lanes have
+let it go.
+
+Every cycle each FIFO offers one word to lane bank e mod 8 of its element. A
+lane bank wanted by several banks takes one word, in rotating order of the
+banks, and within one bank word 0 goes before word 1. The words of one word
+lane are written in the order in which the bank sent them.
+
+The grant is registered next to the arbitration, and a FIFO acts on it one
+cycle later. So no path runs from the arbitration into a FIFO's storage,
+pointers or clock-gate enables in the cycle of the grant. To still let one
+word a cycle leave each FIFO, the two oldest entries are held in a head and
+a next-head register in front of six storage places. In the cycle after a
+grant the granted word is still in the head, and the crossbar offers the next
+head instead. At the end of that cycle the head takes the next head, and the
+next head takes the oldest stored entry or the arriving one. An empty place
+in the head is passed over the same way without a grant. For example, with
+words A, B and C in a FIFO and A granted in cycle t, B is offered in t + 1
+while A is still in the head. A leaves at the end of t + 1, and if B was
+granted too, C is offered in t + 2.
+
+The select between head and next head is a multiplexer on the registered
+grant beside the arbitration, so the one loop left within a cycle (registered
+grant, select, arbitration, registered grant) stays next to the lane store.
+The FIFOs themselves are placed beside the strips. With the grant applied in
+the same cycle, the placed top missed by 74.2 ps on a loop that crossed the
+die twice (runs/top_placement.rst). The registered grant and the two-entry
+head depart from the drain crossbar of the reviewed plan and have not been
+through the design review.
+
 Lane store
 ~~~~~~~~~~
 
@@ -267,10 +304,12 @@ request, per bank   about 5       one per cycle       6
 
 The drain loop runs from the bank's drain output register through the south
 strip register and the receive FIFO in the drain crossbar, and its credit
-comes back through a credit register, the strip register and the bank's pin
-register to the bank's count. It takes eight cycles, so eight pairs keep a
-bank at one pair a cycle. The FIFO is split by word lane into two FIFOs of
-eight words, and a place holds one cycle's pair.
+comes back through the registered grant, a credit register, the strip
+register and the bank's pin register to the bank's count. It takes eight
+cycles, so eight pairs keep a bank at one pair a cycle. The FIFO is split by
+word lane into two FIFOs of eight words, and a place holds one cycle's pair.
+A FIFO counts its leaves straight from the registered grant, so the grant
+register adds no cycle to the loop.
 
 The testbench prints ``FIGURE indices_per_cycle`` over at least 4,000 steady
 cycles (goal at least 3.9) and ``FIGURE request_latency_cycles`` (goal at

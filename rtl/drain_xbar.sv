@@ -1,9 +1,10 @@
 // Drain crossbar. Each bank's drain pairs are split into two receive FIFOs,
 // one per word lane, so that a word which loses arbitration holds up only its
-// own lane. Every cycle the eight head words compete for the eight lane banks,
-// element e going to lane bank e mod 8. A lane bank wanted by several banks'
-// words takes them in rotating order of the banks, and within one bank word 0
-// goes before word 1.
+// own lane. Every cycle the eight offered words compete for the eight lane
+// banks, element e going to lane bank e mod 8, in rotating order of the banks
+// and with word 0 before word 1 within a bank. The grant is registered here
+// and a FIFO shifts on it one cycle later, so in the cycle after a grant the
+// word is offered from the FIFO's next head instead of its head.
 module drain_xbar (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -23,12 +24,25 @@ module drain_xbar (
 
   localparam int DRAIN_DEPTH = 8;
 
-  logic [3:0][1:0]           head_valid;
+  logic [3:0][1:0]           head_full;
+  logic [3:0][1:0]           head_pending;
   logic [3:0][1:0][7:0]      head_lane;
   logic [3:0][1:0][3:0]      head_slot;
   logic [3:0][1:0][1:0]      head_row;
   logic [3:0][1:0][63:0]     head_data;
+  logic [3:0][1:0]           next_pending;
+  logic [3:0][1:0][7:0]      next_lane;
+  logic [3:0][1:0][3:0]      next_slot;
+  logic [3:0][1:0][1:0]      next_row;
+  logic [3:0][1:0][63:0]     next_data;
+  logic [3:0][1:0]           offer_next;
+  logic [3:0][1:0]           offer_valid;
+  logic [3:0][1:0][7:0]      offer_lane;
+  logic [3:0][1:0][3:0]      offer_slot;
+  logic [3:0][1:0][1:0]      offer_row;
+  logic [3:0][1:0][63:0]     offer_data;
   logic [3:0][1:0]           head_grant;
+  logic [3:0][1:0]           taken;
   logic [7:0][3:0][1:0]      want;
   logic [7:0][3:0]           bank_request;
   logic [7:0][3:0]           bank_grant;
@@ -38,7 +52,6 @@ module drain_xbar (
   // receive FIFOs, one per word lane of each bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [1:0]        leave;
-    logic [1:0]        left;
     logic signed [4:0] lead;
     logic              credit;
 
@@ -54,42 +67,56 @@ module drain_xbar (
         .in_slot      (drain_slot[bank][word]),
         .in_element   (drain_element[bank][word]),
         .in_data      (drain_data[bank][word]),
-        .head_pending (head_valid[bank][word]),
+        .head_full    (head_full[bank][word]),
+        .head_pending (head_pending[bank][word]),
         .head_lane    (head_lane[bank][word]),
         .head_slot    (head_slot[bank][word]),
         .head_row     (head_row[bank][word]),
         .head_data    (head_data[bank][word]),
-        .grant        (head_grant[bank][word]),
+        .next_pending (next_pending[bank][word]),
+        .next_lane    (next_lane[bank][word]),
+        .next_slot    (next_slot[bank][word]),
+        .next_row     (next_row[bank][word]),
+        .next_data    (next_data[bank][word]),
+        .grant        (taken[bank][word]),
         .leave        (leave[word])
       );
     end
 
     // A pair is free once both of its word lanes have let it go. lead counts
-    // how far word lane 0 is ahead of word lane 1. The leaves are registered
-    // first to keep the credit count off the arbitration path, which makes the
-    // credit loop one cycle longer.
+    // how far word lane 0 is ahead of word lane 1.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        left <= '0;
         lead <= '0;
         credit <= 1'b0;
       end else begin
-        left <= leave;
-        lead <= lead + 5'(left[0]) - 5'(left[1]);
-        credit <= (left[0] & left[1])
-                | (left[0] & (lead < 0))
-                | (left[1] & (lead > 0));
+        lead <= lead + 5'(leave[0]) - 5'(leave[1]);
+        credit <= (leave[0] & leave[1])
+                | (leave[0] & (lead < 0))
+                | (leave[1] & (lead > 0));
       end
     end
 
     assign drain_credit[bank] = credit;
   end
 
+  // offered words
+  for (genvar bank = 0; bank < 4; bank++) begin : g_offer
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      assign offer_next[bank][word] = taken[bank][word] | (head_full[bank][word] & !head_pending[bank][word]);
+      assign offer_valid[bank][word] = offer_next[bank][word] ? next_pending[bank][word] : head_pending[bank][word];
+      assign offer_lane[bank][word] = offer_next[bank][word] ? next_lane[bank][word] : head_lane[bank][word];
+      assign offer_slot[bank][word] = offer_next[bank][word] ? next_slot[bank][word] : head_slot[bank][word];
+      assign offer_row[bank][word] = offer_next[bank][word] ? next_row[bank][word] : head_row[bank][word];
+      assign offer_data[bank][word] = offer_next[bank][word] ? next_data[bank][word] : head_data[bank][word];
+    end
+  end
+
   // lane bank requests
   for (genvar lane = 0; lane < 8; lane++) begin : g_request
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       for (genvar word = 0; word < 2; word++) begin : g_word
-        assign want[lane][bank][word] = head_valid[bank][word] & head_lane[bank][word][lane];
+        assign want[lane][bank][word] = offer_valid[bank][word] & offer_lane[bank][word][lane];
       end
 
       assign bank_request[lane][bank] = |want[lane][bank];
@@ -134,17 +161,26 @@ module drain_xbar (
     end
   end
 
+  // registered grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else begin
+      taken <= head_grant;
+    end
+  end
+
   // lane bank writes
   for (genvar lane = 0; lane < 8; lane++) begin : g_write
-    logic [7:0][3:0]  offer_slot;
-    logic [7:0][1:0]  offer_row;
-    logic [7:0][63:0] offer_data;
+    logic [7:0][3:0]  source_slot;
+    logic [7:0][1:0]  source_row;
+    logic [7:0][63:0] source_data;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       for (genvar word = 0; word < 2; word++) begin : g_word
-        assign offer_slot[2 * bank + word] = head_slot[bank][word] & {4{word_grant[lane][bank][word]}};
-        assign offer_row[2 * bank + word] = head_row[bank][word] & {2{word_grant[lane][bank][word]}};
-        assign offer_data[2 * bank + word] = head_data[bank][word] & {64{word_grant[lane][bank][word]}};
+        assign source_slot[2 * bank + word] = offer_slot[bank][word] & {4{word_grant[lane][bank][word]}};
+        assign source_row[2 * bank + word] = offer_row[bank][word] & {2{word_grant[lane][bank][word]}};
+        assign source_data[2 * bank + word] = offer_data[bank][word] & {64{word_grant[lane][bank][word]}};
       end
     end
 
@@ -155,9 +191,9 @@ module drain_xbar (
       write_row[lane] = '0;
       write_data[lane] = '0;
       for (int source = 0; source < 8; source++) begin
-        write_slot[lane] = write_slot[lane] | offer_slot[source];
-        write_row[lane] = write_row[lane] | offer_row[source];
-        write_data[lane] = write_data[lane] | offer_data[source];
+        write_slot[lane] = write_slot[lane] | source_slot[source];
+        write_row[lane] = write_row[lane] | source_row[source];
+        write_data[lane] = write_data[lane] | source_data[source];
       end
     end
   end

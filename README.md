@@ -22,8 +22,11 @@ enable. That register now loads every cycle, and the partition's second run
 reached detailed routing with setup positive after the clock tree, but was
 stopped there (`runs/merge_bank_second_route.rst`). The top is placed and
 misses the placement target on the drain crossbar loop; fences did not fix it
-(`runs/top_fence.rst`). No whole `signoff run` has been made at either level;
-`signoff/pending` lists the misses.
+(`runs/top_fence.rst`). The drain crossbar now registers its grant, so the
+loop no longer crosses the die twice in one cycle, but the top has not been
+placed again.
+No whole `signoff run` has been made at either level; `signoff/pending` lists
+the misses.
 
 ## Targets and results
 
@@ -84,10 +87,12 @@ Open:
   and a whole `signoff run` at either level. The response register change
   departs from the reviewed plan and has not been through the design review.
 - The top's placement misses its target (-74.2 ps on the drain crossbar loop).
-  Three fences failed (`runs/top_fence.rst`); the loop needs an RTL change
-  that is not made. The top's clock tree and routing are not run, and its
-  scan stitch is not committed to the flow yet, so `make scan-shift-top`
-  fails.
+  Three fences failed (`runs/top_fence.rst`). The drain crossbar now registers
+  its grant and gives each receive FIFO a two-entry head, which departs from
+  the reviewed plan and has not been through the design review. The top has
+  not been placed with this change. The top's clock tree and routing are not
+  run, and its scan stitch is not committed to the flow yet, so
+  `make scan-shift-top` fails.
 - Flat timing, skew through the hierarchy, combined IR drop and the clock
   slew measurement have not run on final layouts. The top's bump feed points
   are not in its sign-off configuration.
