@@ -18,13 +18,16 @@ TOP_RTL = $(filter-out rtl/bank_%.sv rtl/merge_bank.sv rtl/ram_64x256.sv rtl/reg
 TOP_SYNTH_INPUTS = $(TOP_RTL) flow/ferrite_glu/config.mk constraints/ferrite_glu.sdc $(GRADE_OUT)/ferrite_glu.mk
 TOP_FLOORPLAN_INPUTS = flow/ferrite_glu/floorplan.py flow/ferrite_glu/macros.tcl flow/ferrite_glu/pins.tcl \
   flow/ferrite_glu/pdn.tcl flow/ferrite_glu/post_pdn.tcl flow/common/scan_swap.tcl flow/common/flow_checks.tcl
-TOP_PLACE_INPUTS = flow/ferrite_glu/post_global_place.tcl flow/ferrite_glu/scan_stitch_top.tcl flow/common/flow_checks.tcl
+TOP_PLACE_INPUTS = flow/ferrite_glu/post_global_place.tcl flow/ferrite_glu/scan_stitch_top.tcl flow/common/flow_checks.tcl \
+  flow/ferrite_glu/repeater_paths.tcl
 TOP_CTS_INPUTS = flow/ferrite_glu/backend.mk flow/ferrite_glu/pre_cts.tcl flow/ferrite_glu/post_cts.tcl \
+  flow/ferrite_glu/repeater_paths.tcl \
   flow/ferrite_glu/partition_clock.tcl flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl \
   flow/common/flow_checks.tcl
 TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition_clock.tcl $(TOP_SDC)
 TOP_GRT_INPUTS = flow/common/route_layers.tcl
-TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl
+TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
+  flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 
 # Each stage hashes its inputs, with the same rule as the partition's flow
 $(TOP_OUT)/synth.sha: FORCE $(GRADE_OUT)/ferrite_glu.mk
@@ -180,6 +183,9 @@ $(TOP_OUT)/final.done: $(TOP_OUT)/route.done $(TOP_OUT)/final.sha
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/ferrite_glu_final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_OUT)/ferrite_glu_final.gds
 	$(PYTHON_EXE) flow/ferrite_glu/check_gds.py $(TOP_OUT)/ferrite_glu_final.gds merge_bank
+	openroad -python -exit -no_init flow/ferrite_glu/bumps.py $(TOP_OUT)/ferrite_glu_final.odb $(TOP_OUT)/bumps.toml
+	cmp $(TOP_OUT)/bumps.toml signoff/ferrite_glu_bumps.toml || \
+	  { echo "signoff/ferrite_glu_bumps.toml differs from the final grid: regenerate it with flow/ferrite_glu/bumps.py"; exit 1; }
 	rm -rf $(TOP_OUT)/final && mkdir -p $(TOP_OUT)/final
 	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_final_timing,$(corner),$(mode))))
 	$(foreach corner,slow fast,$(call top_skew,$(corner),$(TOP_OUT)/ferrite_glu_final.odb,$(TOP_OUT)/final,$(TOP_SPEF)))
