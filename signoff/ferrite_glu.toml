@@ -1,4 +1,5 @@
-include = "signoff/ferrite_glu.limits.toml"
+# The bumps feed the supply mesh in the drop analysis, see flow/ferrite_glu/bumps.py.
+include = ["signoff/ferrite_glu.limits.toml", "signoff/ferrite_glu_bumps.toml"]
 design = "designs/ferrite_glu.json"
 
 # Views of the hardened partition. CI points this at views written from the
