@@ -78,3 +78,13 @@ the stage was not reached.
      - 0
      - 13,822 after iteration 1
      - 22,649 logic cells
+   * - :doc:`top_second_placement`
+     - ccd9b26
+     - ferrite_glu
+     - placed
+     - -0.8
+     - -0.8
+     - 13.6
+     - 8,967 (trial, three iterations)
+     - \-
+     - 73,338 cells, 58.6%
