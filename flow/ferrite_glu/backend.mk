@@ -15,7 +15,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
 # Finishing
 # The partition's layout replaces its abstract in the top's GDS.

@@ -1,0 +1,40 @@
+# Before global route: partitions onto the top's M5 tracks, then layers
+
+# Partition pins on the top's tracks
+# The partitions' pins lie on their own M5 tracks, and the partition pitch
+# (89.92 um) is not a whole number of M5 pitches, so the pins of u_bank1 and
+# u_bank2 fell between the top's tracks and their clock pins had no access
+# point (DRT-0073). Each partition moves by less than half a pitch, within
+# its halo, so that its clock pin is centred on a track.
+set block [ord::get_db_block]
+set grid [$block findTrackGrid [[$block getTech] findLayer M5]]
+set tracks [$grid getGridX]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "merge_bank"} {
+    continue
+  }
+  set box [[$inst findITerm clk_core] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set offset [expr {($centre - $track_origin) % $track_pitch}]
+  if {$offset == 0} {
+    continue
+  }
+  if {2 * $offset > $track_pitch} {
+    set offset [expr {$offset - $track_pitch}]
+  }
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $offset}] $y
+  $inst setPlacementStatus $status
+  puts [format "pre_global_route: %s moved %d nm onto the M5 tracks" [$inst getName] [expr {-$offset}]]
+  incr moved
+}
+if {$moved > 0} {
+  check_placement -verbose
+}
+
+source $::env(COMMON_FLOW)/route_layers.tcl
