@@ -15,7 +15,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # Routing
+# Repair after global route would run hold repair on every scan enable pin
+# again (some 16,000 endpoints, over half an hour at the clock tree stage),
+# so the routed top goes straight to detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
 # The partition's layout replaces its abstract in the top's GDS.

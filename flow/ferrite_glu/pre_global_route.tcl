@@ -37,4 +37,18 @@ if {$moved > 0} {
   check_placement -verbose
 }
 
+# Clock nets without their non-default rule
+# The global router counted the doubled width and spacing of a gated clock
+# root as some 200 tracks in one tile, overflowed there after thirty
+# iterations, and then dropped the rule for that one net and started the
+# iterations again. The rules are taken off every net before the route.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+puts "pre_global_route: non-default rule taken off $stripped nets"
+
 source $::env(COMMON_FLOW)/route_layers.tcl
