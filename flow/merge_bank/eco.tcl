@@ -1,7 +1,6 @@
 # Timing ECO on the routed partition
-# It repairs slew, setup and hold from extracted parasitics of the routed
-# layout, moves only new and resized cells, and routes again the nets whose
-# pins changed.
+# It repairs setup from extracted parasitics of the routed layout by swapping
+# threshold-voltage flavours, and leaves every wire in place.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -50,69 +49,81 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
   exit
 }
 
-# Cells as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Repair by threshold voltage alone
+# Every routed wire stays. A full re-route after buffering and legalizing
+# (from a new global route) left setup at -113.4 ps against -52.0 ps before
+# it, 359 hold misses and 501 slew misses, because the new wires differ
+# everywhere. The cells on failing paths now change flavour only (LVT and
+# RVT to SLVT for setup, to RVT for hold), which keeps their outline and
+# pins, so the routing stays valid. repair_timing's own flavour move also
+# changed drive strength, since the kit's Liberty has no footprints. Hold
+# goes first and takes only a cell with 40 ps of setup slack. A second hold
+# pass after the setup swaps took 780 of them back and lost the setup again.
+# Misses that need buffers stay as they are.
+proc flavour_master {master flavour} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour" name]} {
+    return NULL
+  }
+  set candidate [[ord::get_db] findMaster $name]
+  if {$candidate eq "NULL" || [$candidate getWidth] != [$master getWidth]} {
+    return NULL
+  }
+  return $candidate
 }
 
-# Repair
-# Cells that were routed are locked while the new and resized ones are
-# legalized, so that the rest of the routing stays valid.
-# The ECO repairs real violations only: the SDC's uncertainty already holds
-# the hold margin that sign-off asks for.
-remove_fillers
-global_route -start_incremental
-repair_design_helper
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-global_connect
-
-# Nets to route again
-# Every net on a new, resized or moved cell loses its wires, so that the
-# incremental router and the detailed router take it up afresh.
-set changed 0
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
+# The paths are read in full before any slack query or swap, since either
+# frees them.
+proc swap_paths {check flavour} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set pins {}
+  foreach path [find_timing_paths -path_delay $check -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
     }
   }
-}
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    if {$check eq "min"} {
+      set setup_slack [get_property $pin slack_max]
+      if {![string is double -strict $setup_slack] || $setup_slack < 40} continue
+    }
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
   }
+  set swapped 0
+  foreach name [dict keys $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|TAP)} [$master getName]]} continue
+    if {[string match "*_$flavour" [$master getName]]} continue
+    set target [flavour_master $master $flavour]
+    if {$target eq "NULL"} continue
+    $inst swapMaster $target
+    incr swapped
+  }
+  return $swapped
 }
-puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed route, fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
+# The global router must be listening, or the first swap crashes it
+# (addDirtyNet on a router that holds no routes).
+global_route -start_incremental
+set hold_swaps 0
+for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
+  set count [swap_paths min R]
+  incr hold_swaps $count
+  puts [format "eco: hold round %d, %d cells to RVT, hold WNS %.1f ps, setup WNS %.1f ps" $round $count \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$count == 0} break
 }
+set setup_swaps 0
+for {set round 0} {$round < 6 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set count [swap_paths max SL]
+  incr setup_swaps $count
+  puts [format "eco: setup round %d, %d cells to SLVT, WNS %.1f ps" $round $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$count == 0} break
+}
+puts "eco: $setup_swaps cells to SLVT for setup, $hold_swaps to RVT for hold"
 
 read_extracted $out/after.spef
 eco_summary $out/after.txt
