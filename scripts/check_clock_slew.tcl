@@ -43,9 +43,10 @@ foreach pin [get_pins -hierarchical *] {
     lappend pins $pin
   }
 }
-foreach port [get_ports *] {
-  if {[get_property $port is_clock]} {
-    lappend pins $port
+# Ports have no is_clock property, so the clock ports come from the clocks.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend pins $source
   }
 }
 if {[llength $pins] == 0} {

@@ -36,6 +36,17 @@ output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Ports of the plan that this size leaves idle
+[[allow]]
+what = "constant_output"
+names = ["req_entry[5]"]
+reason = "the port is six bits wide for up to 64 entries, and at 28 entries its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no test-mode logic of its own; its clock gates take scan_en as their test enable"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
