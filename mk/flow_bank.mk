@@ -30,7 +30,7 @@ BANK_REPAIR_INPUTS = flow/merge_bank/post_detail_place.tcl flow/merge_bank/post_
 BANK_CTS_INPUTS = flow/merge_bank/backend.mk flow/merge_bank/pre_cts.tcl flow/merge_bank/post_cts.tcl \
   flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl flow/common/flow_checks.tcl
 BANK_GRT_INPUTS = flow/common/route_layers.tcl
-BANK_ECO_INPUTS = flow/merge_bank/eco.tcl
+BANK_ECO_INPUTS = flow/merge_bank/eco.tcl flow/merge_bank/eco_apply.tcl
 BANK_FINAL_INPUTS = flow/common/final_timing.tcl
 BANK_VIEW_INPUTS = flow/common/write_views.tcl
 
@@ -181,6 +181,9 @@ $(BANK_OUT)/eco.done: $(BANK_OUT)/route.done $(BANK_OUT)/eco.sha
 	rm -f $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/6_*
 	mkdir -p $(BANK_OUT)/eco
 	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUT=$(BANK_OUT)/eco
+	ECO_ROUTED_ODB=$(BANK_RESULTS)/5_3_fillcell.odb ECO_SWAPS=$(BANK_OUT)/eco/swaps.tcl ECO_OUT_ODB=$(BANK_RESULTS)/5_route.odb \
+	  openroad -no_init -exit flow/merge_bank/eco_apply.tcl > $(BANK_OUT)/eco/apply.log 2>&1 || { tail -5 $(BANK_OUT)/eco/apply.log; exit 1; }
+	tail -1 $(BANK_OUT)/eco/apply.log
 	touch $@
 
 .PHONY: bank-eco

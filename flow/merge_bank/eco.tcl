@@ -1,6 +1,7 @@
 # Timing ECO on the routed partition
 # It repairs setup from extracted parasitics of the routed layout by swapping
-# threshold-voltage flavours, and leaves every wire in place.
+# threshold-voltage flavours, and leaves every wire in place. It writes the
+# swaps only; eco_apply.tcl makes them in the routed database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -45,7 +46,7 @@ report_checks -path_delay min -group_path_count 10 > $out/before_hold.txt
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
   puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  close [open $out/swaps.tcl w]
   exit
 }
 
@@ -105,6 +106,11 @@ proc swap_paths {check flavour} {
   return $swapped
 }
 
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # The global router must be listening, or the first swap crashes it
 # (addDirtyNet on a router that holds no routes).
 global_route -start_incremental
@@ -129,4 +135,17 @@ read_extracted $out/after.spef
 eco_summary $out/after.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} > $out/after_setup.txt
 report_checks -path_delay min -group_path_count 10 > $out/after_hold.txt
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The swaps, for the routed database
+# extract_parasitics drops the router's patches (min-area and end-of-line
+# fill), so this session's database has lost them: its first sign-off run
+# read 13,574 Min_Area markers on M2. The swaps are written out and applied
+# to the routed database in a session of its own (eco_apply.tcl).
+set swaps [open $out/swaps.tcl w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] ne [[$inst getMaster] getName]} {
+    puts $swaps [list swap $name [[$inst getMaster] getName]]
+  }
+}
+close $swaps
