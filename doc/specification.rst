@@ -448,9 +448,14 @@ level         first estimate  planned now     measured logic cells   flops   run
 ============  ==============  ==============  =====================  ======  ==========================
 merge_bank    22,000          22,000          22,173 (24,255 with    3,909   ``runs/entries_sizing.rst``
                                               buffers), 28 entries           commit a153bf2
-ferrite_glu   17,000          47,853          47,853 (52,402 with    14,295  ``runs/top_synthesis.rst``
-                                              buffers)                       commit 17676b8
+ferrite_glu   17,000          50,898          50,898 (55,415 with    14,327  ``runs/top_second_placement.rst``
+                                              buffers), registered           commit ccd9b26
+                                              drain grant
 ============  ==============  ==============  =====================  ======  ==========================
+
+The top grew from 47,853 logic cells (``runs/top_synthesis.rst``, commit
+17676b8) to 50,898 with the drain crossbar's registered grant and two-entry
+FIFO heads.
 
 ``ENTRIES`` is set to come nearest 22,000 cells per partition, within 24 to
 64 and at least 26. The sizing syntheses (``runs/entries_sizing.rst``) gave
