@@ -88,3 +88,23 @@ the stage was not reached.
      - 8,967 (trial, three iterations)
      - \-
      - 73,338 cells, 58.6%
+   * - :doc:`merge_bank_third_route`
+     - 6ca1bf9
+     - merge_bank
+     - routed, ECO, final, GDS, sign-off run
+     - -2.5
+     - -37.5
+     - -4.7 at FF
+     - 0
+     - 0 (router); sign-off in the record
+     - 32,747 cells, SLVT 13.7%
+   * - :doc:`top_first_route`
+     - fcd931e
+     - ferrite_glu
+     - global route; detailed route stopped (DRT-0255)
+     - \-
+     - \-
+     - -186.3 at FF after the tree
+     - 0
+     - 16,120 markers when stopped
+     - 50,898 logic cells

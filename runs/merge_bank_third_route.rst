@@ -73,6 +73,31 @@ of its own (``build/merge_bank/final``)::
 Alone at FF the hold misses are 32 (worst -4.7 ps in func, -0.1 ps in shift),
 against 196 in the ECO's session with both corners loaded.
 
+Sign-off run
+------------
+
+The first ``signoff run`` on this layout failed routing, drc and lvs as well:
+13,574 Min_Area markers on M2, 10,363 via enclosures (V1.M2.EN.2) and 8 wires
+missing from the GDS. The ECO session had extracted parasitics before it
+wrote the database, and extract_parasitics drops the router's patches. The
+swaps are now made in a session of their own on the routed database
+(``flow/merge_bank/eco_apply.tcl``, commit 6ca1bf9), and the second run
+passes routing, drc and lvs::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  electrical   7 of 13 items passed
+  FAIL  slack        33 of 36 items passed
+  SIGNOFF FAIL merge_bank (not signed off): 25 passed; failed: slack, electrical, record
+
+Its figures: 24,724 synthesized cells, a die of 13,379 um2, 250,760 um of
+wire, 21.5 mW at TT on the workload and 0.21% static drop on each rail, both
+estimates because the SRAMs have typical views and no power figures of their
+own. The record check failed only because ``runs/signoff.csv`` had no row
+yet; a run with ``--record`` writes it.
+
 .. image:: merge_bank_third_route.png
 
 Flops are red, clock gates orange, buffers green, other cells blue and

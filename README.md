@@ -9,24 +9,23 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![merge_bank routed](runs/merge_bank_first_route.png)
+![merge_bank routed](runs/merge_bank_third_route.png)
 
 The picture is the routed partition (run record
-`runs/merge_bank_first_route.rst`): the two line buffers staggered on the
-west and east sides, the waiter list at the south-east corner, flops in blue.
+`runs/merge_bank_third_route.rst`): the line buffers staggered on the west
+and east sides, the waiter list at the south-east corner, flops in red,
+filler in grey.
 
-**The design is not signed off.** Both levels are synthesized at full size and
-placed on their floorplans. The partition's first route reached GDS with no
-DRC marker but missed setup by 50.7 ps on the response register's clock-gate
-enable. That register now loads every cycle, and the partition's second run
-reached detailed routing with setup positive after the clock tree, but was
-stopped there (`runs/merge_bank_second_route.rst`). The top is placed and
-misses the placement target on the drain crossbar loop; fences did not fix it
-(`runs/top_fence.rst`). The drain crossbar now registers its grant, so the
-loop no longer crosses the die twice in one cycle, but the top has not been
-placed again.
-No whole `signoff run` has been made at either level; `signoff/pending` lists
-the misses.
+**The design is not signed off.** Both levels are synthesized at full size
+and placed within the placement target. The partition is routed, through
+its ECO stage, final stage, GDS and views, and its whole `signoff run` fails
+only on data slew, hold at FF by 4.7 ps and setup at SS by 2.5 ps
+(`runs/merge_bank_third_route.rst`). The top's placement meets its target
+after the drain crossbar's grant was registered and the repeater chains were
+kept off the partition row (`runs/top_second_placement.rst`). The top's
+clock tree and global route are built, but its detailed route stopped at the
+lane store's pin edge (`runs/top_first_route.rst`), so the top has no GDS and
+no sign-off run. `signoff/pending` lists every miss.
 
 ## Targets and results
 
@@ -35,27 +34,30 @@ typical-only timing views are estimates.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| Sustained throughput, four indices per line | at least 3.9 indices per cycle | 4.000 | 715d664, CI `signoff run --only bench`, test=workload |
-| West beat to east request, idle unit | at most 11 cycles | 10 | 715d664, CI bench, test=latency |
+| Sustained throughput, four indices per line | at least 3.9 indices per cycle | 4.000 | c76a5ba, `make sim` test=workload; CI at f41695f |
+| West beat to east request, idle unit | at most 11 cycles | 10 | c76a5ba, `make sim` test=latency; CI at f41695f |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
-| Top setup at SS aged, placed | WNS at least -62 ps | -88.1 ps (-74.2 ps without the scan_in paths of the early view), miss | `runs/top_placement.rst` |
-| Partition setup and hold, routed and extracted | slack 0 | first route: setup -50.7 ps, hold +4.8 ps (flow report, both corners, aged derates), miss; current netlist: +7.2 ps after the clock tree, not routed | `runs/merge_bank_first_route.rst`, `runs/merge_bank_second_route.rst` |
-| Partition DRC and global-route overflow | 0 | 0 markers, overflow 0 | `runs/merge_bank_first_route.rst` |
-| Top setup and hold, routed | slack 0 | open | not run |
-| Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,173 logic cells at 28 entries (first synthesis), 22,968 at 715d664 | `runs/entries_sizing.rst`, CI synthesis |
-| Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 47,853 logic cells | `runs/top_synthesis.rst` |
-| SLVT share per level | at most 32% of cells | partition 10.7% routed, top 6.8% placed | `runs/merge_bank_first_route.rst`, `runs/top_placement.rst` |
-| Partition utilization at start | 52% | 51.7% | 715d664, CI `check_floorplan.py` |
+| Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
+| Partition setup and hold, routed and extracted | slack 0 | setup -2.5 ps at SS (28 endpoints), hold -4.7 ps at FF (32), estimates; miss | 8c373a0, `runs/merge_bank_third_route.rst` |
+| Partition data transition | 100 ps at SS | 492 pins over, worst 305 ps; miss | `signoff run` on the third route |
+| Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6 | 6ca1bf9, `runs/merge_bank_third_route.rst` |
+| Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
+| Top global-route overflow | 0 | 0 | fcd931e, `runs/top_first_route.rst` |
+| Top setup and hold, routed | slack 0 | not routed: detailed route stopped (DRT-0255); hold after the tree -186.3 ps at FF (4,189 endpoints, placement parasitics); miss | fcd931e, `runs/top_first_route.rst` |
+| Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
+| Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
+| SLVT share per level | at most 32% of cells | partition 13.7% final, top 9.6% placed | `make bank-check-vt-share` on the third route; `runs/top_second_placement.rst` |
+| Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at f41695f |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
-| Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | 715d664, CI `check_floorplan.py`; `make scan-shift-bank` passes |
-| Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops, stitched in a trial run only | `runs/top_fence.rst` |
-| Coverage | 90% of lines and branches | 100% and 100% at the top (848 lines, 360 branches), 100% at the partition | `signoff run --only coverage` at commit 9165cb7, now in CI |
-| Max transition, data and clock | 100 ps and 60 ps at SS | open | clock slew check not run on the final partition |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition: 317 um of trunk on M2-M4, miss | `runs/merge_bank_first_route.rst` |
-| Clock skew through the hierarchy | at most 100 ps | open | not run |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | open | not run |
-| Layers | partition M1-M6, top M1-M7, M8-M9 power only | partition signals M1-M6 placed | CI `check_floorplan.py` |
-| Die outline | 2:1, long axis east-west | 479.52 x 239.76 um | `runs/top_placement.rst` |
+| Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at f41695f |
+| Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
+| Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
+| Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over); miss | `make bank-check-clock-slew` on the third route |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition: 302.5 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the third route |
+| Clock skew through the hierarchy | at most 100 ps | partitions' registers -48.8 to -9.9 ps from the top mean at SS after the top's tree (own report, not flat) | `runs/top_first_route.rst` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail, estimate; top not run | `signoff run` on the third route |
+| Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
+| Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_second_placement.rst` |
 
 ## What is closed and what is open
 
@@ -66,37 +68,42 @@ Closed:
 - Murphi models of the merge bank (`make model`, outside CI), the Python
   reference model with its cases (`tests/test_model.py`).
 - RTL of both levels at full size, `ENTRIES` = 28.
-- The self-checking testbench: eleven runs pass at both levels. Mutants pass
-  at both levels: ferrite_glu catches 29 of 30 and 20 of 20 in control logic,
-  merge_bank 28 of 30 and 19 of 20 (CI run at commit 715d664).
-- Constraints by mode at both levels, the grade setup from the kit, the
-  partition flow through routing and GDS, and the top flow through placement.
-- Own checks: floorplan and scan targets, four-state simulation
-  (`make four-state`), scan shift through every partition chain
-  (`make scan-shift-bank`). Scripts for flat timing, skew through the
-  hierarchy and the combined IR drop, and `make signoff`, which builds both
-  levels, runs `signoff` on each and writes `build/signoff/summary.txt`; each
-  new script fails on its planted input (`make signoff-own-faults`), but none
-  has run on a routed top.
-- Coverage in CI at both levels.
-- The top's scan ports carry 112 chains, 48 of them the top's own, so that no
-  chain exceeds 400 flops.
+- The self-checking testbench: eleven runs pass at both levels. Mutants: the
+  top catches 29 of 30, merge_bank 28 of 30 (CI at f41695f).
+- Constraints by mode at both levels and the grade setup from the kit.
+- Placement target at both levels (partition +25.2 ps, top -0.8 ps).
+- The partition to GDS through detailed route, a flavour-swap ECO, final
+  stage and views, and a whole `signoff run`.
+- The top through clock tree and global route with no overflow.
+- Own checks: floorplan and scan targets, four-state simulation, scan shift
+  through every partition chain, clock trunk, clock slew and SLVT share on
+  the final partition. Scripts for flat timing, skew through the hierarchy
+  and the combined IR drop, each seen to fail on a planted input
+  (`make signoff-own-faults`).
+- Coverage in CI at both levels. The top's bump feed points are in its
+  sign-off configuration (`signoff/ferrite_glu_bumps.toml`, generated by
+  `flow/ferrite_glu/bumps.py`).
 
 Open:
-- The partition's route of the current netlist, its ECO stage, timing views
-  and a whole `signoff run` at either level. The response register change
-  departs from the reviewed plan and has not been through the design review.
-- The top's placement misses its target (-74.2 ps on the drain crossbar loop).
-  Three fences failed (`runs/top_fence.rst`). The drain crossbar now registers
-  its grant and gives each receive FIFO a two-entry head, which departs from
-  the reviewed plan and has not been through the design review. The top has
-  not been placed with this change. The top's clock tree and routing are not
-  run, and its scan stitch is not committed to the flow yet, so
-  `make scan-shift-top` fails.
-- Flat timing, skew through the hierarchy, combined IR drop and the clock
-  slew measurement have not run on final layouts. The top's bump feed points
-  are not in its sign-off configuration.
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not built.
+- The partition misses slew (492 pins), hold at FF by 4.7 ps, setup at SS by
+  2.5 ps and its clock slew and trunk targets. Its misses need buffers, and
+  buffers need a routing ECO that keeps the other wires; the forms tried are
+  in the third route record.
+- The top's detailed route stopped with DRT-0255 along the pin edge of the
+  lane store's east column; the floorplan needs more room there, then the
+  top must be placed and routed again. So the top has no final stage, GDS or
+  sign-off run.
+- The top's clock tree puts its clock gates on the partitions' tree ahead of
+  the ungated registers, and the flow times the scan enable against the
+  clock, so repair after the tree inserted 16,934 hold buffers and left
+  misses (-186.3 ps at FF).
+- Flat timing, skew through the hierarchy from flat timing and the combined
+  IR drop have not run, since they need the final top.
+- The drain crossbar's registered grant and the partition's ungated response
+  register depart from the reviewed plan and have not been through the
+  design review.
+- The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are built for
+  the partition only. RTL freeze is not declared.
 
 Known weaknesses:
 - Four mutants survive that no port-level test can reach: extra waiter-list
@@ -108,6 +115,8 @@ Known weaknesses:
   forced. Waiter write port occupancy (review row R3) is not measured.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
   real fill. The router must never send one (see `doc/integration.rst`).
+- The top was routed against the partition's early views (from its global
+  route); its timing with the final views has not been read.
 
 ## Tools
 
@@ -126,8 +135,8 @@ which installs what is missing and runs `make test`: the bench, mutants and
 coverage of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the model
 tests, the partition flow through global placement with its health check,
-`signoff run --early` on both levels and the floorplan check. It took 1,118 s
-on four cores at commit a0dbe25.
+`signoff run --early` on both levels and the floorplan check. It took 1,179 s
+on four cores at commit f41695f.
 
 Other targets: `make sim` (the bench without signoff), `make model`,
 `make four-state`, `make scan-shift-bank`, `make bank-place`, `make top-place`,
