@@ -26,7 +26,8 @@ proc detach_macro_clocks {} {
 }
 
 # A leaf net drives flop clock pins and is reached from the clock port
-# through buffers and inverters only.
+# through buffers and inverters only. The search goes far enough for the
+# delay chain that puts a top's register tree behind its partitions.
 proc ungated_leaf {net port_net} {
   set has_flop 0
   foreach iterm [$net getITerms] {
@@ -37,7 +38,7 @@ proc ungated_leaf {net port_net} {
   if {!$has_flop} {
     return 0
   }
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
     if {$net eq $port_net} {
       return 1
     }

@@ -39,41 +39,6 @@ proc detach_sram_clocks {} {
   puts "partition_clock: [llength $macro_clock_pins] SRAM clock pins detached, $partitions partitions kept on the tree"
 }
 
-# A leaf net drives flop clock pins and is reached from the clock port
-# through buffers and inverters only. This replaces the search of
-# macro_clock.tcl, whose bound of 32 stages is shorter than the delay chain
-# that puts the register tree behind the partitions.
-proc ungated_leaf {net port_net} {
-  set has_flop 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set has_flop 1
-      break
-    }
-  }
-  if {!$has_flop} {
-    return 0
-  }
-  for {set depth 0} {$depth < 1000} {incr depth} {
-    if {$net eq $port_net} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-  return 0
-}
-
 # Insertion delay of a view's clock pin, in the view's time unit, as
 # {min max}, each the mean of rise and fall. The view is scanned line by line,
 # because a regular expression over the whole file takes minutes.
