@@ -38,9 +38,9 @@ typical-only timing views are estimates.
 | West beat to east request, idle unit | at most 11 cycles | 10 | c76a5ba, `make sim` test=latency; CI at f41695f |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
-| Partition setup and hold, routed and extracted | slack 0 | setup -2.5 ps at SS (28 endpoints), hold -4.7 ps at FF (32), estimates; miss | 8c373a0, `runs/merge_bank_third_route.rst` |
+| Partition setup and hold, routed and extracted | slack 0 | setup -2.5 ps at SS (28 endpoints), hold -4.7 ps at FF (32), estimates; miss | 6ca1bf9, `runs/merge_bank_third_route.rst` |
 | Partition data transition | 100 ps at SS | 492 pins over, worst 305 ps; miss | `signoff run` on the third route |
-| Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6 | 6ca1bf9, `runs/merge_bank_third_route.rst` |
+| Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 6ca1bf9, `runs/merge_bank_third_route.rst` |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 | fcd931e, `runs/top_first_route.rst` |
 | Top setup and hold, routed | slack 0 | not routed: detailed route stopped (DRT-0255); hold after the tree -186.3 ps at FF (4,189 endpoints, placement parasitics); miss | fcd931e, `runs/top_first_route.rst` |
@@ -53,11 +53,11 @@ typical-only timing views are estimates.
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
 | Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over); miss | `make bank-check-clock-slew` on the third route |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition: 302.5 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the third route |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition: 303.5 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the third route |
 | Clock skew through the hierarchy | at most 100 ps | partitions' registers -48.8 to -9.9 ps from the top mean at SS after the top's tree (own report, not flat) | `runs/top_first_route.rst` |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail, estimate; top not run | `signoff run` on the third route |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
-| Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_second_placement.rst` |
+| Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, floorplan unchanged since |
 
 ## What is closed and what is open
 
