@@ -96,7 +96,12 @@ Its figures: 24,724 synthesized cells, a die of 13,379 um2, 250,760 um of
 wire, 21.5 mW at TT on the workload and 0.21% static drop on each rail, both
 estimates because the SRAMs have typical views and no power figures of their
 own. The record check failed only because ``runs/signoff.csv`` had no row
-yet; a run with ``--record`` writes it.
+yet. The third run, with ``--record``, wrote it (commit of this record) and
+ended::
+
+  SIGNOFF OPEN merge_bank (not signed off): 25 passed; open: slack, electrical
+
+Slack and electrical are open because ``signoff/pending`` lists their misses.
 
 .. image:: merge_bank_third_route.png
 

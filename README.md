@@ -18,9 +18,9 @@ filler in grey.
 
 **The design is not signed off.** Both levels are synthesized at full size
 and placed within the placement target. The partition is routed, through
-its ECO stage, final stage, GDS and views, and its whole `signoff run` fails
-only on data slew, hold at FF by 4.7 ps and setup at SS by 2.5 ps
-(`runs/merge_bank_third_route.rst`). The top's placement meets its target
+its ECO stage, final stage, GDS and views. Its whole `signoff run` ends OPEN:
+25 checks pass, and slack and electrical are open on data slew, hold at FF
+by 4.7 ps and setup at SS by 2.5 ps (`runs/merge_bank_third_route.rst`). The top's placement meets its target
 after the drain crossbar's grant was registered and the repeater chains were
 kept off the partition row (`runs/top_second_placement.rst`). The top's
 clock tree and global route are built, but its detailed route stopped at the
