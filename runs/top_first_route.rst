@@ -96,6 +96,13 @@ and the densest logic of the top. The fix needs a floorplan with room along
 that edge (a wider keep-out or the column moved east), and the top then
 placed and routed again, which this session could not fit.
 
+.. image:: top_first_route.png
+
+The global-route database: flops red, clock gates orange, buffers green
+(most of them hold buffers), other cells blue. The lane store is the grey
+column at the west edge; the flops that crowd its east side stand where the
+router failed.
+
 So the top has no routed database, no final stage, no GDS and no sign-off
 run. Its clock tree and global route figures above stand as the last
 measured.
