@@ -70,6 +70,23 @@ of its own (``build/merge_bank/final``)::
   fast     func   setup_wns_ps   129.6 setup_tns_ps       0.0 setup_violators    0 hold_wns_ps    -4.7
   fast     shift  setup_wns_ps  2307.3 setup_tns_ps       0.0 setup_violators    0 hold_wns_ps    -0.1
 
+The worst setup path at SS carries three hold buffers on the port, 205 ps of
+the path, which hold repair put there for FF::
+
+                        937.50 1188.98 v input external delay
+     1    2.12   18.38    4.58 1193.57 v rsp_data[42] (in)
+     1    2.21   19.12   37.83 1231.40 v hold17129/Y (BUFx2_ASAP7_75t_R)
+     1    1.55   47.96  123.40 1354.80 v hold16546/Y (HB4xp67_ASAP7_75t_R)
+     1    0.81   12.72   44.16 1398.96 v hold17130/Y (BUFx2_ASAP7_75t_R)
+     1    1.94   14.61   26.75 1425.71 v input580/Y (BUFx2_ASAP7_75t_L)
+                               1426.30   data arrival time
+
+So the response data's setup and hold windows at the port nearly meet: 75%
+of the period as input delay from the registers' mean arrival, against a
+capture clock 230 ps later on the register tree. Both misses sit on these
+ports, and both need the budget of the response channel looked at rather
+than more repair.
+
 Alone at FF the hold misses are 32 (worst -4.7 ps in func, -0.1 ps in shift),
 against 196 in the ECO's session with both corners loaded.
 
