@@ -34,8 +34,8 @@ typical-only timing views are estimates.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| Sustained throughput, four indices per line | at least 3.9 indices per cycle | 4.000 | c76a5ba, `make sim` test=workload; CI at f41695f |
-| West beat to east request, idle unit | at most 11 cycles | 10 | c76a5ba, `make sim` test=latency; CI at f41695f |
+| Sustained throughput, four indices per line | at least 3.9 indices per cycle | 4.000 | c76a5ba, `make sim` test=workload; CI at 17a0050 |
+| West beat to east request, idle unit | at most 11 cycles | 10 | c76a5ba, `make sim` test=latency; CI at 17a0050 |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup -2.5 ps at SS (28 endpoints), hold -4.7 ps at FF (32), estimates; miss | 6ca1bf9, `runs/merge_bank_third_route.rst` |
@@ -47,9 +47,9 @@ typical-only timing views are estimates.
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
 | SLVT share per level | at most 32% of cells | partition 13.7% final, top 9.6% placed | `make bank-check-vt-share` on the third route; `runs/top_second_placement.rst` |
-| Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at f41695f |
+| Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
-| Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at f41695f |
+| Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
 | Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over); miss | `make bank-check-clock-slew` on the third route |
@@ -69,7 +69,7 @@ Closed:
   reference model with its cases (`tests/test_model.py`).
 - RTL of both levels at full size, `ENTRIES` = 28.
 - The self-checking testbench: eleven runs pass at both levels. Mutants: the
-  top catches 29 of 30, merge_bank 28 of 30 (CI at f41695f).
+  top catches 29 of 30, merge_bank 28 of 30 (CI at 17a0050).
 - Constraints by mode at both levels and the grade setup from the kit.
 - Placement target at both levels (partition +25.2 ps, top -0.8 ps).
 - The partition to GDS through detailed route, a flavour-swap ECO, final
@@ -135,8 +135,8 @@ which installs what is missing and runs `make test`: the bench, mutants and
 coverage of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the model
 tests, the partition flow through global placement with its health check,
-`signoff run --early` on both levels and the floorplan check. It took 1,179 s
-on four cores at commit f41695f.
+`signoff run --early` on both levels and the floorplan check. It took 1,256 s
+on four cores at commit 17a0050.
 
 Other targets: `make sim` (the bench without signoff), `make model`,
 `make four-state`, `make scan-shift-bank`, `make bank-place`, `make top-place`,
