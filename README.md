@@ -106,10 +106,12 @@ Open:
   the partition only. RTL freeze is not declared.
 
 Known weaknesses:
-- Four mutants survive that no port-level test can reach: extra waiter-list
-  reads whose data is unused (merge_bank 11 and 90), a lost reset on a drain
-  element register used only with its valid (merge_bank 19), and a clock-gate
-  enable of the request strip left on out of reset (ferrite_glu 14).
+- Three mutants survive in the CI run at 17a0050 that no port-level test can
+  reach: an extra waiter-list read whose data is unused (merge_bank 11), a
+  lost reset on a drain element register used only with its valid
+  (merge_bank 19), and a clock-gate enable of the request strip left on out
+  of reset (ferrite_glu 14). Earlier runs also left merge_bank 90, another
+  unused waiter-list read.
 - The bench cannot force two slots to complete in the same cycle from the
   ports, so the tie rule (lowest slot first) is checked only where the order is
   forced. Waiter write port occupancy (review row R3) is not measured.
