@@ -124,6 +124,15 @@ set scan [expr {0.4 * $clk_period}]
 set apb_scan [expr {0.4 * $apb_period}]
 set_input_delay {*}$core -max $scan $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls
+if {$mode eq "flow"} {
+  # Both sign-off modes hold scan_en and scan_mode by case analysis, and the
+  # tester changes them only while both clocks are stopped (Ferrite-GLU
+  # integration, Scan). The flow leaves them free so that it repairs the shift
+  # paths too, but no path from them is timed: repair had put hold buffers on
+  # every scan enable pin (16,934 buffers at the clock tree stage,
+  # runs/top_first_route.rst).
+  set_false_path -from $scan_controls
+}
 set_input_delay {*}$core -max $scan $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $scan $core_scan_out

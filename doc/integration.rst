@@ -109,7 +109,10 @@ bits            chains   registers
 
 No chain mixes clocks. The flow stitches the chains after placement, so in
 the RTL ``scan_out`` is 0. In functional mode ``scan_en`` and ``scan_mode``
-must be held at 0.
+must be held at 0. The tester changes ``scan_en`` and ``scan_mode`` only while
+``clk_core`` and ``pclk`` are stopped, at least one shift period (10 ns) after
+the last clock edge and before the next. The block times no path from them:
+sign-off holds them constant in each mode, and the flow does not repair them.
 
 Power
 -----

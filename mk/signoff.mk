@@ -10,7 +10,8 @@ OWN_THREADS ?= 2
 # The partition's sign-off runs first and on its own, because the top's
 # reads its report whatever its verdict.
 SIGNOFF_CHECKS = merge_bank ferrite_glu flat_timing hierarchy_skew combined_ir_drop \
-  check_clock_trunk check_clock_slew vt_share four_state scan_shift_bank scan_shift_top
+  check_clock_trunk check_clock_slew vt_share top_clock_trunk top_clock_slew top_vt_share \
+  four_state scan_shift_bank scan_shift_top
 
 # $(call result,NAME,STATUS,FIGURE) writes the check's line and passes its status on
 define result
@@ -124,6 +125,9 @@ endef
 $(eval $(call own_check,check_clock_trunk,bank-check-clock-trunk,^(PASS|FAIL) clock trunk))
 $(eval $(call own_check,check_clock_slew,bank-check-clock-slew,^(PASS|FAIL) clock slew))
 $(eval $(call own_check,vt_share,bank-check-vt-share,^(PASS|FAIL) vt share))
+$(eval $(call own_check,top_clock_trunk,top-check-clock-trunk,^(PASS|FAIL) clock trunk))
+$(eval $(call own_check,top_clock_slew,top-check-clock-slew,^(PASS|FAIL) clock slew))
+$(eval $(call own_check,top_vt_share,top-check-vt-share,^(PASS|FAIL) vt share))
 $(eval $(call own_check,four_state,four-state,^FOUR-STATE (PASS|FAIL)))
 $(eval $(call own_check,scan_shift_bank,scan-shift-bank SCAN_BANK_ODB=$(BANK_OUT)/merge_bank_final.odb,^SCAN-SHIFT (PASS|FAIL)))
 $(eval $(call own_check,scan_shift_top,scan-shift-top SCAN_TOP_ODB=$(TOP_OUT)/ferrite_glu_final.odb SCAN_TOP_BANK_ODB=$(BANK_OUT)/merge_bank_final.odb,^SCAN-SHIFT (PASS|FAIL)))

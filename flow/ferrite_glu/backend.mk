@@ -3,12 +3,16 @@
 
 # Clock tree
 # Trunks run on M6 and M7, so the tree is planned with M6's resistance
-# instead of the platform's 51 ohm/um clock estimate. The partitions keep
-# their clock pins on the net, and the tree builder delays the register tree
-# by the insertion delay of their slow views.
+# instead of the platform's 51 ohm/um clock estimate. The partitions and
+# the lane-bank SRAMs come off the net before the tree is built and are hung
+# on it afterwards (partition_clock.tcl). The tree builder counts a clock gate
+# as a macro sink: with its insertion-delay split it built the clock gates a
+# tree of their own ahead of a delayed register tree (4,189 hold misses at FF
+# after repair, runs/top_first_route.rst), so it builds one tree for both.
 export CLOCK_TRUNK_LAYERS = M6 M7
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export CTS_PARTITIONS = merge_bank
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

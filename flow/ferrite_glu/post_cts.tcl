@@ -1,10 +1,19 @@
-# After the clock tree: SRAM clocks onto the register tree, then repair
+# After the clock tree: partition and SRAM clocks onto the tree, then repair
 
-# The SRAM buffers are placed by timing, so the tree is propagated first.
+# Both are placed by timing, so the tree is propagated first.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+attach_partition_clocks
 attach_macro_clocks
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# Slew and load before timing repair
+# Repair after placement meets the 100 ps data slew on placement estimates
+# only, and the partition's routed layout had 492 pins over it with nothing
+# repaired after the tree (runs/merge_bank_third_route.rst). The top repairs
+# its design rules once more here, against 80% of the limits.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 set ::env(LEVEL_SDC) $::env(TOP_SDC)
 source $::env(COMMON_FLOW)/post_cts.tcl

@@ -6,7 +6,7 @@
 # it does not have. We move every chain that touches the row onto the
 # shortest path whose horizontal runs stay outside the row (through a strip
 # or beside the row), before the chain is legalized. Vertical runs may cross
-# the row on M7.
+# the row on M7. Clock nets are left to the tree builder.
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
@@ -149,7 +149,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set input [$inst findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] eq "CLOCK"} {
     continue
   }
   set driver_point {}
