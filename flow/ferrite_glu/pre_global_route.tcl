@@ -53,26 +53,3 @@ puts "pre_global_route: non-default rule taken off $stripped nets"
 
 source $::env(COMMON_FLOW)/route_layers.tcl
 
-
-# East column of the lane store off the tile boundary
-# The lane banks of the east column have their pins at x = 31.84 um, and the
-# router's access points there fell on x = 31.92 um, exactly on a tile and
-# worker boundary (0.57 um tiles, 3.99 um workers from the die origin).
-# Detailed routing twice found no path to 15 of those pins (DRT-0255), first
-# with a 2 um halo and then with 8 um kept free of cells. The column moves
-# 0.288 um east, a whole number of M3 and M5 pitches, within its halo, so that
-# the access points lie half a tile from the boundary. The supply straps of
-# the banks run east-west, so their vias to M5 stay on them.
-set lane_shift 288
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_64x64" || [$inst getOrient] ne "MY"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $lane_shift}] $y
-  $inst setPlacementStatus $status
-  puts "pre_global_route: [$inst getName] moved $lane_shift nm east"
-}
-check_placement -verbose
