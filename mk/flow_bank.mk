@@ -246,28 +246,35 @@ BANK_SLVT_LIMIT_PCT = 32
 BANK_CLOCK_SLEW_PS = 60
 BANK_CHECK_ODB = $(BANK_OUT)/merge_bank_final.odb
 
-define bank_clock_slew
-	SLEW_ROLE=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(BANK_LIBS_$(1))" SLEW_ODB=$(BANK_CHECK_ODB) SLEW_SPEF=$(BANK_SPEF) \
-	  SLEW_SDC=constraints/merge_bank.sdc SLEW_LIMIT_PS=$(BANK_CLOCK_SLEW_PS) SLEW_REPORT=$(BANK_CHECKS)/clock_slew_$(1)_$(2).txt \
-	  GRADE_DIR=$(GRADE_OUT) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_clock_slew.tcl \
-	  > $(BANK_CHECKS)/clock_slew_$(1)_$(2).log 2>&1 || status=1; tail -1 $(BANK_CHECKS)/clock_slew_$(1)_$(2).log;
+# $(call level_clock_slew,CORNER,MODE,LIBS,ODB,SPEF,SDC,CHECKS,GRADE)
+define level_clock_slew
+	SLEW_ROLE=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(3)" SLEW_ODB=$(4) SLEW_SPEF=$(5) \
+	  SLEW_SDC=$(6) SLEW_LIMIT_PS=$(BANK_CLOCK_SLEW_PS) SLEW_REPORT=$(7)/clock_slew_$(1)_$(2).txt \
+	  GRADE_DIR=$(8) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_clock_slew.tcl \
+	  > $(7)/clock_slew_$(1)_$(2).log 2>&1 || status=1; tail -1 $(7)/clock_slew_$(1)_$(2).log;
 
 endef
 
-.PHONY: bank-own-checks bank-check-clock-trunk bank-check-clock-slew bank-check-vt-share
-bank-own-checks: bank-check-clock-trunk bank-check-clock-slew bank-check-vt-share
+# $(call level_own_checks,PREFIX,LEVEL,STAMP,ODB,SPEF,SDC,LIBS,CHECKS,GRADE)
+# ODB, LIBS and CHECKS are variable names, so that a command line can point
+# the checks at another layout.
+define level_own_checks
+.PHONY: $(1)-own-checks $(1)-check-clock-trunk $(1)-check-clock-slew $(1)-check-vt-share
+$(1)-own-checks: $(1)-check-clock-trunk $(1)-check-clock-slew $(1)-check-vt-share
 
-bank-check-clock-trunk: $(BANK_OUT)/final.done
-	mkdir -p $(BANK_CHECKS)
-	openroad -python -exit -no_init scripts/check_clock_trunk.py merge_bank $(BANK_CHECK_ODB) $(BANK_CHECKS)/clock_trunk.txt
+$(1)-check-clock-trunk: $(3)
+	mkdir -p $$($(8))
+	openroad -python -exit -no_init scripts/check_clock_trunk.py $(2) $$($(4)) $$($(8))/clock_trunk.txt
 
-bank-check-clock-slew: $(BANK_OUT)/final.done
-	mkdir -p $(BANK_CHECKS)
-	status=0; $(foreach corner,slow typical fast,$(foreach mode,func shift,$(call bank_clock_slew,$(corner),$(mode)))) exit $$status
+$(1)-check-clock-slew: $(3)
+	mkdir -p $$($(8))
+	status=0; $$(foreach corner,slow typical fast,$$(foreach mode,func shift,$$(call level_clock_slew,$$(corner),$$(mode),$$($(7)_$$(corner)),$$($(4)),$(5),$(6),$$($(8)),$(9)))) exit $$$$status
 
-bank-check-vt-share: $(BANK_OUT)/final.done
-	mkdir -p $(BANK_CHECKS)
-	openroad -python -exit -no_init scripts/check_vt_share.py $(BANK_CHECK_ODB) $(BANK_SLVT_LIMIT_PCT) $(BANK_CHECKS)/vt_share.txt
+$(1)-check-vt-share: $(3)
+	mkdir -p $$($(8))
+	openroad -python -exit -no_init scripts/check_vt_share.py $$($(4)) $(BANK_SLVT_LIMIT_PCT) $$($(8))/vt_share.txt
+endef
+$(eval $(call level_own_checks,bank,merge_bank,$(BANK_OUT)/final.done,BANK_CHECK_ODB,$(BANK_SPEF),constraints/merge_bank.sdc,BANK_LIBS,BANK_CHECKS,$(GRADE_OUT)))
 
 # The own checks, seen to fail on a copy of the layout with one fault for each
 # of them. The target passes only when all three fail.

@@ -211,25 +211,4 @@ top-clean:
 TOP_CHECKS = $(TOP_OUT)/checks
 TOP_CHECK_ODB = $(TOP_OUT)/ferrite_glu_final.odb
 
-define top_clock_slew
-	SLEW_ROLE=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(TOP_LIBS_$(1))" SLEW_ODB=$(TOP_CHECK_ODB) SLEW_SPEF=$(TOP_SPEF) \
-	  SLEW_SDC=$(TOP_SDC) SLEW_LIMIT_PS=$(BANK_CLOCK_SLEW_PS) SLEW_REPORT=$(TOP_CHECKS)/clock_slew_$(1)_$(2).txt \
-	  GRADE_DIR=$(or $(TOP_GRADE),$(GRADE_OUT)) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_clock_slew.tcl \
-	  > $(TOP_CHECKS)/clock_slew_$(1)_$(2).log 2>&1 || status=1; tail -1 $(TOP_CHECKS)/clock_slew_$(1)_$(2).log;
-
-endef
-
-.PHONY: top-own-checks top-check-clock-trunk top-check-clock-slew top-check-vt-share
-top-own-checks: top-check-clock-trunk top-check-clock-slew top-check-vt-share
-
-top-check-clock-trunk: $(TOP_OUT)/final.done
-	mkdir -p $(TOP_CHECKS)
-	openroad -python -exit -no_init scripts/check_clock_trunk.py ferrite_glu $(TOP_CHECK_ODB) $(TOP_CHECKS)/clock_trunk.txt
-
-top-check-clock-slew: $(TOP_OUT)/final.done
-	mkdir -p $(TOP_CHECKS)
-	status=0; $(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_clock_slew,$(corner),$(mode)))) exit $$status
-
-top-check-vt-share: $(TOP_OUT)/final.done
-	mkdir -p $(TOP_CHECKS)
-	openroad -python -exit -no_init scripts/check_vt_share.py $(TOP_CHECK_ODB) $(BANK_SLVT_LIMIT_PCT) $(TOP_CHECKS)/vt_share.txt
+$(eval $(call level_own_checks,top,ferrite_glu,$(TOP_OUT)/final.done,TOP_CHECK_ODB,$(TOP_SPEF),$(TOP_SDC),TOP_LIBS,TOP_CHECKS,$(or $(TOP_GRADE),$(GRADE_OUT))))
