@@ -516,10 +516,7 @@ the east edge. APB, scan, clocks and resets come in at the south edge. The
 four partitions stand in a row with 10 um channels, all in R0, so every copy
 has its lookup and drain pins south and its response and request pins north.
 The lane store stands at the west edge to keep the 512-bit vector bus short,
-and the drain traffic crosses the die instead. Its eight register files form
-two columns of four, both with their pin edge to the west and a 14 um channel
-in front of each. Wires from the east reach the west column over the east
-one on M5 and M6, so the east column's pins must not face them.
+and the drain traffic crosses the die instead.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
 power.

@@ -145,7 +145,7 @@ def main():
     origin_x = snap_down(CORE_MARGIN + west_width, PARTITION_X_STEP)
     origin_y = snap_up(CORE_MARGIN + south_strip, 2 * ROW_HEIGHT)
 
-    # Lane store: two columns, pins facing west, each onto a channel of its own
+    # Lane store: two columns, backs together, pins facing out
     lane_rows = LANE_BANKS // LANE_COLUMNS
     lane_top = snap_down(CORE_MARGIN + core_height - HALO - 2.0, SRAM_Y_STEP)
     lane_bottom = snap_down(lane_top - lane_rows * sram_height, SRAM_Y_STEP)
@@ -165,7 +165,6 @@ def main():
         "channel": CHANNEL,
         "halo": HALO,
         "lane_x": lane_x,
-        "lane_pitch": snap_up(sram_width + EDGE_CHANNEL, SITE_WIDTH),
         "lane_y": lane_bottom,
         "sram_width": sram_width,
         "sram_height": sram_height,

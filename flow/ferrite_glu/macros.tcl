@@ -40,12 +40,13 @@ for {set channel 0} {$channel < 3} {incr channel} {
 }
 
 # Lane store
-# Lane banks 2r and 2r+1 share row r. Each lane bank has its 208 signal pins
-# on its west edge, and both columns face west, each onto a channel of its
-# own. With the east column mirrored, backs together, so that its pins faced
-# the drain crossbar, detailed routing found no path to some of its pins
-# three times (DRT-0255, runs/top_second_route.rst): those pins had to leave
-# under the wires that cross the column to the west one.
+# Lane banks 2r and 2r+1 share row r, backs together. The west column keeps
+# its pins toward the output register at the west edge, the east column is
+# mirrored so that its pins face the drain crossbar. Each lane bank has its
+# 208 signal pins on one 28 um edge, and with a 2 um halo on the east column
+# detailed routing found no path to 15 of them (DRT-0255,
+# runs/top_first_route.rst). A blockage keeps cells 8 um off that edge
+# (post_pdn.tcl).
 set lanes [instances_of fakeregfile_64x64]
 if {[llength $lanes] != 8} {
   error "macros.tcl: expected eight fakeregfile_64x64 instances, found [llength $lanes]"
@@ -53,8 +54,14 @@ if {[llength $lanes] != 8} {
 foreach name $lanes {
   regexp {\[(\d+)} $name -> lane
   set row [expr {$lane / 2}]
-  set x [expr {$floorplan(lane_x) + ($lane % 2) * $floorplan(lane_pitch)}]
   set y [expr {$floorplan(lane_y) + $row * $floorplan(sram_height)}]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-  set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]
+  if {$lane % 2 == 0} {
+    place_macro -macro_name $name -location [list $floorplan(lane_x) $y] -orientation R0 -exact
+    set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]
+  } else {
+    set x [expr {$floorplan(lane_x) + $floorplan(sram_width)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+    set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]
+  }
 }
+

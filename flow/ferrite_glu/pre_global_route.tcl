@@ -52,4 +52,3 @@ foreach net [$block getNets] {
 puts "pre_global_route: non-default rule taken off $stripped nets"
 
 source $::env(COMMON_FLOW)/route_layers.tcl
-
