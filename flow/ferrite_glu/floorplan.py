@@ -148,7 +148,12 @@ def main():
     # Lane store: two columns, backs together, pins facing out
     lane_rows = LANE_BANKS // LANE_COLUMNS
     lane_top = snap_down(CORE_MARGIN + core_height - HALO - 2.0, SRAM_Y_STEP)
-    lane_bottom = snap_down(lane_top - lane_rows * sram_height, SRAM_Y_STEP)
+    # Rows of lane banks step by a whole number of SRAM_Y_STEP, so that every
+    # bank's M4 pins lie on the top's M4 tracks. Stacked at their 28 um
+    # height, the middle two rows sat 16 and 32 nm off the tracks, and
+    # detailed routing found no path to some of their pins (DRT-0255).
+    lane_row_pitch = snap_up(sram_height, SRAM_Y_STEP)
+    lane_bottom = snap_down(lane_top - lane_rows * lane_row_pitch, SRAM_Y_STEP)
     lane_x = snap_up(CORE_MARGIN + EDGE_CHANNEL, SITE_WIDTH)
 
     plan = {
@@ -169,6 +174,7 @@ def main():
         "sram_width": sram_width,
         "sram_height": sram_height,
         "lane_rows": lane_rows,
+        "lane_row_pitch": lane_row_pitch,
         "west_width": origin_x,
         "east_x": origin_x + row_width,
     }

@@ -54,7 +54,7 @@ if {[llength $lanes] != 8} {
 foreach name $lanes {
   regexp {\[(\d+)} $name -> lane
   set row [expr {$lane / 2}]
-  set y [expr {$floorplan(lane_y) + $row * $floorplan(sram_height)}]
+  set y [expr {$floorplan(lane_y) + $row * $floorplan(lane_row_pitch)}]
   if {$lane % 2 == 0} {
     place_macro -macro_name $name -location [list $floorplan(lane_x) $y] -orientation R0 -exact
     set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]

@@ -60,7 +60,7 @@ proc spread {names edge low high} {
 set bottom [expr {$floorplan(core_margin) + 2.0}]
 set top [expr {$floorplan(die_height) - $floorplan(core_margin) - 2.0}]
 set lane_bottom $floorplan(lane_y)
-set lane_top [expr {$lane_bottom + $floorplan(lane_rows) * $floorplan(sram_height)}]
+set lane_top [expr {$lane_bottom + $floorplan(lane_rows) * $floorplan(lane_row_pitch)}]
 set strip_north [expr {$floorplan(bank_y) + $floorplan(bank_height)}]
 
 # West edge, vector core
