@@ -108,3 +108,13 @@ the stage was not reached.
      - 0
      - 16,120 markers when stopped
      - 50,898 logic cells
+   * - :doc:`top_second_route`
+     - 3818702, fdc444d, e155d10, 70e9fd2
+     - ferrite_glu
+     - global route; detailed route stopped (DRT-0255) three times, then past the lane store (unfinished)
+     - +0.4 after the tree
+     - \-
+     - -345.2 after the tree (repair stopped)
+     - 0
+     - 13,145 markers in pass 2 when stopped
+     - 50,898 logic cells

@@ -88,13 +88,12 @@ markers at 60% of the die and 15 nets that the maze router could not reach::
   Failed to find a path between pin u_lane_store.g_lane\[5\].u_bank.u_ram/rclk and source aps:
   [ERROR DRT-0255] Maze Route cannot find path of net clknet_macro_5 in worker of routeBox ( 27930 199500 ) ( 31920 203490 ).
 
-Every failing box lies at x = 27.9 to 31.9 um and y = 159.6 to 203.5 um,
-along the pin edge of the lane store's east column (odd lane banks, mirrored
-so that their pins face the drain crossbar). Each fakeregfile_64x64 has its
-pins on one 28 um edge, and the four SRAMs of that column face a 2 um halo
-and the densest logic of the top. The fix needs a floorplan with room along
-that edge (a wider keep-out or the column moved east), and the top then
-placed and routed again, which this session could not fit.
+The failing boxes lie at y = 151.6 to 203.5 um, seven along the pin edge of
+the lane store's east column (x = 27.9 to 31.9 um) and seven along that of
+the west column (x = 12.0 to 16.0 um), and the pins named in the log belong
+to lane banks 2 to 5, the middle two rows of both columns. This record first
+named the east column alone. Each fakeregfile_64x64 has its pins on one 28 um
+edge. The later attempts are in ``runs/top_second_route.rst``.
 
 .. image:: top_first_route.png
 

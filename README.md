@@ -20,12 +20,16 @@ filler in grey.
 and placed within the placement target. The partition is routed, through
 its ECO stage, final stage, GDS and views. Its whole `signoff run` ends OPEN:
 25 checks pass, and slack and electrical are open on data slew, hold at FF
-by 4.7 ps and setup at SS by 2.5 ps (`runs/merge_bank_third_route.rst`). The top's placement meets its target
-after the drain crossbar's grant was registered and the repeater chains were
-kept off the partition row (`runs/top_second_placement.rst`). The top's
-clock tree and global route are built, but its detailed route stopped at the
-lane store's pin edge (`runs/top_first_route.rst`), so the top has no GDS and
-no sign-off run. `signoff/pending` lists every miss.
+by 4.7 ps and setup at SS by 2.5 ps (`runs/merge_bank_third_route.rst`).
+The top is placed, clock-tree built and globally routed with no overflow,
+but its detailed route stopped at the pins of the lane store's middle two
+rows in four runs (`runs/top_first_route.rst`, `runs/top_second_route.rst`),
+so the top has no GDS and no sign-off run. Those rows stood off the M4
+tracks; they are on them from commit 70e9fd2, whose detailed route went
+past the lane store and stood at 13,145 markers in its second pass when it
+was stopped at the end of the session. Its clock tree spreads the registers over 300 ps at
+FF, which hold repair cannot cover.
+The RTL is frozen at commit c76a5ba. `signoff/pending` lists every miss.
 
 ## Targets and results
 
@@ -38,12 +42,13 @@ typical-only timing views are estimates.
 | West beat to east request, idle unit | at most 11 cycles | 10 | c76a5ba, `make sim` test=latency; CI at 17a0050 |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
+| Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup -2.5 ps at SS (28 endpoints), hold -4.7 ps at FF (32), estimates; miss | 6ca1bf9, `runs/merge_bank_third_route.rst` |
 | Partition data transition | 100 ps at SS | 492 pins over, worst 305 ps; miss | `signoff run` on the third route |
 | Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 6ca1bf9, `runs/merge_bank_third_route.rst` |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
-| Top global-route overflow | 0 | 0 | fcd931e, `runs/top_first_route.rst` |
-| Top setup and hold, routed | slack 0 | not routed: detailed route stopped (DRT-0255); hold after the tree -186.3 ps at FF (4,189 endpoints, placement parasitics); miss | fcd931e, `runs/top_first_route.rst` |
+| Top global-route overflow | 0 | 0 | 70e9fd2, `runs/top_second_route.rst` |
+| Top setup and hold, routed | slack 0 | not routed: detailed route stopped (DRT-0255) in four runs, the fifth unfinished; after the tree setup +0.4 ps, hold -345.2 ps (repair stopped, 18,065 endpoints under its 20 ps margin, placement parasitics); miss | 3818702 and fdc444d, `runs/top_second_route.rst` |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
 | SLVT share per level | at most 32% of cells | partition 13.7% final, top 9.6% placed | `make bank-check-vt-share` on the third route; `runs/top_second_placement.rst` |
@@ -51,13 +56,14 @@ typical-only timing views are estimates.
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
+| Scan shift through every top chain | all chains | 112 of 112 on the top's clock-tree database with the partition's final netlist (29,953 flops) | 3818702, `make scan-shift-top` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
 | Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over); miss | `make bank-check-clock-slew` on the third route |
 | Clock trunks on their layers | partition M5-M6, top M6-M7 | partition: 303.5 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the third route |
-| Clock skew through the hierarchy | at most 100 ps | partitions' registers -48.8 to -9.9 ps from the top mean at SS after the top's tree (own report, not flat) | `runs/top_first_route.rst` |
+| Clock skew through the hierarchy | at most 100 ps | partitions' registers -43.1 to +26.1 ps from the top mean at SS, -4.5 to +44.4 ps at FF, after the top's tree (own report, not flat) | 3818702, `runs/top_second_route.rst` |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail, estimate; top not run | `signoff run` on the third route |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
-| Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, floorplan unchanged since |
+| Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
 ## What is closed and what is open
 
@@ -74,7 +80,12 @@ Closed:
 - Placement target at both levels (partition +25.2 ps, top -0.8 ps).
 - The partition to GDS through detailed route, a flavour-swap ECO, final
   stage and views, and a whole `signoff run`.
-- The top through clock tree and global route with no overflow.
+- The top through clock tree and global route with no overflow, with one
+  clock tree for its gates and registers and the partitions hung on it
+  after, and the scan controls untimed in the flow (the integration notes
+  say the tester changes them only with the clocks stopped).
+- RTL freeze at commit c76a5ba. A later RTL change needs a reason from a
+  report, a review row or a failing test.
 - Own checks: floorplan and scan targets, four-state simulation, scan shift
   through every partition chain, clock trunk, clock slew and SLVT share on
   the final partition. Scripts for flat timing, skew through the hierarchy
@@ -87,23 +98,32 @@ Closed:
 Open:
 - The partition misses slew (492 pins), hold at FF by 4.7 ps, setup at SS by
   2.5 ps and its clock slew and trunk targets. Its misses need buffers, and
-  buffers need a routing ECO that keeps the other wires; the forms tried are
-  in the third route record.
-- The top's detailed route stopped with DRT-0255 along the pin edge of the
-  lane store's east column; the floorplan needs more room there, then the
-  top must be placed and routed again. So the top has no final stage, GDS or
-  sign-off run.
-- The top's clock tree puts its clock gates on the partitions' tree ahead of
-  the ungated registers, and the flow times the scan enable against the
-  clock, so repair after the tree inserted 16,934 hold buffers and left
-  misses (-186.3 ps at FF).
-- Flat timing, skew through the hierarchy from flat timing and the combined
-  IR drop have not run, since they need the final top.
+  buffers need a routing ECO that keeps the other wires. The forms tried are
+  in the third route record. Clearing the global-route guides of the nets
+  that keep their wires lets the router take only the changed nets, but such
+  a route of 593 slew and 671 hold buffers still had 1,568 markers in its
+  third pass when it was stopped (not in the flow).
+- The top's detailed route stopped with DRT-0255 at the pins of lane banks
+  2 to 5, the middle two rows of both lane-store columns, in four runs: a
+  2 um halo, 8 um free of cells, the east column moved off a worker boundary,
+  and both columns facing west. The banks were stacked at 28 um, not a whole
+  number of M4 pitches, so the middle rows' pins lay 16 and 32 nm off the
+  tracks. Commit 70e9fd2 steps the rows by 28.08 um, and its detailed route
+  went past the lane store with no DRT-0255 (13,145 markers at 70% of the
+  second pass when stopped). The route is not finished, so the top has no
+  final stage, GDS or sign-off run.
+- The top's clock tree spreads its registers over 300 ps at FF (root
+  sinks over 110 ps, then the clock gates' subtrees), and hold repair after
+  it stopped at -345.2 ps. Four tree settings and a delay on the ungated
+  leaves did not narrow it (`runs/top_second_route.rst`).
+- Flat timing, skew through the hierarchy from flat timing, the combined
+  IR drop and the top's clock trunk, clock slew and SLVT checks have not
+  run, since they need the final top.
 - The drain crossbar's registered grant and the partition's ungated response
   register depart from the reviewed plan and have not been through the
   design review.
 - The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are built for
-  the partition only. RTL freeze is not declared.
+  the partition only.
 
 Known weaknesses:
 - Three mutants survive in the CI run at 17a0050 that no port-level test can
@@ -117,8 +137,8 @@ Known weaknesses:
   forced. Waiter write port occupancy (review row R3) is not measured.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
   real fill. The router must never send one (see `doc/integration.rst`).
-- The top was routed against the partition's early views (from its global
-  route); its timing with the final views has not been read.
+- The top's clock-tree stage reads the partition's final views, but its
+  flat timing with the partition's netlist and parasitics has not been read.
 
 ## Tools
 
@@ -137,8 +157,8 @@ which installs what is missing and runs `make test`: the bench, mutants and
 coverage of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the model
 tests, the partition flow through global placement with its health check,
-`signoff run --early` on both levels and the floorplan check. It took 1,256 s
-on four cores at commit 17a0050.
+`signoff run --early` on both levels and the floorplan check. It took 1,241 s
+on four cores at commit 148c311.
 
 Other targets: `make sim` (the bench without signoff), `make model`,
 `make four-state`, `make scan-shift-bank`, `make bank-place`, `make top-place`,
