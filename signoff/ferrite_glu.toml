@@ -2,6 +2,10 @@
 include = ["signoff/ferrite_glu.limits.toml", "signoff/ferrite_glu_bumps.toml"]
 design = "designs/ferrite_glu.json"
 
+# The top holds four partitions' layouts and over a million vias, so every
+# tool gets four times its usual time.
+patience = 4
+
 # Views of the hardened partition. CI points this at views written from the
 # partition's global placement, a full build at those of its routed layout.
 [vars]
