@@ -118,3 +118,13 @@ the stage was not reached.
      - 0
      - 13,145 markers in pass 2 when stopped
      - 50,898 logic cells
+   * - :doc:`top_third_route`
+     - 70e9fd2
+     - ferrite_glu
+     - routed, final, GDS, sign-off run (FAIL), own checks
+     - -234.8
+     - -40,309.2
+     - -246.7 at FF, -332.3 at SS
+     - 0
+     - 0 (router); sign-off drc and routing pass
+     - 98,996 cells, SLVT 7.9%

@@ -17,19 +17,18 @@ and east sides, the waiter list at the south-east corner, flops in red,
 filler in grey.
 
 **The design is not signed off.** Both levels are synthesized at full size
-and placed within the placement target. The partition is routed, through
-its ECO stage, final stage, GDS and views. Its whole `signoff run` ends OPEN:
-25 checks pass, and slack and electrical are open on data slew, hold at FF
-by 4.7 ps and setup at SS by 2.5 ps (`runs/merge_bank_third_route.rst`).
-The top is placed, clock-tree built and globally routed with no overflow,
-but its detailed route stopped at the pins of the lane store's middle two
-rows in four runs (`runs/top_first_route.rst`, `runs/top_second_route.rst`),
-so the top has no GDS and no sign-off run. Those rows stood off the M4
-tracks; they are on them from commit 70e9fd2, whose detailed route went
-past the lane store and stood at 13,145 markers in its second pass when it
-was stopped at the end of the session. Its clock tree spreads the registers over 300 ps at
-FF, which hold repair cannot cover.
-The RTL is frozen at commit c76a5ba. `signoff/pending` lists every miss.
+and placed within the placement target, and both are routed to GDS and
+through a whole `signoff run`. The partition's run ends OPEN: 25 checks
+pass, and slack and electrical are open on data slew, hold at FF by 4.7 ps
+and setup at SS by 2.5 ps (`runs/merge_bank_third_route.rst`). The top's
+run ends FAIL with 24 checks passed, on slack, clocks, electrical and IR
+drop (`runs/top_third_route.rst`). Its clock tree builder draws straight
+links between branch points on both sides of the partition row, where the
+top has no horizontal layer. Routed, those links detour by up to 160 um, so
+the registers' clocks spread from 270 to 772 ps at SS, and setup misses by
+234.8 ps, hold by 332.3 ps. The lane store's register files are fed through
+too few M5 straps (5.5% VDD drop, estimate). The RTL is frozen at commit
+c76a5ba. `signoff/pending` lists every miss.
 
 ## Targets and results
 
@@ -47,21 +46,23 @@ typical-only timing views are estimates.
 | Partition data transition | 100 ps at SS | 492 pins over, worst 305 ps; miss | `signoff run` on the third route |
 | Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 6ca1bf9, `runs/merge_bank_third_route.rst` |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
-| Top global-route overflow | 0 | 0 | 70e9fd2, `runs/top_second_route.rst` |
-| Top setup and hold, routed | slack 0 | not routed: detailed route stopped (DRT-0255) in four runs, the fifth unfinished; after the tree setup +0.4 ps, hold -345.2 ps (repair stopped, 18,065 endpoints under its 20 ps margin, placement parasitics); miss | 3818702 and fdc444d, `runs/top_second_route.rst` |
+| Top global-route overflow | 0 | 0 | 70e9fd2, `runs/top_third_route.rst` |
+| Top routing and DRC | 0 | router 0 after six passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 70e9fd2, `runs/top_third_route.rst` |
+| Top setup and hold, routed and extracted | slack 0 | setup -234.8 ps at SS (397 endpoints), hold -332.3 ps at SS and -246.7 ps at FF (3,302), estimates; miss | 70e9fd2, `runs/top_third_route.rst`, `signoff run` |
+| Top data transition | 100 ps at SS | 1,917 pins over, worst 848.2 ps; miss | 70e9fd2, `runs/top_third_route.rst`, `signoff run` |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 13.7% final, top 9.6% placed | `make bank-check-vt-share` on the third route; `runs/top_second_placement.rst` |
+| SLVT share per level | at most 32% of cells | partition 13.7% final, top 7.9% final | `make bank-check-vt-share` on the partition's third route; 70e9fd2, `runs/top_third_route.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
-| Scan shift through every top chain | all chains | 112 of 112 on the top's clock-tree database with the partition's final netlist (29,953 flops) | 3818702, `make scan-shift-top` |
+| Scan shift through every top chain | all chains | 112 of 112 on the final top with the partition's final netlist (29,953 flops) | 70e9fd2, `runs/top_third_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over); miss | `make bank-check-clock-slew` on the third route |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition: 303.5 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the third route |
-| Clock skew through the hierarchy | at most 100 ps | partitions' registers -43.1 to +26.1 ps from the top mean at SS, -4.5 to +44.4 ps at FF, after the top's tree (own report, not flat) | 3818702, `runs/top_second_route.rst` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail, estimate; top not run | `signoff run` on the third route |
+| Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over), top 667.0 ps at SS (339 pins over); miss | `make bank-check-clock-slew` on the partition's third route; 70e9fd2, `runs/top_third_route.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 303.5 um, top 4,723.7 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the partition's third route; 70e9fd2, `runs/top_third_route.rst` |
+| Clock skew through the hierarchy | at most 100 ps | 2,748 register pairs over, worst 241.9 ps at SS (flat timing); miss | 70e9fd2, `runs/top_third_route.rst`, `make signoff-check-hierarchy_skew` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail; top 5.46% VDD, 7.56% VSS at the lane store; combined 1.84% VDD, 2.15% VSS; estimates; miss | `signoff run` on both levels' third routes; 70e9fd2, `runs/top_third_route.rst` |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -80,17 +81,20 @@ Closed:
 - Placement target at both levels (partition +25.2 ps, top -0.8 ps).
 - The partition to GDS through detailed route, a flavour-swap ECO, final
   stage and views, and a whole `signoff run`.
-- The top through clock tree and global route with no overflow, with one
-  clock tree for its gates and registers and the partitions hung on it
-  after, and the scan controls untimed in the flow (the integration notes
-  say the tester changes them only with the clocks stopped).
+- The top to GDS: clock tree (one tree for its gates and registers, the
+  partitions hung on it after), global route with no overflow, detailed
+  route with no marker, final stage, and a whole `signoff run` with every
+  miss in `signoff/pending`. The scan controls are untimed in the flow (the
+  integration notes say the tester changes them only with the clocks
+  stopped).
 - RTL freeze at commit c76a5ba. A later RTL change needs a reason from a
   report, a review row or a failing test.
 - Own checks: floorplan and scan targets, four-state simulation, scan shift
-  through every partition chain, clock trunk, clock slew and SLVT share on
-  the final partition. Scripts for flat timing, skew through the hierarchy
-  and the combined IR drop, each seen to fail on a planted input
-  (`make signoff-own-faults`).
+  through every chain of both levels, clock trunk, clock slew and SLVT share
+  on both final layouts, flat timing, skew through the hierarchy and the
+  combined IR drop on the final layouts. The last three were seen to fail
+  on a planted input (`make signoff-own-faults`). `make signoff` has not run
+  from a clean checkout to its end.
 - Coverage in CI at both levels. The top's bump feed points are in its
   sign-off configuration (`signoff/ferrite_glu_bumps.toml`, generated by
   `flow/ferrite_glu/bumps.py`).
@@ -103,22 +107,21 @@ Open:
   that keep their wires lets the router take only the changed nets, but such
   a route of 593 slew and 671 hold buffers still had 1,568 markers in its
   third pass when it was stopped (not in the flow).
-- The top's detailed route stopped with DRT-0255 at the pins of lane banks
-  2 to 5, the middle two rows of both lane-store columns, in four runs: a
-  2 um halo, 8 um free of cells, the east column moved off a worker boundary,
-  and both columns facing west. The banks were stacked at 28 um, not a whole
-  number of M4 pitches, so the middle rows' pins lay 16 and 32 nm off the
-  tracks. Commit 70e9fd2 steps the rows by 28.08 um, and its detailed route
-  went past the lane store with no DRT-0255 (13,145 markers at 70% of the
-  second pass when stopped). The route is not finished, so the top has no
-  final stage, GDS or sign-off run.
-- The top's clock tree spreads its registers over 300 ps at FF (root
-  sinks over 110 ps, then the clock gates' subtrees), and hold repair after
-  it stopped at -345.2 ps. Four tree settings and a delay on the ungated
-  leaves did not narrow it (`runs/top_second_route.rst`).
-- Flat timing, skew through the hierarchy from flat timing, the combined
-  IR drop and the top's clock trunk, clock slew and SLVT checks have not
-  run, since they need the final top.
+- The top's clock tree. The partition row leaves the top only M7, which
+  runs north-south, over x = 92 to 445 um, and the tree builder's links
+  between branch points on both sides of it detour by up to 160 um when
+  routed (`runs/top_third_route.rst`). The registers' clocks spread from
+  270 to 772 ps at SS, which gives the setup (-234.8 ps), hold (-332.3 ps),
+  port skew and hierarchy skew misses. A tree whose horizontal runs keep to
+  the north and south channels is the next step.
+- The top's data slew (1,917 pins at SS) and its output setup from
+  `rst_core_n`. Repair after global route is skipped, so the detours were
+  never repaired. It was skipped for the scan-enable hold endpoints, which
+  are untimed now.
+- The top's IR drop at the lane store (5.46% VDD, 7.56% VSS, estimate). Each
+  register file takes its supplies through one or two 0.12 um M5 straps.
+- The top's clock trunk (4,723.7 um off M6-M7) and clock slew (667 ps at
+  one drain FIFO placed in the channel between two partitions).
 - The drain crossbar's registered grant and the partition's ungated response
   register depart from the reviewed plan and have not been through the
   design review.
@@ -137,8 +140,9 @@ Known weaknesses:
   forced. Waiter write port occupancy (review row R3) is not measured.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
   real fill. The router must never send one (see `doc/integration.rst`).
-- The top's clock-tree stage reads the partition's final views, but its
-  flat timing with the partition's netlist and parasitics has not been read.
+- The top was timed with the partition's views and also flat, with the
+  partition's netlist and parasitics. Both give the same worst paths on this
+  layout, which says little while the top's own tree dominates.
 
 ## Tools
 
@@ -162,7 +166,7 @@ on four cores at commit 148c311.
 
 Other targets: `make sim` (the bench without signoff), `make model`,
 `make four-state`, `make scan-shift-bank`, `make bank-place`, `make top-place`,
-`make signoff` (every level to GDS and sign-off; not yet run to the end).
+`make signoff` (every level to GDS and sign-off; not yet run from a clean checkout to its end).
 Make `build/` a link to a scratch folder before a long run.
 
 ## Layout of the repository
