@@ -133,6 +133,23 @@ combined IR drop    fail    VSS 2.15% (0.21% partition plus 1.94% top at the
 Flat timing reads the same worst paths as the flow's sessions, so the
 partitions' timing views agree with their netlists and parasitics here.
 
+Repair after global route
+-------------------------
+
+The flow skips repair after global route, a choice made when the scan
+enable was still timed. It was judged afterwards on this run's global-route
+database, in a session of its own at SS aged in the functional mode with
+global-route parasitics (``repair_design`` with 10% slew margin, then
+``repair_timing -setup``)::
+
+  grt_repair: before  setup_wns_ps  -312.7 setup_violators   732 hold_wns_ps  -333.4 slew_violators  1441
+  grt_repair: design  setup_wns_ps  -437.4 setup_violators   762 hold_wns_ps  -333.4 slew_violators   336
+  grt_repair: setup   setup_wns_ps  -234.0 setup_violators   682 hold_wns_ps  -305.4 slew_violators   387
+
+Repair removes three quarters of the slew misses but leaves setup where the
+clock tree puts it. It belongs in the next run together with a new tree, and
+is not a fix by itself. The study script is not part of the flow.
+
 .. image:: top_third_route.png
 
 The final top: flops red, clock gates orange, buffers green, other cells

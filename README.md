@@ -117,7 +117,8 @@ Open:
 - The top's data slew (1,917 pins at SS) and its output setup from
   `rst_core_n`. Repair after global route is skipped, so the detours were
   never repaired. It was skipped for the scan-enable hold endpoints, which
-  are untimed now.
+  are untimed now. Judged on the global-route database, it takes the slew
+  misses from 1,441 to 387 but leaves setup at -234.0 ps.
 - The top's IR drop at the lane store (5.46% VDD, 7.56% VSS, estimate). Each
   register file takes its supplies through one or two 0.12 um M5 straps.
 - The top's clock trunk (4,723.7 um off M6-M7) and clock slew (667 ps at
