@@ -110,7 +110,12 @@ levels      the partition's own run is open
 
 The drop sits at the lane store. Each register file is 8.4 um wide and
 brings its supplies as M4 straps, which only one or two of the top's
-0.12 um M5 straps cross.
+0.12 um M5 straps cross. Counted on the final database, the west column's
+register files have two M5 straps of each supply over them, the east
+column's one, and the worst drops are in the east column (lanes 5 and 7)::
+
+  u_lane_store.g_lane\[4\].u_bank.u_ram 15.12 177.12 23.48 205.12  VDD M5 2, M6 5   VSS M5 2, M6 5, M7 1
+  u_lane_store.g_lane\[5\].u_bank.u_ram 23.48 177.12 31.84 205.12  VDD M5 1, M6 5, M7 1   VSS M5 1, M6 5, M7 1
 
 Own checks
 ----------
