@@ -62,7 +62,13 @@ set_max_transition 100 [current_design]
 set_max_transition 60 -clock_path [all_clocks]
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views leave the clock ports undriven, because write_timing_model
+# would count their driver into every arc.
+if {[info exists ::env(LEVEL_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port groups

@@ -28,6 +28,7 @@ TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
+TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
 
 # Each stage hashes its inputs, with the same rule as the partition's flow
 $(TOP_OUT)/synth.sha: FORCE $(GRADE_OUT)/ferrite_glu.mk
@@ -50,6 +51,9 @@ $(TOP_OUT)/grt.sha: FORCE
 
 $(TOP_OUT)/final.sha: FORCE
 	$(call content_hash,$(TOP_FINAL_INPUTS))
+
+$(TOP_OUT)/views.sha: FORCE
+	$(call content_hash,$(TOP_VIEW_INPUTS))
 
 # Synthesis
 $(TOP_OUT)/netlist.done: $(TOP_OUT)/synth.sha
@@ -194,6 +198,33 @@ $(TOP_OUT)/final.done: $(TOP_OUT)/route.done $(TOP_OUT)/final.sha
 
 .PHONY: top-final
 top-final: $(TOP_OUT)/final.done
+
+# Hand-off views
+# The abstract and one timing view a corner, each corner in a session of its
+# own as for the partition, with the final GDS, netlists and parasitics of
+# both levels beside them.
+TOP_VIEWS_OUT = $(TOP_OUT)/views
+define top_view
+	VIEW_ROLE=$(1) VIEW_LIBS="$(TOP_LIBS_$(1))" VIEW_ODB=$(TOP_OUT)/ferrite_glu_final.odb VIEW_SPEF=$(TOP_SPEF) \
+	  VIEW_SDC=$(TOP_SDC) VIEW_OUT=$(TOP_VIEWS_OUT) GRADE_DIR=$(or $(TOP_GRADE),$(GRADE_OUT)) LEVEL_VIEWS=1 \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/common/write_views.tcl > $(TOP_VIEWS_OUT)/$(1).log 2>&1
+
+endef
+
+$(TOP_OUT)/views.done: $(TOP_OUT)/final.done $(TOP_OUT)/views.sha
+	rm -rf $(TOP_VIEWS_OUT) && mkdir -p $(TOP_VIEWS_OUT)
+	$(foreach corner,slow typical fast,$(call top_view,$(corner)))
+	cp $(TOP_OUT)/ferrite_glu_final.gds $(TOP_VIEWS_OUT)/ferrite_glu.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_OUT)/ferrite_glu.v
+	cp $(TOP_SPEF) $(TOP_VIEWS_OUT)/ferrite_glu.spef
+	cp $(BANK_RESULTS)/6_final.v $(TOP_VIEWS_OUT)/merge_bank.v
+	cp $(BANK_SPEF) $(TOP_VIEWS_OUT)/merge_bank.spef
+	cp $(TOP_SDC) $(TOP_VIEWS_OUT)/ferrite_glu.sdc
+	ls -l $(TOP_VIEWS_OUT)
+	touch $@
+
+.PHONY: top-views
+top-views: $(TOP_OUT)/views.done
 
 # Floorplan and scan targets of the placed top
 .PHONY: top-check-floorplan

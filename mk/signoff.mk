@@ -33,7 +33,7 @@ signoff:
 	@! grep -q ' FAIL ' $(SIGNOFF_OUT)/summary.txt
 
 # Every level to GDS, the partition's ECO and views included
-signoff-levels: bank-final bank-views top-final
+signoff-levels: bank-final bank-views top-final top-views
 
 # Sign-off command
 # OPEN and PARTIAL exit 0, but only SIGNOFF PASS signs a level off.
