@@ -138,6 +138,37 @@ combined IR drop    fail    VSS 2.15% (0.21% partition plus 1.94% top at the
 Flat timing reads the same worst paths as the flow's sessions, so the
 partitions' timing views agree with their netlists and parasitics here.
 
+Clock tree study
+----------------
+
+Three changes to the tree were judged at the clock-tree stage on this run's
+placed database, one corner a session with placement parasitics, in a
+separate build: delay buffers in front of each root-tree sink to the
+registers' 0.9 quantile below it, the top's scan chains stitched again leaf
+by leaf after the tree (ends and lengths kept), and the eight clock gates of
+the drain FIFO of bank 2 word 1 cloned, because their registers span
+125 x 220 um. Register clock arrival in ps, hold buffers inserted:
+
+=================================  ===============  ===============  ======  =============  ==============  =============
+tree                               FF min-max       SS min-max       margin  hold buffers   hold FF / SS    setup SS
+=================================  ===============  ===============  ======  =============  ==============  =============
+this run's                         182-422          318-696          20 ps   9,767, stopped -152.6 / -234.6  -107.1 ps
+chains stitched again              as above         as above         5 ps    11,142         -1.0 / +8.2     -108.2 ps
+balanced and stitched again        298-364          525-617          5 ps    8,352          +6.5 / +9.9     -220.3 ps
+the same, eight gates cloned       291-357          519-587          5 ps    6,058          +5.5 / +8.2     -158.1 ps
+=================================  ===============  ===============  ======  =============  ==============  =============
+
+Balancing alone did not cut the hold buffers. At SS, 8,849 of the 10,776
+endpoints under the margin are scan inputs between registers on different
+leaf nets, which the placement stitch strings through every leaf cluster.
+Stitched again after the tree, 10,278 of the remaining 11,120 scan links lie
+on one leaf net, with 0 to 10 ps of slack. The best tree still misses setup
+by 158.1 ps at SS, on the cloned gates' enables and on 67 lane-store SRAM
+inputs, whose clock taps leave no room between the SRAMs' hold and setup.
+None of this was routed, and the study was read before the detours above
+were known, so its trees still draw links across the partition row. Its
+scripts are not in the repository, and the flow is unchanged.
+
 Repair after global route
 -------------------------
 
