@@ -115,8 +115,12 @@ Open:
   between branch points on both sides of it detour by up to 160 um when
   routed (`runs/top_third_route.rst`). The registers' clocks spread from
   270 to 772 ps at SS, which gives the setup (-234.8 ps), hold (-332.3 ps),
-  port skew and hierarchy skew misses. A tree whose horizontal runs keep to
-  the north and south channels is the next step.
+  port skew and hierarchy skew misses. A study at the clock-tree stage
+  brought the registers within 66 ps at FF with delay buffers, chains
+  stitched again after the tree and cloned gates (6,058 hold buffers, hold
+  met), but setup stayed at -158.1 ps and nothing of it was routed. A tree
+  whose horizontal runs keep to the north and south channels, balanced that
+  way, is the next step.
 - The top's data slew (1,917 pins at SS) and its output setup from
   `rst_core_n`. Repair after global route is skipped, so the detours were
   never repaired. It was skipped for the scan-enable hold endpoints, which
