@@ -30,7 +30,8 @@ BANK_REPAIR_INPUTS = flow/merge_bank/post_detail_place.tcl flow/merge_bank/post_
 BANK_CTS_INPUTS = flow/merge_bank/backend.mk flow/merge_bank/pre_cts.tcl flow/merge_bank/post_cts.tcl \
   flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl flow/common/flow_checks.tcl
 BANK_GRT_INPUTS = flow/common/route_layers.tcl
-BANK_ECO_INPUTS = flow/merge_bank/eco.tcl flow/merge_bank/eco_apply.tcl
+BANK_ECO_INPUTS = flow/merge_bank/eco_extract.tcl flow/merge_bank/eco_ports.tcl flow/merge_bank/eco.tcl \
+  flow/merge_bank/eco_apply.tcl
 BANK_FINAL_INPUTS = flow/common/final_timing.tcl
 BANK_VIEW_INPUTS = flow/common/write_views.tcl
 
@@ -177,9 +178,21 @@ bank-route: $(BANK_OUT)/route.done
 # Timing ECO on the routed database
 # It reads the routed and filled database and writes the one that the
 # finishing steps take, so it always starts again from the router's result.
+# The response port chains are timed first, one corner a session, on
+# parasitics extracted in a session that writes no database.
+define bank_eco_ports
+	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports_$(1) \
+	  ECO_OUT=$(BANK_OUT)/eco ECO_ROLE=$(1) 'ECO_LIBS=$(BANK_LIBS_$(1))'
+	tail -1 $(BANK_LOGS)/5_4_eco_ports_$(1).log
+
+endef
+
 $(BANK_OUT)/eco.done: $(BANK_OUT)/route.done $(BANK_OUT)/eco.sha
 	rm -f $(BANK_RESULTS)/5_route.odb $(BANK_RESULTS)/6_*
-	mkdir -p $(BANK_OUT)/eco
+	rm -rf $(BANK_OUT)/eco && mkdir -p $(BANK_OUT)/eco
+	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=$(BANK_RESULTS)/5_3_fillcell.odb ECO_EXTRACT_SPEF=$(BANK_OUT)/eco/original.spef
+	$(foreach corner,slow fast,$(call bank_eco_ports,$(corner)))
 	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUT=$(BANK_OUT)/eco
 	ECO_ROUTED_ODB=$(BANK_RESULTS)/5_3_fillcell.odb ECO_SWAPS=$(BANK_OUT)/eco/swaps.tcl ECO_OUT_ODB=$(BANK_RESULTS)/5_route.odb \
 	  openroad -no_init -exit flow/merge_bank/eco_apply.tcl > $(BANK_OUT)/eco/apply.log 2>&1 || { tail -5 $(BANK_OUT)/eco/apply.log; exit 1; }

@@ -43,12 +43,62 @@ eco_summary $out/before.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} > $out/before_setup.txt
 report_checks -path_delay min -group_path_count 10 > $out/before_hold.txt
 
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-  puts "eco: nothing to repair"
-  close [open $out/swaps.tcl w]
-  exit
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# The global router must be listening, or the first swap crashes it
+# (addDirtyNet on a router that holds no routes).
+global_route -start_incremental
+
+# Response port chains
+# The response data passes the port buffer and hold buffers on its way to
+# its register, and the setup window at SS and the hold window at FF leave
+# it little room, while a session with every corner loaded had swapped its
+# cells for setup and hold in turn (-2.5 ps at SS, -4.7 ps at FF). eco_ports.tcl
+# timed each chain at SS alone and at FF alone, from every cell in SLVT step
+# by step to every cell in RVT. Each chain takes the step with the best of
+# its two slacks, and the swaps below leave its cells alone.
+proc read_chains {file} {
+  set table [dict create]
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line port step slack masters
+    dict set table $port $step [list $slack $masters]
+  }
+  close $handle
+  return $table
+}
+set setup_table [read_chains $out/chains_slow.txt]
+set hold_table [read_chains $out/chains_fast.txt]
+set chain_cells [dict create]
+set worst_setup 1e9
+set worst_hold 1e9
+foreach port [dict keys $setup_table] {
+  set best ""
+  dict for {step entry} [dict get $setup_table $port] {
+    set setup [lindex $entry 0]
+    set hold [lindex [dict get $hold_table $port $step] 0]
+    if {$best eq "" || min($setup, $hold) > min($best_setup, $best_hold)} {
+      lassign [list $step $setup $hold] best best_setup best_hold
+    }
+  }
+  set worst_setup [expr {min($worst_setup, $best_setup)}]
+  set worst_hold [expr {min($worst_hold, $best_hold)}]
+  foreach pair [split [lindex [dict get $setup_table $port $best] 1] ,] {
+    lassign [split $pair =] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+      error "eco: cannot make $name a $master_name"
+    }
+    $inst swapMaster $master
+    dict set chain_cells $name 1
+  }
+}
+puts [format "eco: %d response chains, worst setup %.1f ps at SS, worst hold %.1f ps at FF, each timed alone" \
+  [dict size $setup_table] $worst_setup $worst_hold]
 
 # Repair by threshold voltage alone
 # Every routed wire stays. A full re-route after buffering and legalizing
@@ -75,6 +125,7 @@ proc flavour_master {master flavour} {
 # The paths are read in full before any slack query or swap, since either
 # frees them.
 proc swap_paths {check flavour} {
+  global chain_cells
   set block [ord::get_db_block]
   set names [dict create]
   set pins {}
@@ -93,6 +144,7 @@ proc swap_paths {check flavour} {
   }
   set swapped 0
   foreach name [dict keys $names] {
+    if {[dict exists $chain_cells $name]} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set master [$inst getMaster]
@@ -106,14 +158,6 @@ proc swap_paths {check flavour} {
   return $swapped
 }
 
-set routed_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# The global router must be listening, or the first swap crashes it
-# (addDirtyNet on a router that holds no routes).
-global_route -start_incremental
 set hold_swaps 0
 for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
   set count [swap_paths min R]
