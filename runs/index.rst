@@ -128,3 +128,13 @@ the stage was not reached.
      - 0
      - 0 (router); sign-off drc and routing pass
      - 98,996 cells, SLVT 7.9%
+   * - :doc:`merge_bank_port_chains`
+     - 6cac7a5
+     - merge_bank
+     - ECO, final, views, sign-off run (OPEN)
+     - +8.6
+     - 0
+     - -0.1 at FF
+     - 0
+     - 0 (router); sign-off drc and routing pass
+     - 32,747 cells, SLVT 10.9%

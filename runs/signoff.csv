@@ -27,10 +27,10 @@ merge_bank,core_area_um2,13292.3
 merge_bank,die_area_um2,13378.6
 merge_bank,excepted_endpoints,0
 merge_bank,exceptions,2
-merge_bank,hold_slack_ns,-0.004705
+merge_bank,hold_slack_ns,-0.000112
 merge_bank,period_ns,1.25
-merge_bank,power_mw,21.4825
-merge_bank,setup_slack_ns,-0.002456
+merge_bank,power_mw,21.4658
+merge_bank,setup_slack_ns,0.008622
 merge_bank,synth_cells,24724
 merge_bank,timed_endpoints,17362
 merge_bank,wire_length_um,250762

@@ -19,8 +19,9 @@ filler in grey.
 **The design is not signed off.** Both levels are synthesized at full size
 and placed within the placement target, and both are routed to GDS and
 through a whole `signoff run`. The partition's run ends OPEN: 25 checks
-pass, and slack and electrical are open on data slew, hold at FF by 4.7 ps
-and setup at SS by 2.5 ps (`runs/merge_bank_third_route.rst`). The top's
+pass, and slack and electrical are open on data slew (492 pins) and one
+scan hop that misses hold at FF by 0.1 ps (`runs/merge_bank_port_chains.rst`).
+The top's
 run ends FAIL with 24 checks passed, on slack, clocks, electrical and IR
 drop (`runs/top_third_route.rst`). Its clock tree builder draws straight
 links between branch points on both sides of the partition row, where the
@@ -42,9 +43,9 @@ typical-only timing views are estimates.
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
 | Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
-| Partition setup and hold, routed and extracted | slack 0 | setup -2.5 ps at SS (28 endpoints), hold -4.7 ps at FF (32), estimates; miss | 6ca1bf9, `runs/merge_bank_third_route.rst` |
-| Partition data transition | 100 ps at SS | 492 pins over, worst 305 ps; miss | `signoff run` on the third route |
-| Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 6ca1bf9, `runs/merge_bank_third_route.rst` |
+| Partition setup and hold, routed and extracted | slack 0 | setup +8.6 ps at SS, hold -0.1 ps at FF (1 scan hop), estimates; miss | 6cac7a5, `runs/merge_bank_port_chains.rst` |
+| Partition data transition | 100 ps at SS | 492 pins over, worst 305 ps; miss | 6cac7a5, `runs/merge_bank_port_chains.rst` |
+| Partition routing and DRC | 0 | router 0; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 6cac7a5, `runs/merge_bank_port_chains.rst` |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 | 70e9fd2, `runs/top_third_route.rst` |
 | Top routing and DRC | 0 | router 0 after six passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 70e9fd2, `runs/top_third_route.rst` |
@@ -52,7 +53,7 @@ typical-only timing views are estimates.
 | Top data transition | 100 ps at SS | 1,917 pins over, worst 848.2 ps; miss | 70e9fd2, `runs/top_third_route.rst`, `signoff run` |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 13.7% final, top 7.9% final | `make bank-check-vt-share` on the partition's third route; 70e9fd2, `runs/top_third_route.rst` |
+| SLVT share per level | at most 32% of cells | partition 10.9% final, top 7.9% final | 6cac7a5, `runs/merge_bank_port_chains.rst`; 70e9fd2, `runs/top_third_route.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
@@ -62,7 +63,7 @@ typical-only timing views are estimates.
 | Clock transition | 60 ps at every corner | partition 81.5 ps at SS (6 pins over), top 667.0 ps at SS (339 pins over); miss | `make bank-check-clock-slew` on the partition's third route; 70e9fd2, `runs/top_third_route.rst` |
 | Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 303.5 um, top 4,723.7 um of trunk on other layers; miss | `make bank-check-clock-trunk` on the partition's third route; 70e9fd2, `runs/top_third_route.rst` |
 | Clock skew through the hierarchy | at most 100 ps | 2,748 register pairs over, worst 241.9 ps at SS (flat timing); miss | 70e9fd2, `runs/top_third_route.rst`, `make signoff-check-hierarchy_skew` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail; top 5.46% VDD, 7.56% VSS at the lane store; combined 1.84% VDD, 2.15% VSS; estimates; miss | `signoff run` on both levels' third routes; 70e9fd2, `runs/top_third_route.rst` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% per rail; top 5.46% VDD, 7.56% VSS at the lane store; combined 1.84% VDD, 2.15% VSS; estimates; miss | 6cac7a5, `runs/merge_bank_port_chains.rst`; 70e9fd2, `runs/top_third_route.rst` |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -80,7 +81,9 @@ Closed:
 - Constraints by mode at both levels and the grade setup from the kit.
 - Placement target at both levels (partition +25.2 ps, top -0.8 ps).
 - The partition to GDS through detailed route, a flavour-swap ECO, final
-  stage and views, and a whole `signoff run`.
+  stage and views, and a whole `signoff run`. The ECO gives the response
+  port chains their flavours from single-corner timing, which met setup at
+  every corner (+8.6 ps at SS).
 - The top to GDS: clock tree (one tree for its gates and registers, the
   partitions hung on it after), global route with no overflow, detailed
   route with no marker, final stage, and a whole `signoff run` with every
@@ -103,13 +106,11 @@ Closed:
   `flow/ferrite_glu/bumps.py`).
 
 Open:
-- The partition misses slew (492 pins), hold at FF by 4.7 ps, setup at SS by
-  2.5 ps and its clock slew and trunk targets. Its misses need buffers, and
-  buffers need a routing ECO that keeps the other wires. The forms tried are
-  in the third route record. Clearing the global-route guides of the nets
-  that keep their wires lets the router take only the changed nets, but such
-  a route of 593 slew and 671 hold buffers still had 1,568 markers in its
-  third pass when it was stopped (not in the flow).
+- The partition misses slew (492 pins), hold at FF by 0.1 ps on one scan
+  hop, and its clock slew and trunk targets. Slew needs buffers, and
+  buffers need a routing ECO that keeps the other wires. The latest such
+  route (1,702 slew buffers, only the changed nets and their neighbours
+  routed) stopped at 44 markers on M2 (`runs/merge_bank_port_chains.rst`).
 - The top's clock tree. The partition row leaves the top only M7, which
   runs north-south, over x = 92 to 445 um, and the tree builder's links
   between branch points on both sides of it detour by up to 160 um when
