@@ -169,6 +169,36 @@ None of this was routed, and the study was read before the detours above
 were known, so its trees still draw links across the partition row. Its
 scripts are not in the repository, and the flow is unchanged.
 
+Channel trunk study
+-------------------
+
+A second study, in another separate build from this run's placed database,
+built the root of the tree by hand so that its horizontal runs keep to the
+south strip: 11 BUFx12f trunk buffers from the pin to three region drivers
+(west 686 sinks, south 160, north 126, the north reached by a riser up the
+channel at x = 268 um), TritonCTS below each region driver, the eight wide
+drain FIFO gates copied once per region, and delay buffers in front of the
+region drivers and the sinks. Judged after global route, one corner a session
+with global-route parasitics:
+
+==============================  ===============  ===============
+register clock (ps)             this run         trunk study
+==============================  ===============  ===============
+FF min / p10 / p90 / max        207/287/522/623  323/342/408/449
+SS min / p10 / p90 / max        349/484/752/851  559/589/818/850
+setup WNS at SS                 -312.7 (732)     -219.2 (511)
+hold WNS at FF                  -260.2 (3,614)   -82.6 (1,031)
+worst clock-net detour          159.9 um         100.0 um
+==============================  ===============  ===============
+
+The trunk routes nearly as drawn, and FF narrows to 126 ps. At SS the south
+region's registers arrive some 200 ps late: the partitions were hooked onto
+the south region's BUFx2 delay buffers, one of which drives three partition
+taps over 270 um of route (348 ps of slew at SS). Hold repair after that tree
+needed 16,723 buffers. Letting the partitions tap only the trunk buffers is
+the next change. The study was not routed, and its scripts are not in the
+repository.
+
 Repair after global route
 -------------------------
 

@@ -119,9 +119,10 @@ Open:
   port skew and hierarchy skew misses. A study at the clock-tree stage
   brought the registers within 66 ps at FF with delay buffers, chains
   stitched again after the tree and cloned gates (6,058 hold buffers, hold
-  met), but setup stayed at -158.1 ps and nothing of it was routed. A tree
-  whose horizontal runs keep to the north and south channels, balanced that
-  way, is the next step.
+  met), but setup stayed at -158.1 ps and nothing of it was routed. A
+  hand-built trunk along the south strip routed nearly as drawn at global
+  route and narrowed the registers to 126 ps at FF, but left 291 ps at SS,
+  because the partitions hung on weak delay buffers. Neither is in the flow.
 - The top's data slew (1,917 pins at SS) and its output setup from
   `rst_core_n`. Repair after global route is skipped, so the detours were
   never repaired. It was skipped for the scan-enable hold endpoints, which
