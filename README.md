@@ -9,21 +9,20 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![merge_bank routed](runs/merge_bank_third_route.png)
+![ferrite_glu routed](runs/top_third_route.png)
 
-The picture is the routed partition (run record
-`runs/merge_bank_third_route.rst`): the line buffers staggered on the west
-and east sides, the waiter list at the south-east corner, flops in red,
-filler in grey.
+The picture is the routed top (run record `runs/top_third_route.rst`): the
+four partitions in one row across the middle, the lane store at the
+north-west, flops in red, buffers in green, filler in grey.
 
 **The design is not signed off.** Both levels are synthesized at full size
 and placed within the placement target, and both are routed to GDS and
 through a whole `signoff run`. The partition's run ends OPEN: 25 checks
 pass, and slack and electrical are open on data slew (492 pins) and one
 scan hop that misses hold at FF by 0.1 ps (`runs/merge_bank_port_chains.rst`).
-The top's
-run ends FAIL with 24 checks passed, on slack, clocks, electrical and IR
-drop (`runs/top_third_route.rst`). Its clock tree builder draws straight
+The top's run, with the partition's views of the run before (same abstract),
+ends FAIL with 24 checks passed, on slack, clocks, electrical and IR drop
+(`runs/top_third_route.rst`). Its clock tree builder draws straight
 links between branch points on both sides of the partition row, where the
 top has no horizontal layer. Routed, those links detour by up to 160 um, so
 the registers' clocks spread from 270 to 772 ps at SS, and setup misses by
