@@ -168,8 +168,8 @@ which installs what is missing and runs `make test`: the bench, mutants and
 coverage of both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the model
 tests, the partition flow through global placement with its health check,
-`signoff run --early` on both levels and the floorplan check. It took 1,241 s
-on four cores at commit 148c311.
+`signoff run --early` on both levels and the floorplan check. It took 1,246 s
+on four cores at commit 3401521.
 
 Other targets: `make sim` (the bench without signoff), `make model`, `make top-views`,
 `make four-state`, `make scan-shift-bank`, `make bank-place`, `make top-place`,
