@@ -79,7 +79,7 @@ $(BANK_OUT)/views.sha: FORCE
 	$(call content_hash,$(BANK_VIEW_INPUTS) constraints/merge_bank.sdc)
 
 # Grade setup
-$(GRADE_OUT)/merge_bank.mk $(GRADE_OUT)/derate.tcl &: $(GRADE_OUT)/inputs.sha
+$(GRADE_OUT)/merge_bank.mk $(GRADE_OUT)/ferrite_glu.mk $(GRADE_OUT)/derate.tcl &: $(GRADE_OUT)/inputs.sha
 	python3 flow/common/grade_setup.py --platform $(FLOW_HOME)/platforms/asap7 --build $(BUILD) --out $(GRADE_OUT)
 
 .PHONY: grade
@@ -297,6 +297,10 @@ $(BANK_OUT)/views.done: $(BANK_OUT)/final.done $(BANK_OUT)/views.sha
 	$(foreach corner,slow typical fast,$(call bank_view,$(corner)))
 	ls -l $(BANK_VIEWS_OUT)
 	touch $@
+
+# The top's synthesis needs the abstract, so a top stage run alone from an
+# empty build folder builds the partition first.
+$(BANK_VIEWS_OUT)/merge_bank.lef: | $(BANK_OUT)/views.done
 
 .PHONY: bank-views
 bank-views: $(BANK_OUT)/views.done
