@@ -53,6 +53,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/repeater_paths.tcl
 export SCAN_CHAIN_LIMIT = 400
 

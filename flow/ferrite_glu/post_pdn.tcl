@@ -4,17 +4,6 @@ source $::env(COMMON_FLOW)/flow_checks.tcl
 check_supplies -floorplanning
 check_macros
 
-# Room at the lane store's east pin edge
-# The rows already end 2 um off the pin edge, with an end cap each. The
-# blockage starts just past those end caps, since a fixed cell under a
-# blockage fails the placement check, and reaches 8 um off the edge.
-global floorplan
-source $::env(TOP_PLAN_TCL)
-set pin_edge [expr {$floorplan(lane_x) + 2 * $floorplan(sram_width)}]
-set lane_top [expr {$floorplan(lane_y) + $floorplan(lane_rows) * $floorplan(lane_row_pitch)}]
-create_blockage -region [list [expr {$pin_edge + $floorplan(halo) + 0.216}] [expr {$floorplan(lane_y) - $floorplan(halo)}] \
-  [expr {$pin_edge + 8.0}] [expr {$lane_top + $floorplan(halo)}]]
-
 # Channels between partitions
 # A channel takes only the wires between the strips. Soft blockages there had
 # let the clock tree and legalization put a drain FIFO's clock gates and
@@ -59,3 +48,6 @@ if {$channel_rows == 0} {
   error "post_pdn.tcl: no row found in the channels between partitions"
 }
 puts "post_pdn: $channel_rows rows and $channel_taps tap cells removed from the channels"
+
+# Drain FIFO regions
+source $::env(TOP_FLOW)/drain_regions.tcl
