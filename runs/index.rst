@@ -188,3 +188,13 @@ the stage was not reached.
      - 5,279 to 11,823 (three-iteration trials)
      - \-
      - 76,764 placed cells
+   * - :doc:`top_drain_regions`
+     - 3f6511a, 8b58e1d
+     - ferrite_glu
+     - drain FIFO regions: placement, clock tree and global route with repair (first run), placement and clock tree (second run, the committed flow)
+     - -43.0 after the tree, -89.4 at global route (first run, own session)
+     - -146.5 after the tree
+     - -26.7 at SS, -23.7 at FF at global route (first run, own session)
+     - 0
+     - \-
+     - 72,518 placed cells
