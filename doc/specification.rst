@@ -215,10 +215,16 @@ granted too, C is offered in t + 2.
 The select between head and next head is a multiplexer on the registered
 grant beside the arbitration, so the one loop left within a cycle (registered
 grant, select, arbitration, registered grant) stays next to the lane store.
-The placer puts the FIFOs where timing draws them: on the fourth route six
-stand in the west beside the crossbar, one in the south strip beside its
-bank, and one (bank 2, word 1) is split over three regions, which gives the
-top's worst open setup misses (*ferrite_glu fourth route*). With the grant
+Each FIFO is placed whole in a region of its own beside the crossbar. The
+floorplan draws the eight regions as one column along the west edge of
+u_bank0, bank 3 lowest, and global placement keeps each FIFO's registers and
+gates inside its region. The regions are removed again before resizing, so
+that repair buffers and the clock tree are placed freely. The heads and the
+registered grant then stay next to the arbitration, and only the hop from a
+bank's drain strip register to its FIFO crosses the die. Without the regions,
+the placer split one FIFO (bank 2, word 1) over three places, and its clock
+gates' enables missed setup by 395.6 ps on the fourth route (*ferrite_glu
+fourth route*, *ferrite_glu drain FIFO regions*). With the grant
 applied in the same cycle, the placed top missed by 74.2 ps on a loop that crossed the
 die twice (runs/top_placement.rst). The registered grant and the two-entry
 head depart from the drain crossbar of the reviewed plan. They were reviewed

@@ -38,7 +38,7 @@ foreach name $banks {
 # 208 signal pins on one 28 um edge, and with a 2 um halo on the east column
 # detailed routing found no path to 15 of them (DRT-0255,
 # runs/top_first_route.rst). A blockage keeps cells 8 um off that edge
-# (post_pdn.tcl).
+# from resizing on (pre_resize.tcl).
 set lanes [instances_of fakeregfile_64x64]
 if {[llength $lanes] != 8} {
   error "macros.tcl: expected eight fakeregfile_64x64 instances, found [llength $lanes]"
