@@ -181,7 +181,7 @@ the stage was not reached.
    * - :doc:`top_fifth_route`
      - 08380c9, 9e29dfc, 1cec0e6
      - ferrite_glu
-     - placements with the split drain FIFO gathered, clock tree; global route stopped on overflow
+     - placements with the split drain FIFO gathered, clock tree; global route stopped on overflow; without the gathering, global route with its repair (ef13cf7)
      - -4.9 (placed)
      - -54.1 (placed)
      - +13.4 (placed)

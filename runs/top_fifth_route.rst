@@ -143,6 +143,41 @@ stopped there at the end of the session, before hold repair. So the 12 ps
 hold margin, the slew repair after the last reroute and the trunk guides
 have not run on this top yet.
 
+Repair after global route, run to its end
+------------------------------------------
+
+The same global route was run again from the tree with the committed flow,
+eight threads, and its repair ended this time. The whole stage took 90
+minutes, of which the slew repair with the 25% margins took 31 (2,556 slew
+misses, 4,319 buffers on 2,373 nets, 471 cells resized) and the hold repair
+to 12 ps took 44 (3,375 buffers). Setup repair ended at -281.6 ps on six
+endpoints, all the split FIFO's gate enables
+(``u_drain_xbar.g_bank[2].g_word[1].u_fifo.g_place[5].u_gate.u_icg/ENA``
+worst). The slew repair after the last reroute added 414 buffers on 284 nets
+and left no gcell over capacity, and the trunk guides of 2,106 nets were
+lifted. The route had no overflow (22.3%).
+
+Read afterwards on the global-route database, one corner a session with
+global-route parasitics and the functional mode's case analysis (the flow's
+own session, with both corners loaded, had ended at -281.6 ps and +12.0 ps)::
+
+  slow  setup  290 endpoints, worst -347.0 ps at the split FIFO's g_place[5] gate enable
+  slow  hold   108 endpoints, worst -25.9 ps at u_lane_xbar.younger[114]
+  fast  hold    69 endpoints, worst -19.6 ps
+  slow  top registers 436.4 to 613.7 ps, fast 250.2 to 334.4 ps
+  slow  partitions +28.7 to +60.2 ps from the top mean, fast +34.0 to +46.9 ps
+
+Besides the split FIFO, bank 2 word 0's head feeds the lane store's write
+data at -190.9 ps, the reset input misses at the router's ``rt_req_valid``
+by 114.9 ps and ``vc_vec_ready`` at a lane bank's read address by 139.9 ps.
+Most of the hold misses are the lane crossbar's waiting beats behind the
+address lanes' tags. Their hold had been repaired to +12 ps, and the slew
+repair after the last reroute then buffered the tags' long nets, so that the
+near sinks got their data earlier. Commit ae7a279 repairs hold once more
+after that slew repair. This top was not routed: the FIFO regions of
+*ferrite_glu drain FIFO regions* took setup at the same point to -89.4 ps,
+and that top was routed in its place.
+
 Not done
 --------
 
