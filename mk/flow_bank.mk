@@ -28,7 +28,7 @@ BANK_PLACE_INPUTS = flow/merge_bank/post_global_place.tcl flow/common/scan_stitc
 BANK_REPAIR_INPUTS = flow/merge_bank/repair.mk flow/merge_bank/post_detail_place.tcl flow/merge_bank/post_repair_timing.tcl \
   flow/common/place_report.tcl flow/common/layout_image.py
 BANK_CTS_INPUTS = flow/merge_bank/backend.mk flow/merge_bank/pre_cts.tcl flow/merge_bank/post_cts.tcl \
-  flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl flow/common/flow_checks.tcl
+  flow/merge_bank/clock_leaves.tcl flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl flow/common/flow_checks.tcl
 BANK_GRT_INPUTS = flow/merge_bank/pre_global_route.tcl flow/merge_bank/post_global_route.tcl flow/merge_bank/response_chains.tcl \
   flow/common/route_layers.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
 BANK_ECO_INPUTS = flow/merge_bank/eco_extract.tcl flow/merge_bank/eco_ports.tcl flow/merge_bank/response_chains.tcl flow/merge_bank/eco.tcl \

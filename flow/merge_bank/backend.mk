@@ -25,6 +25,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # after the tree at this length.
 export CLOCK_MAX_WIRE_UM = 40
 
+# A register farther than this from its leaf buffer moves to a nearer one.
+# Four port registers at the south edge sat behind a split of their leaf net
+# and reached 66 ps over the mean arrival at SS.
+export CLOCK_MAX_SINK_UM = 30
+
 # Each SRAM clock buffer stands beside the SRAM's clock pin. Beside its tree
 # tap it left 18 to 30 um of wire to the pin and 81 ps of slew at SS.
 export MACRO_CLOCK_PIN_GAP_UM = 2.5

@@ -236,7 +236,19 @@ switch $pass {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         puts [format "eco: no stronger %s fixes %s (%.1f ps), the strongest leaves %.1f ps on its net" \
           $function $name $slew [lindex $worst 0]]
-        if {$slew > 100 && [get_property $pin direction] eq "input"} {
+        set cut [expr {$slew > 100 && [get_property $pin direction] eq "input"}]
+
+        # A pin that no cut serves, such as an output port, takes the
+        # strongest driver when that keeps its net within the limit.
+        if {!$cut && [llength $candidates] > 0 && max([lindex $worst 0], [lindex $worst 1]) <= 100} {
+          resize $cell_name $candidate_name
+          puts $edits [list resize $cell_name $candidate_name]
+          puts [format "eco: %s %s to %s, the strongest, %.1f ps on its net and %.1f ps at its input" $name $master \
+            $candidate_name {*}$worst]
+          incr resized
+          continue
+        }
+        if {$cut} {
           set buffer BUFx4f_ASAP7_75t_$flavour
           split_buffer $name $buffer
           puts $edits [list split_buffer $name $buffer]

@@ -59,6 +59,50 @@ foreach net $touched {
 global_route -end_incremental
 puts "eco_route: [llength $::eco_placed] cells placed, [llength $touched] nets to route"
 
+# Trunk nets off the trunk layers
+# The detailed router leaves pieces of some trunk nets on M2 to M4 where M6
+# is crowded by the supply straps, and the route here moves clock nets that
+# no edit touched. Each trunk net with wire off the trunk layers, away from
+# its pins, loses its wires and is routed again on lifted guides.
+source $::env(COMMON_FLOW)/trunk_guides.tcl
+
+proc off_trunk_wire {net trunk_names reach} {
+  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia] || [lsearch -exact $trunk_names [[$piece cget -layer] getName]] >= 0} continue
+      set near 0
+      foreach pin $pins {
+        if {[$shape xMin] >= [$pin xMin] - $reach && [$shape xMax] <= [$pin xMax] + $reach
+            && [$shape yMin] >= [$pin yMin] - $reach && [$shape yMax] <= [$pin yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set rerouted 0
+foreach net [$block getNets] {
+  if {![is_trunk_net $net] || [$net getWire] eq "NULL"} continue
+  if {[off_trunk_wire $net $::env(CLOCK_TRUNK_LAYERS) $reach]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco_route: $rerouted trunk nets with wire off the trunk layers to route again"
+
 # Detailed route
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 30 -verbose 1
 set markers [detailed_route_num_drvs]

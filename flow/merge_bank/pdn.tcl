@@ -20,6 +20,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grid
 # The SRAM supplies are M4 bars across each macro. The M5 straps pass over the
 # macros and take them up.
+# Above and below a macro the core grid keeps only 1 um away, inside the 2 um
+# that the rows keep. At 2 um its M5 straps ended short of the rail of the
+# nearest row, which then had no via to M5 along the whole macro.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -27,7 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_masters [$master getName]
   }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 1 2 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.984
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

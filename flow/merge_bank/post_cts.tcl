@@ -5,6 +5,15 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 
 # Long clock wires
+# The builder hung two leaf buffers of the request port 65 to 72 um away on a
+# branch of the south half, and the buffers that the wire split put into
+# that branch made their registers 88 ps later than the mean at SS. Leaves,
+# registers and pairs of clock gates that lie far from their driver move to
+# a nearer one of the same clock domain before the split.
+source $::env(BANK_FLOW)/clock_leaves.tcl
+move_far_leaves $::env(CLOCK_MAX_WIRE_UM)
+move_far_sinks $::env(CLOCK_MAX_SINK_UM)
+split_far_gates $::env(CLOCK_MAX_WIRE_UM)
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
 

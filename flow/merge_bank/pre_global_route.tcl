@@ -2,6 +2,11 @@
 
 source $::env(COMMON_FLOW)/route_layers.tcl
 
+# M5 and M6 keep 15% of their tracks for the detailed router instead of the
+# platform's 25%. At 25%, 33 gcells among the response pins at the north-west
+# edge stayed over capacity once the tree had added 3,583 hold buffers.
+set_global_routing_layer_adjustment M5-M6 0.15
+
 # The repair after global routing keeps the 10 ps hold margin of the repair
 # after the tree, for the same reason (aged derates at the fast corner too).
 set ::env(HOLD_SLACK_MARGIN) 10
