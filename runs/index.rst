@@ -198,3 +198,13 @@ the stage was not reached.
      - 0
      - \-
      - 72,518 placed cells
+   * - :doc:`merge_bank_fifth_route`
+     - b93b4b0
+     - merge_bank
+     - floorplan to final and views; sign-off ``ir`` and ``clocks`` only, both pass
+     - +6.1
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0 (router)
+     - VDD drop 0.21%, port skew 57.1 ps, SLVT 10.9%
