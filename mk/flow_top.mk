@@ -29,6 +29,8 @@ TOP_CTS_INPUTS = flow/ferrite_glu/backend.mk flow/ferrite_glu/pre_cts.tcl flow/f
 TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition_clock.tcl $(TOP_SDC)
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl \
   flow/ferrite_glu/post_global_route.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
+TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_clock.py flow/merge_bank/eco_extract.tcl \
+  flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_route.tcl flow/common/route_layers.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
@@ -51,6 +53,9 @@ $(TOP_OUT)/skew.sha: FORCE
 
 $(TOP_OUT)/grt.sha: FORCE
 	$(call content_hash,$(TOP_GRT_INPUTS))
+
+$(TOP_OUT)/eco.sha: FORCE
+	$(call content_hash,$(TOP_ECO_INPUTS))
 
 $(TOP_OUT)/final.sha: FORCE
 	$(call content_hash,$(TOP_FINAL_INPUTS))
@@ -165,13 +170,87 @@ $(TOP_OUT)/grt.done: $(TOP_OUT)/cts.done $(TOP_OUT)/grt.sha
 top-global-route: $(TOP_OUT)/grt.done
 
 # Detailed route and fill cells
+# The ECO stage writes 5_route.odb from the filled database.
 $(TOP_OUT)/route.done: $(TOP_OUT)/grt.done
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
 .PHONY: top-route
 top-route: $(TOP_OUT)/route.done
+
+# Timing ECO on the routed top
+# It starts from the router's filled database every time and writes the one
+# that the final stage reads. Parasitics are extracted once, in a session
+# that writes no database. Each pass then times one corner and mode alone,
+# as sign-off does, with the edits of the passes before it, and writes its
+# own. The last session makes every edit in the routed database and routes
+# only the nets that they touch.
+TOP_ECO_OUT = $(TOP_OUT)/eco
+
+# Targets, judged on the old wires' parasitics
+# Hold is repaired to 5 ps in every corner and mode that sign-off judges for
+# hold. Cells within 15 ps of a hold miss at FF keep their flavour and size
+# in the setup pass, and slew is repaired to 90 ps, a tenth inside the limit.
+# Drive steps for setup are tried on at most 300 cells, each with a timing
+# update of its own.
+TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 \
+  ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
+TOP_ECO_EDITS = guard_fast_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl \
+  hold_slow_func.tcl hold_slow_shift.tcl
+
+# $(call top_eco_pass,PASS,CORNER,MODE,EARLIER EDITS)
+define top_eco_pass
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) \
+	  ECO_OUT=$(TOP_ECO_OUT) ECO_PASS=$(1) ECO_ROLE=$(2) ECO_MODE=$(3) 'ECO_LIBS=$(TOP_LIBS_$(2))' 'ECO_EDITS=$(4)' \
+	  LEVEL_SDC=$(TOP_SDC) BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_TARGETS) \
+	  > /dev/null || { tail -3 $(TOP_LOGS)/5_4_eco_$(1)_$(2)_$(3).log; exit 1; }
+	grep '^eco: ' $(TOP_LOGS)/5_4_eco_$(1)_$(2)_$(3).log
+
+endef
+
+# Detailed route of the touched nets
+# It takes the lock file that DRT_LOCK names, so that two routes never run
+# together on a shared machine. Where the router stops with DRT-1231 (a pin
+# of an untouched net beside a new cell without an access point), the nets
+# of the pins that it names (listed in reroute.txt) lose their wires too on
+# the next attempt.
+TOP_ECO_ROUTE_CORES ?= 8
+
+define top_eco_route
+	rm -f $(TOP_LOGS)/5_5_eco_route_*.log
+	: > $(TOP_ECO_OUT)/reroute.txt
+	for attempt in 1 2 3; do \
+	  log=$(TOP_LOGS)/5_5_eco_route_$$attempt.log; \
+	  if $(if $(DRT_LOCK),flock $(DRT_LOCK)) $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
+	    ECO_OUT=$(TOP_ECO_OUT) 'ECO_EDITS=$(TOP_ECO_EDITS)' BANK_FLOW=$(PROJECT)/flow/merge_bank \
+	    ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb > /dev/null; \
+	  then break; fi; \
+	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231' $$log; then tail -5 $$log; exit 1; fi; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) .*/\1/p' $$log | sort -u >> $(TOP_ECO_OUT)/reroute.txt; \
+	done
+	grep -h '^eco_route: ' $(TOP_LOGS)/5_5_eco_route_*.log
+endef
+
+$(TOP_OUT)/eco.done: $(TOP_OUT)/route.done $(TOP_OUT)/eco.sha
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
+	rm -rf $(TOP_ECO_OUT) && mkdir -p $(TOP_ECO_OUT)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_EXTRACT_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/original.spef > /dev/null
+	$(call top_eco_pass,guard,fast,func,)
+	$(call top_eco_pass,setup,slow,func,guard_fast_func.tcl)
+	$(call top_eco_pass,hold,fast,func,guard_fast_func.tcl setup_slow_func.tcl)
+	$(call top_eco_pass,hold,fast,shift,guard_fast_func.tcl setup_slow_func.tcl hold_fast_func.tcl)
+	$(call top_eco_pass,hold,slow,func,guard_fast_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl)
+	$(call top_eco_pass,hold,slow,shift,$(filter-out hold_slow_shift.tcl,$(TOP_ECO_EDITS)))
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,check,$(corner),$(mode),$(TOP_ECO_EDITS))))
+	$(top_eco_route)
+	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+.PHONY: top-eco
+top-eco: $(TOP_OUT)/eco.done
 
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.
@@ -184,7 +263,7 @@ define top_final_timing
 
 endef
 
-$(TOP_OUT)/final.done: $(TOP_OUT)/route.done $(TOP_OUT)/final.sha
+$(TOP_OUT)/final.done: $(TOP_OUT)/eco.done $(TOP_OUT)/final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/ferrite_glu_final.odb

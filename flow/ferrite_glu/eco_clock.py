@@ -1,0 +1,62 @@
+# Clock nets that the ECO's detailed route changed
+# Usage: openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py ROUTED_ODB ECO_ODB
+
+import re
+import sys
+
+import odb
+
+CLOCK_PORTS = ("clk_core", "pclk")
+PROPAGATING = re.compile(r"^(BUF|INV|CKINV|HB|ICG)")
+REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
+
+
+def clock_nets(block):
+    found = {}
+    pending = [block.findBTerm(port).getNet() for port in CLOCK_PORTS]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getName() in found:
+            continue
+        found[net.getName()] = net
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or not PROPAGATING.match(inst.getMaster().getName()):
+                continue
+            for output in inst.getITerms():
+                if output.isOutputSignal():
+                    pending.append(output.getNet())
+    return found
+
+
+def is_trunk(net):
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster()
+        if iterm.isInputSignal() and (master.isBlock() or REGISTER.match(master.getName())):
+            return False
+    return True
+
+
+def wiring(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.length()))
+
+
+before = clock_nets(odb.read_db(odb.dbDatabase.create(), sys.argv[1]).getChip().getBlock())
+after_block = odb.read_db(odb.dbDatabase.create(), sys.argv[2]).getChip().getBlock()
+after = clock_nets(after_block)
+if set(before) != set(after):
+    print(f"eco_clock: the clock network changed, {len(before)} nets before and {len(after)} after")
+    sys.exit(1)
+
+dbu = after_block.getDbUnitsPerMicron()
+changed = [name for name in after if wiring(before[name]) != wiring(after[name])]
+trunk = [name for name in changed if is_trunk(after[name])]
+length_before = sum(before[name].getWire().getLength() for name in changed if before[name].getWire()) / dbu
+length_after = sum(after[name].getWire().getLength() for name in changed if after[name].getWire()) / dbu
+print(f"eco_clock: {len(changed)} of {len(after)} clock nets rerouted, {len(trunk)} of them trunk nets, "
+      f"{length_before:.1f} um of their wire before and {length_after:.1f} um after")
+for name in sorted(trunk):
+    print(f"eco_clock: trunk net {name} rerouted")
