@@ -208,3 +208,13 @@ the stage was not reached.
      - 0
      - 0 (router)
      - VDD drop 0.21%, port skew 57.1 ps, SLVT 10.9%
+   * - :doc:`top_eco_stage`
+     - 87a32a1
+     - ferrite_glu
+     - ECO stage passes and checks on copies of the fourth and sixth routes; routed ECO not finished (DRT-1231 on the fourth, killed for memory on the sixth)
+     - -35.8 on the sixth (estimate, old wires)
+     - \-
+     - +5.4 at SS and FF (estimate)
+     - \-
+     - 1,633 after the second pass (fourth, stopped)
+     - sixth: 485 flavour steps, 66 resized, 17 + 23 buffers
