@@ -119,7 +119,7 @@ define own_check
 signoff-check-$(1): signoff-levels
 	mkdir -p $(OWN_SIGNOFF)
 	status=0; $$(MAKE) --no-print-directory $(2) > $(OWN_SIGNOFF)/$(1).log 2>&1 || status=1; \
-	  figure=$$$$(grep -E '$(3)' $(OWN_SIGNOFF)/$(1).log | tail -1); \
+	  figure=$$$$(grep -E '$(3)' $(OWN_SIGNOFF)/$(1).log | tail -1); [ -n "$$$$figure" ] || status=1; \
 	  $$(call result,$(1),$$$$status,$$$${figure:-no verdict in $(OWN_SIGNOFF)/$(1).log})
 endef
 $(eval $(call own_check,check_clock_trunk,bank-check-clock-trunk,^(PASS|FAIL) clock trunk))

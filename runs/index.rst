@@ -218,3 +218,13 @@ the stage was not reached.
      - \-
      - 1,633 after the second pass (fourth, stopped)
      - sixth: 485 flavour steps, 66 resized, 17 + 23 buffers
+   * - :doc:`top_sixth_route`
+     - 8b58e1d (first-run variant), ae7a279
+     - ferrite_glu
+     - drain FIFO regions routed, final, sign-off OPEN (ir, slack, clocks, electrical, levels)
+     - -90.5
+     - -1,659.0
+     - -13.4 at SS
+     - 0
+     - 0 (router); sign-off drc passes
+     - 63 slew pins at SS, VSS drop 1.76%, SLVT 8.6%
