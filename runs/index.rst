@@ -201,7 +201,7 @@ the stage was not reached.
    * - :doc:`merge_bank_fifth_route`
      - b93b4b0
      - merge_bank
-     - floorplan to final and views; sign-off ``ir`` and ``clocks`` only, both pass
+     - floorplan to final and views; sign-off PASS (28 groups)
      - +6.1
      - 0
      - +7.9 at FF

@@ -197,13 +197,23 @@ M6 on 169 nets.
 The routed partition before the ECO: flops red, clock gates yellow,
 buffers green, other cells blue, filler grey, the SRAMs dark grey.
 
+Sign-off
+--------
+
+With the partition's two pending rows and the clock slew row removed,
+``signoff run signoff/merge_bank.toml --record`` (six threads) on this
+database ended::
+
+  SIGNOFF PASS merge_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +6.1 ps at SS and hold +7.9 ps at FF as above, no slew pin over its
+limit, drc, lvs and routing clean. The scan shift simulation passes (16 of
+16 chains, 3,909 flops).
+
 Not done
 --------
 
-The full ``signoff run`` was not made on this database, so the other
-groups (slack, electrical, drc, lvs and the rest) are judged only by the
-flow's own figures above. Flat timing, the scan shift simulation and the
-early checks were not run. The two pending rows of the partition's drop
-and port skew no longer fail and must leave the pending list before a
-full run, or it fails on them. The trunk wire stays off M5 and M6 where
-the trunk guides run in gcell rows under the M6 straps.
+Flat timing and the early checks were not run on this database, and no top
+has been built with its views yet. The trunk wire stays off M5 and M6 where
+the trunk guides run in gcell rows under the M6 straps (219.4 um, own check
+fails).

@@ -9,38 +9,32 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu routed](runs/top_fourth_route.png)
+![ferrite_glu routed](runs/top_sixth_route.png)
 
-The picture is the routed top (run record `runs/top_fourth_route.rst`): the
+The picture is the routed top (run record `runs/top_sixth_route.rst`): the
 four partitions in one row across the middle with empty channels between
-them, the lane store at the north-west, flops in red, clock gates orange,
-buffers green, other cells blue, filler grey.
+them, the lane store at the north-west, the eight drain FIFOs in a column
+west of the first partition, flops in red, clock gates yellow, buffers
+green, other cells blue, filler light grey.
 
-**The design is not signed off.** Both levels are routed to GDS. The
-partition's fourth route, finished by an ECO stage that places hold buffers,
-cuts long wires and upsizes drivers and routes only the nets it touches
-(`runs/merge_bank_fourth_route_eco.rst`), meets setup and hold at every
-corner (+1.6 ps at SS, +7.5 ps at FF) with no slew over 100 ps. Its
-`signoff run` ends OPEN with 26 groups passed, open on two misses that this
-first run of the fourth route found: a VDD drop of 1.108% in one row at the
-west edge and a port skew of 88.2 ps at SS. The top's routed database is
-still the fourth route (`runs/top_fourth_route.rst`), whose clock is drawn
-by script (trunk along the strips, one driver per region, partition taps,
-balance, scan chains by leaf). It misses setup by 395.6 ps on 114 endpoints,
-led by the clock gates of one drain FIFO that the placer split over three
-regions, hold by 8.6 ps at SS, data slew on 631 pins, and its IR drop at the
-lane store. Its `signoff run` ended FAIL on then stale pending rows and on a
-partition GDS that no partition run had judged. The partition's run of its
-own (OPEN) judges its fourth route, so the top must be built again with that
-partition before its levels check can be met. Since that run the top's flow has the lane-store supply grid
-(commit 08380c9), register-file clock buffers at their pin edge, unused
-trunk ends removed, and hold, slew and trunk repairs after global route
-(commit 9e29dfc). Tuning the partition chains again on a trial global route
-was tried and taken out, since the flow's repair after the real route then
-stopped with EST-0104. Gathering the split FIFO
-after global placement placed well (-3.9 and -4.9 ps) but overflowed the
-global route wherever the FIFO went, so it was taken out of the flow
-again (`runs/top_fifth_route.rst`). The RTL is frozen at commit c76a5ba.
+**The design is not signed off.** The partition `merge_bank` is: its fifth
+route (commit b93b4b0, `runs/merge_bank_fifth_route.rst`) ends `signoff
+run` with SIGNOFF PASS, 28 groups passed, at +6.1 ps of setup at SS and
++7.9 ps of hold at FF, with its VDD drop back at 0.21% and its port skew at
+57.1 ps. Its clock trunk (219.4 um off M5-M6) still fails its own check.
+The top's routed database is the sixth route (`runs/top_sixth_route.rst`),
+the first with each drain FIFO in a region of its own before global
+placement (`runs/top_drain_regions.rst`) and with the lane-store supply
+grid. Its `signoff run` ends OPEN with 24 groups passed, open on setup
+(-90.5 ps at SS, led by the response input's clock-gate enable), hold
+(-13.4 ps at SS), 63 data slew pins, clock slew at TT (64.8 ps), a VSS drop
+of 1.76% at the north end of the lane store, and its levels check, since
+it merged the partition's earlier fourth route. Hierarchy skew (171.6 ps),
+the top's clock slew (69.1 ps) and trunk (1,547.0 um off M6-M7) fail their
+own checks. A top ECO stage (commit 87a32a1, `runs/top_eco_stage.rst`)
+takes this database to -35.8 ps of setup and at least +5.4 ps of hold in
+every corner and mode on the old wires' parasitics, but its detailed route
+has not yet completed. The RTL is frozen at commit c76a5ba.
 `signoff/pending` lists every miss.
 
 ## Targets and results
@@ -56,28 +50,28 @@ typical-only timing views are estimates.
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
 | Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
 | Top setup at SS aged, placed, channels without rows | WNS at least -62 ps | -3.7 ps (two endpoints), hold +13.6 ps | 2fe24f8, placement of `runs/top_fourth_route.rst` |
-| Partition setup and hold, routed and extracted | slack 0 | setup +1.6 ps at SS, hold +7.5 ps at FF, every corner and mode met | 6f80fdf, `runs/merge_bank_fourth_route_eco.rst`, `signoff run` |
-| Partition data transition | 100 ps at SS | 0 pins over at every corner, worst 97.5 ps at SS | 6f80fdf, `runs/merge_bank_fourth_route_eco.rst`, `signoff run` |
-| Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | 6f80fdf, `runs/merge_bank_fourth_route_eco.rst`, `signoff run` |
+| Partition setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +7.9 ps at FF, every corner and mode met | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Partition data transition | 100 ps at SS | 0 pins over at every corner | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
-| Top global-route overflow | 0 | 0 | 22f7839, `runs/top_fourth_route.rst` |
-| Top routing and DRC | 0 | router 0 after seven passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 22f7839, `runs/top_fourth_route.rst` |
-| Top setup and hold, routed and extracted | slack 0 | setup -395.6 ps at SS (114 endpoints; the worst five on one drain FIFO's gates), hold -8.6 ps at SS (19), FF passes, estimates; miss | 22f7839, `runs/top_fourth_route.rst`, `signoff run` |
-| Top data transition | 100 ps at SS | 631 pins over, worst 295.4 ps; miss | 22f7839, `runs/top_fourth_route.rst`, `signoff run` |
-| Port skew | port registers within 62.5 ps of their mean | top passes (22f7839, `runs/top_fourth_route.rst`); partition 88.2 ps at SS and 65.1 ps at TT, 39 of 806 port registers over; miss | 6f80fdf, `runs/merge_bank_fourth_route_eco.rst`, `signoff run` |
+| Top global-route overflow | 0 | 0 (24.3% of resources) | 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
+| Top routing and DRC | 0 | router 0 after nine passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `signoff run` |
+| Top setup and hold, routed and extracted | slack 0 | setup -90.5 ps at SS (55 endpoints, led by the response input's clock-gate enable), hold -13.4 ps at SS (14), one shift hold miss a corner, FF func +1.6 ps; estimates; miss | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `signoff run` |
+| Top data transition | 100 ps at SS | 63 pins over, worst 212.2 ps; miss | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `signoff run` |
+| Port skew | port registers within 62.5 ps of their mean | top passes (8b58e1d (first-run variant), `runs/top_sixth_route.rst`); partition 57.1 ps at SS, 0 of 806 over | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 11.3%, top 9.2% | 6f80fdf, `runs/merge_bank_fourth_route_eco.rst`; 22f7839, `runs/top_fourth_route.rst` |
+| SLVT share per level | at most 32% of cells | partition 10.9%, top 8.6% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
-| Scan shift through every top chain | all chains | 112 of 112 on the final top, chains stitched again by clock leaf, with the partition's final netlist (29,953 flops) | 22f7839, `runs/top_fourth_route.rst` |
+| Scan shift through every chain | all chains | top 112 of 112 (29,953 flops with the partition's fourth-route netlist); partition 16 of 16 on its fifth route | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every corner | partition one pin at 65.7 ps at SS (a BUFx12f leaf to two clock gates 57.5 um apart), top 195.7 ps at SS (58 pins over, lane-store SRAM clocks and one drain FIFO); miss | `make bank-check-clock-slew`, `runs/merge_bank_fourth_route_eco.rst`; 22f7839, `runs/top_fourth_route.rst` |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 284.1 um, top 3,856.6 um of trunk on other layers; miss | `make bank-check-clock-trunk`, `runs/merge_bank_fourth_route_eco.rst`; 22f7839, `runs/top_fourth_route.rst` |
-| Clock skew through the hierarchy | at most 100 ps | 30 register pairs over, worst 180.0 ps at SS (flat timing); miss | 22f7839, `runs/top_fourth_route.rst`, `make signoff-check-hierarchy_skew` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 1.108% VDD (one row at the west edge), 0.21% VSS; top 5.45% VDD, 7.48% VSS at the lane store on the fourth route, before the lane-store grid of commit 08380c9 went into the flow; combined 1.86% VDD, 2.18% VSS; estimates; miss | 6f80fdf, `runs/merge_bank_fourth_route_eco.rst`; 22f7839, `runs/top_fourth_route.rst` |
+| Clock transition | 60 ps at every corner | partition 48.6 ps at SS, passes; top 12 pins over at SS (69.1 ps), 11 at TT (64.8 ps, sign-off clocks group); miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um, top 1,547.0 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
+| Clock skew through the hierarchy | at most 100 ps | 73 register pairs over, worst 171.6 ps at SS (flat timing); miss | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `make signoff-check-hierarchy_skew` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD passes, VSS 1.76% at the lane store's north end; combined worst 1.33%, passes; estimates; top miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -108,12 +102,13 @@ Closed:
 - The top's clock structure by script (trunk, regions, partition taps,
   balance, scan chains by leaf), repair after global route at both levels,
   and the top's channels kept free of cells.
-- Both levels to GDS: the partition's fourth route with its ECO stage
-  (sign-off OPEN, 26 groups passed), the top's fourth route with a whole
-  `signoff run` (FAIL, see Open).
-- The partition's data slew, its setup and hold at every corner, and the
-  ECO stage that judges each edit one corner and mode a session, as
-  sign-off does, and routes only the nets it touches.
+- The partition `merge_bank`: SIGNOFF PASS on its fifth route (28 groups,
+  `runs/merge_bank_fifth_route.rst`), with its ECO stage that judges each
+  edit one corner and mode a session, as sign-off does, and routes only the
+  nets it touches. Its clock slew passes its own check (48.6 ps).
+- The top to GDS with the drain FIFO regions (sixth route, sign-off OPEN,
+  24 groups passed, see Open). Its port skew, pulse width, DRC, LVS,
+  combined IR drop (1.33%), SLVT share and scan shift pass.
 - Own checks on the final layouts: flat timing, skew through the hierarchy,
   combined IR drop, clock trunk and clock slew and SLVT share of both
   levels, scan shift through every chain, four-state simulation, floorplan
@@ -123,44 +118,36 @@ Closed:
   netlists with and without physical-only cells, SPEF, an SDC per mode and
   corner and the clock trunk report of both levels, with a manifest of
   size, sha256, database, run and commit. It was tried on the third route
-  and the port-chain ECO; it has not yet run on the fourth route.
+  and the port-chain ECO; it has not run on the fourth or later routes.
 - Coverage and the drain FIFO proof in CI. The top's bump feed points are in
   its sign-off configuration (`signoff/ferrite_glu_bumps.toml`, generated by
   `flow/ferrite_glu/bumps.py` from the grid of commit 08380c9).
 
 Open:
-- The top's setup at SS (-395.6 ps, 114 endpoints, fourth route). The five
-  worst endpoints (down to -58.9 ps) are clock-gate enables of the drain
-  FIFO of bank 2, word 1, whose registers the placer split between the west,
-  the south strip and the north strip. The other 109 miss by at most
-  53.9 ps: 79 lane-store SRAM inputs (estimates, typical-only views), 21
-  lane crossbar lookup registers, the output sequencer and one gate enable
-  of the response input. Gathering the FIFO after global placement, into
-  either region, overflowed the global route (`runs/top_fifth_route.rst`),
-  so the FIFO needs a region of its own before global placement.
-- The top's clock on the fourth route: 30 register pairs over the 100 ps
-  hierarchy skew (worst 180.0 ps, `u_bank0` 75 ps after the top mean),
-  clock slew at the lane-store SRAM clock pins (195.7 ps) and the split
-  FIFO's leaves, 3,856.6 um of trunk wire off M6-M7 and four unused taps
-  without wire, and hold at SS (-8.6 ps, 19 endpoints). The flow now removes
-  unused taps, puts the register files' clock buffers at their pin edges,
-  repairs hold to 12 ps after global route and lifts the trunk guides
-  (commit 9e29dfc); none of this has reached a routed top yet. The
-  partitions' offset from the top mean is still tuned at the tree only.
-- The top's data slew (631 pins at SS, worst 295.4 ps, fourth route). The
-  flow now repairs slew a quarter inside the limit after global route and
-  once more after its last reroute, not yet judged on a routed top. The
-  top has no ECO stage yet.
-- The top's IR drop at the lane store (5.45% VDD, 7.48% VSS on the fourth
-  route). The lane-store grid is in the flow since commit 08380c9; the
-  study read 0.86% and 1.32% on the placed top (estimate), and no routed top
-  has it yet.
-- The partition's VDD drop (1.108% against 0.5%, one row at the west edge
-  among repeaters that repair placed there), its port skew (88.2 ps at SS
-  against 62.5 ps, from the fourth route's tree), one clock pin at 65.7 ps
-  and 284.1 um of trunk wire off M5-M6. Each needs a new partition route.
-- The top's levels check: the partition's run on its current GDS is OPEN,
-  so the top can at best be OPEN.
+- The top's setup at SS (-90.5 ps, 55 endpoints, sixth route), led by the
+  response input's clock-gate enable (`u_rsp_input.u_gate.u_icg/ENA`) and
+  the lane crossbar's lookup registers behind the address lanes' error
+  flags. No drain FIFO endpoint misses since the FIFOs have their regions.
+- The top's hold at SS (-13.4 ps, 14 endpoints inside the address lanes),
+  one shift hold miss a corner (`presetn` into the APB reset synchronizer),
+  and 63 data slew pins at SS. The ECO stage (commit 87a32a1) mends all of
+  them but the gate enable (-35.8 ps) and 25 slew pins on the old wires'
+  parasitics; its detailed route on the top has not completed yet (stopped
+  with DRT-1231 on the fourth route, killed for memory on the sixth).
+- The top's clock: hierarchy skew (73 pairs, worst 171.6 ps, `u_bank0` and
+  `u_bank1` 43 and 38 ps after the top mean), clock slew (12 pins at SS,
+  69.1 ps) and 1,547.0 um of trunk wire off M6-M7.
+- The top's VSS drop at the north end of the lane store (1.76% against
+  1.5%, estimate), where no VSS bump stands near.
+- The partition's trunk wire off M5-M6 (219.4 um): the router takes M4 under
+  the M6 supply straps.
+- The committed drain FIFO regions (a blockage at the lane store's pin edge
+  after global placement) have run to the clock tree only; the routed sixth
+  route cut the rows there back instead, which fails the floorplan check's
+  macro-orientation item. The floorplan check's scan-chain item also fails
+  on the placed top (13 chains open), not yet looked into.
+- The top must be built again with the partition's fifth route (new clock
+  arcs, 29.5 ps earlier at SS) before its levels check can pass.
 - Release 1.0: a `make signoff` from a clean checkout and `signoff run
   --release` at both levels.
 
@@ -176,9 +163,10 @@ Known weaknesses:
   (`FIGURE waiter_write_occupancy`); the specification sets no limit.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
   real fill. The router must never send one (see `doc/integration.rst`).
-- The drain FIFO of bank 2, word 1 lies in three places (west, south strip,
-  north strip) on the fourth route. Its clock gates' enables then cross the
-  die, which is the top's leading setup miss (`runs/top_fourth_route.rst`).
+- The flow's repair sessions load both corners at once and read the top's
+  setup better than sign-off does (-53.0 ps against -89.4 ps at the sixth
+  route's global route), so the repair stops early. The ECO stage times one
+  corner and mode a session for that reason.
 
 ## Tools
 
@@ -207,7 +195,7 @@ that judge the tie rule and measure waiter write occupancy), `make model`,
 `make drain-loop` (the drain credit loop bench), `make handoff` (the
 hand-off views of both levels with their manifest and clock trunk reports),
 `make top-views`, `make four-state`, `make scan-shift-bank`, `make bank-place`,
-`make top-place`, and `make signoff` (every level to GDS, sign-off and every
+`make top-place`, `make top-eco` (the top's ECO stage), and `make signoff` (every level to GDS, sign-off and every
 own check; not yet run from a clean checkout to its end). The own checks'
 planted faults run with `make signoff-own-faults`, `make clock-trunk-fault`,
 `make grade-setup-fault`, `make handoff-fault`, `make formal-drain-fault` and
