@@ -31,7 +31,7 @@ BANK_CTS_INPUTS = flow/merge_bank/backend.mk flow/merge_bank/pre_cts.tcl flow/me
   flow/merge_bank/clock_leaves.tcl flow/common/macro_clock.tcl flow/common/post_cts.tcl flow/common/layer_rc.tcl flow/common/flow_checks.tcl
 BANK_GRT_INPUTS = flow/merge_bank/pre_global_route.tcl flow/merge_bank/post_global_route.tcl flow/merge_bank/response_chains.tcl \
   flow/common/route_layers.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
-BANK_ECO_INPUTS = flow/merge_bank/eco_extract.tcl flow/merge_bank/eco_ports.tcl flow/merge_bank/response_chains.tcl flow/merge_bank/eco.tcl \
+BANK_ECO_INPUTS = flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl flow/merge_bank/eco_ports.tcl flow/merge_bank/response_chains.tcl flow/merge_bank/eco.tcl \
   flow/merge_bank/eco_edits.tcl flow/merge_bank/eco_route.tcl
 BANK_FINAL_INPUTS = flow/common/final_timing.tcl
 BANK_VIEW_INPUTS = flow/common/write_views.tcl

@@ -29,7 +29,7 @@ TOP_CTS_INPUTS = flow/ferrite_glu/backend.mk flow/ferrite_glu/pre_cts.tcl flow/f
 TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition_clock.tcl $(TOP_SDC)
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl \
   flow/ferrite_glu/post_global_route.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
-TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_clock.py flow/merge_bank/eco_extract.tcl \
+TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
   flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_route.tcl flow/common/route_layers.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml

@@ -103,21 +103,5 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $rerouted trunk nets with wire off the trunk layers to route again"
 
-# Detailed route
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 30 -verbose 1
-set markers [detailed_route_num_drvs]
-puts "eco_route: detailed route markers $markers"
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if {![design_is_routed]} {
-  error "eco_route: unrouted nets remain"
-}
-
-# No extraction in this session, so that the router's patches stay.
-write_db $::env(ECO_OUT_ODB)
-if {$markers > 0} {
-  error "eco_route: $markers routing markers left"
-}
+# Detailed route, fill and the routed database
+source $::env(COMMON_FLOW)/eco_route_finish.tcl
