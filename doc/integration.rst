@@ -114,23 +114,23 @@ the block's mean register arrival.
 
 The table holds every clock figure of these notes. Ranges are the earliest
 and latest register clock pin, in ps, with the rise and fall arcs of a
-view averaged. The top's figures are those of its fourth route, whose tree
-still misses the skew target on 30 register pairs, and which was built
-against the partition's port-chain ECO. The partition's view row is that of
-its fourth route after the ECO, whose arcs lie 16 to 64 ps later than the
-port-chain ECO's, so the top must be balanced again against it. The top's
-views have not been written from its fourth route yet, so the top's view
-rows still give the third route's.
+view averaged. The top's figures are those of its sixth route, whose tree
+misses the skew target on 73 register pairs, and which was built against
+the partition's fourth route after its ECO. The partition's view row is
+that of its signed-off fifth route, whose latest arcs lie 29.5 ps (SS) and
+9.9 ps (FF) earlier than the fourth route's, so the top must be balanced
+again against it. The top's views have not been written since its third
+route, so the top's view rows still give the third route's.
 
 ===================================================  ================  ================  ===============================
 figure                                               SS aged           FF fresh          run
 ===================================================  ================  ================  ===============================
 partition, pin to registers and SRAMs, BUFx4 driver  145.5 to 296.9    93.7 to 181.3     *merge_bank port-chain ECO*
-partition view, ``clk_core`` clock tree path arcs    144.6 to 314.4    91.2 to 192.3     *merge_bank fourth route, ECO and sign-off*
-top, pin to the top's own registers                  376.8 to 569.0    227.7 to 335.0    *ferrite_glu fourth route*
-top, mean arrival at the top's own registers         514.3             301.8             *ferrite_glu fourth route*
-top, arrival at the four partition pins              210.4 to 339.0    132.4 to 221.2    *ferrite_glu fourth route*
-top, partitions' registers                           338.6 to 589.1    221.8 to 388.4    *ferrite_glu fourth route*
+partition view, ``clk_core`` clock tree path arcs    141.8 to 284.9    89.3 to 182.4     *merge_bank fifth route*
+top, pin to the top's own registers                  431.1 to 633.0    255.0 to 376.4    *ferrite_glu sixth route*
+top, mean arrival at the top's own registers         566.5             336.5             *ferrite_glu sixth route*
+top, arrival at the four partition pins              201.8 to 295.0    120.2 to 185.3    *ferrite_glu sixth route*
+top, partitions' registers                           346.5 to 609.4    211.4 to 377.5    *ferrite_glu sixth route*
 top view, ``clk_core`` clock tree path arcs          252.4 to 691.5    167.1 to 526.2    *ferrite_glu third route*
 top, ``pclk`` pin to registers                       45.6 to 152.6     26.3 to 82.3      *ferrite_glu third route*
 top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 71.9      *ferrite_glu third route*
@@ -139,7 +139,8 @@ top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 7
 The two partition rows differ by the clock pin's driver, which the views
 leave out because ``write_timing_model`` would count it into every arc.
 Clock transition inside the block is held to 60 ps and data transition to
-100 ps at SS. Both are missed at present (see `Known limitations`_).
+100 ps at SS. The partition meets both, and the top misses both at present
+(see `Known limitations`_).
 
 Resets
 ------
@@ -379,31 +380,28 @@ Known limitations
 The block is not signed off. ``signoff/pending`` lists every miss, and these
 are the ones that touch integration:
 
-* The top's registers arrive within 376.8 to 569.0 ps at SS and 227.7 to
-  335.0 ps at FF. The top misses setup by 395.6 ps at SS on 114 endpoints,
-  led by the clock gates of one drain FIFO that the placer split over three
-  regions, and hold by 8.6 ps at SS on 19 endpoints; FF hold passes
-  (*ferrite_glu fourth route*). Its Liberty views carry these arrivals, so
-  the chip's timing against the block moves with the next top route.
-* Skew through the hierarchy reaches 180.0 ps at SS on 30 register pairs,
-  against 100 ps (*ferrite_glu fourth route*). The partition's port
-  registers lie up to 88.2 ps from their mean at SS, against 62.5 ps
-  (*merge_bank fourth route, ECO and sign-off*).
-* Data transition is over 100 ps at 631 pins of the top at SS, and at none
-  of the partition. Clock transition reaches 195.7 ps at the top (the
-  lane-store register files' clock pins) and 65.7 ps at one pin of the
-  partition, against 60 ps (*ferrite_glu fourth route*, *merge_bank fourth
-  route, ECO and sign-off*).
-* The static drop at the lane store is 5.45% on ``VDD`` and 7.48% on
-  ``VSS`` against 1.5% at the top, with the grid that the flow had then, and
-  the combined drop at the partitions is 2.18% on ``VSS`` (estimates,
-  *ferrite_glu fourth route*). The partition's own drop is 1.108% on
-  ``VDD`` against 0.5%, in one row at its west edge.
-* The top's routed GDS holds the partition of its port-chain ECO. The
-  partition's views and GDS in the hand-off come from its fourth route,
-  whose LEF is the same but whose clock arcs lie 16 to 64 ps later, so the
-  top must be built again against them before its timing holds for this
-  hand-off.
+* The top's registers arrive within 431.1 to 633.0 ps at SS and 255.0 to
+  376.4 ps at FF. The top misses setup by 90.5 ps at SS on 55 endpoints,
+  led by the response input's clock-gate enable, and hold by 13.4 ps at SS
+  on 14 endpoints; FF hold passes (*ferrite_glu sixth route*). Its Liberty
+  views carry these arrivals, so the chip's timing against the block moves
+  with the next top route.
+* Skew through the hierarchy reaches 171.6 ps at SS on 73 register pairs,
+  against 100 ps (*ferrite_glu sixth route*). The partition's port
+  registers lie within 57.1 ps of their mean at SS (*merge_bank fifth
+  route*).
+* Data transition is over 100 ps at 63 pins of the top at SS, and at none
+  of the partition. Clock transition reaches 69.1 ps at 12 pins of the top
+  at SS, against 60 ps, and 48.6 ps in the partition (*ferrite_glu sixth
+  route*, *merge_bank fifth route*).
+* The static drop at the top is 1.76% on ``VSS`` against 1.5%, at the north
+  end of the lane store, and ``VDD`` passes. The combined drop at the
+  partitions is 1.33% at most, within 2%, and the partition's own drop is
+  0.21% (estimates, *ferrite_glu sixth route*, *merge_bank fifth route*).
+* The top's routed GDS holds the partition's fourth route. The partition's
+  signed-off fifth route has the same LEF, but its clock arcs lie up to
+  29.5 ps earlier at SS, so the top must be built again against it before
+  its timing holds for this hand-off.
 
 What the chip provides
 ----------------------
