@@ -145,9 +145,13 @@ not read pin by pin in this session.
 Its detailed route started with ten threads at 03:33 and was killed by the
 kernel's out-of-memory handler in the first pass, at 19.4 GB, while the
 top's sign-off run and the partition's sign-off run used the rest of the
-machine's 47 GB. It was not run again in this session, so the routed ECO,
-its clock-net comparison and its final timing are still to come on this
-database too.
+machine's 47 GB. A second start with twelve threads, after both sign-off
+runs had ended, was still in the router's first pass after about 30
+minutes, beside the CI run, and was stopped at the end of the session. So
+the routed ECO, its clock-net comparison and its final timing are still to
+come on this database too, and the router's time on a whole top for a few
+hundred changed nets needs a look: the fourth route's test took 28 minutes
+to its third pass.
 
 What the ECO cannot mend
 ------------------------

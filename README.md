@@ -133,7 +133,9 @@ Open:
   and 63 data slew pins at SS. The ECO stage (commit 87a32a1) mends all of
   them but the gate enable (-35.8 ps) and 25 slew pins on the old wires'
   parasitics; its detailed route on the top has not completed yet (stopped
-  with DRT-1231 on the fourth route, killed for memory on the sixth).
+  with DRT-1231 on the fourth route, killed for memory on the sixth, and a
+  second start still in its first pass after 30 minutes when the session
+  ended).
 - The top's clock: hierarchy skew (73 pairs, worst 171.6 ps, `u_bank0` and
   `u_bank1` 43 and 38 ps after the top mean), clock slew (12 pins at SS,
   69.1 ps) and 1,547.0 um of trunk wire off M6-M7.
