@@ -189,7 +189,7 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 993 s on four cores at commit 69716d0, from a fresh clone with an
+It took 1,164 s on four cores at commit e269df8, from a fresh clone with an
 empty home folder.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
