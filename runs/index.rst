@@ -228,3 +228,13 @@ the stage was not reached.
      - 0
      - 0 (router); sign-off drc passes
      - 63 slew pins at SS, VSS drop 1.76%, SLVT 8.6%
+   * - :doc:`top_bump_plan`
+     - 1de0ed2
+     - ferrite_glu
+     - bump array from the core's north-west corner, ir judged on the sixth route's final database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - drop VDD 1.16% to 1.02%, VSS 1.76% to 1.21% (estimate)

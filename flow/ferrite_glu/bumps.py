@@ -9,6 +9,13 @@ import odb
 # Each rail has a bump every 50 um in x and y, and the two rails interleave
 # in a checkerboard. A bump's pad is 16 um wide and feeds every M9 strap of
 # its own rail that lies wholly under it, each at three points.
+#
+# The array starts at the core's north-west corner, with VDD in the corner,
+# and its rows count down from there. Nine rows fit in the core's height, so
+# about 22 um are left over at one edge, and that edge must not be the north
+# one. The lane store reaches to 5.5 um below it and draws the densest current
+# of the die. Started from the south-west corner, the array had no VSS row
+# within 49 um of the lane store's north end (ferrite_glu bump plan, Cause).
 BUMP_PITCH = 50.0
 PAD_WIDTH = 16.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
@@ -54,13 +61,13 @@ def main(odb_path, out_path):
         while column < x_high:
             under = [x for x, width in straps if abs(x - column) + width / 2 <= PAD_WIDTH / 2]
             if under:
-                row = y_low + offset + PAD_WIDTH / 2
-                while row + max(PAD_POINTS) < y_high:
+                row = y_high - offset - PAD_WIDTH / 2
+                while row + min(PAD_POINTS) > y_low:
                     bumps += 1
                     for x in under:
                         for step in PAD_POINTS:
                             points.append(f'["{LAYER}", {x:.3f}, {row + step:.3f}]')
-                    row += BUMP_PITCH
+                    row -= BUMP_PITCH
             column += BUMP_PITCH
         if not points:
             sys.exit(f"bumps.py: no bump lands on a {net} strap")
