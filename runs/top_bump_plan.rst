@@ -105,6 +105,28 @@ nearest ``VSS`` bump to ``g_lane[6]``       38 um                 20 um
 What is left on ``VSS`` lies west of the lane store, since no ``VSS`` bump
 column lies west of x = 26 um in either plan.
 
+The own check of the combined drop through the hierarchy
+(``scripts/combined_ir.py``) was run on both plans with the same databases,
+the partition being its fifth route. It takes cell power at the timer's
+default activity (297 mW for the top with its partitions, against 160 mW in
+sign-off), so its top figures run higher. Its reports lie beside the
+sign-off ones, in ``combined_base`` and ``combined_nw``:
+
+=========================================  ====================  ====================
+figure                                     south-west origin     north-west origin
+=========================================  ====================  ====================
+combined, worst rail                       0.81% (``VSS``)       0.81% (``VSS``)
+top at the partitions' pins, ``VDD``       0.563%                0.563%
+top at the partitions' pins, ``VSS``       0.596%                0.601%
+top worst pin, ``VDD``                     1.534%                1.576%
+top worst pin, ``VSS``                     1.750%                1.363%
+=========================================  ====================  ====================
+
+At that power the top's worst ``VDD`` pin lies between the lane store and
+``u_bank0`` (``place58145`` at 69.4, 123.9 um, 10.74 mV before and
+11.03 mV after). At the workload's power the same area reads 4.8 and
+4.5 mV at most, far from the limit.
+
 ``bumps.py`` reads only the core area and the M9 straps. It gave
 byte-identical output on the placed databases of five top runs built with
 the current ``pdn.tcl`` and floorplan (the sixth route among them) and on the
@@ -116,8 +138,7 @@ Not checked
 
 Only the ir group was run, so this is no verdict. The pending row
 ``ferrite_glu:ir:drop/*`` now fails the run because nothing fails under it,
-and must go. The own check of the combined drop through the hierarchy was
-not run with the new plan. Current density was not judged. The register files' power comes from a
-typical-only view, so all figures are estimates. The chip's bump map must
-place the array as ``bumps.py`` does, which moves every bump row 21.6 um
-north of the old plan.
+and must go. Current density was not judged. The register files' power comes
+from a typical-only view, so all figures are estimates. The chip's bump map
+must place the array as ``bumps.py`` does, which moves every bump row 21.6
+um north of the old plan.
