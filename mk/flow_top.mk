@@ -30,7 +30,7 @@ TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl \
   flow/ferrite_glu/post_global_route.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
 TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
-  flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_route.tcl flow/common/route_layers.tcl $(TOP_SDC)
+  flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/common/route_layers.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
@@ -193,11 +193,16 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # hold. Cells within 15 ps of a hold miss at FF keep their flavour and size
 # in the setup pass, and slew is repaired to 90 ps, a tenth inside the limit.
 # Drive steps for setup are tried on at most 300 cells, each with a timing
-# update of its own.
+# update of its own. Clock leaves are split where a sink sees more than
+# 55 ps, which leaves 5 ps for the new wires. A register or gate on a path
+# that still fails after the setup pass is moved when its loads lie 100 um
+# away or more, a register only where a leaf of its clock stands within
+# 60 um of them, with a repeater every 60 um on the wires that grow.
 TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 \
-  ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
-TOP_ECO_EDITS = guard_fast_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl \
-  hold_slow_func.tcl hold_slow_shift.tcl
+  ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RELOCATE_UM=100 ECO_RELOCATE_LEAF_UM=60 \
+  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55
+TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl relocate_slow_func.tcl hold_fast_func.tcl \
+  hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
 
 # $(call top_eco_pass,PASS,CORNER,MODE,EARLIER EDITS)
 define top_eco_pass
@@ -239,11 +244,13 @@ $(TOP_OUT)/eco.done: $(TOP_OUT)/route.done $(TOP_OUT)/eco.sha
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/original.spef > /dev/null
 	$(call top_eco_pass,guard,fast,func,)
-	$(call top_eco_pass,setup,slow,func,guard_fast_func.tcl)
-	$(call top_eco_pass,hold,fast,func,guard_fast_func.tcl setup_slow_func.tcl)
-	$(call top_eco_pass,hold,fast,shift,guard_fast_func.tcl setup_slow_func.tcl hold_fast_func.tcl)
-	$(call top_eco_pass,hold,slow,func,guard_fast_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl)
-	$(call top_eco_pass,hold,slow,shift,$(filter-out hold_slow_shift.tcl,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,leaves,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,setup,slow,func,$(wordlist 1,2,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,relocate,slow,func,$(wordlist 1,3,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,hold,fast,func,$(wordlist 1,4,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,hold,fast,shift,$(wordlist 1,5,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,hold,slow,func,$(wordlist 1,6,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,hold,slow,shift,$(wordlist 1,7,$(TOP_ECO_EDITS)))
 	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,check,$(corner),$(mode),$(TOP_ECO_EDITS))))
 	$(top_eco_route)
 	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb

@@ -181,3 +181,140 @@ Not run on this database: the routed ECO (above), the final stage, the
 GDS, sign-off, flat timing and the scan shift simulation. The final stage's
 bump comparison will fail on this copy, because the fourth route's grid is
 older than ``signoff/ferrite_glu_bumps.toml``.
+
+The response input's gate enable and the clock slew
+---------------------------------------------------
+
+The setup miss left by the stage on the sixth route is the enable of the
+response input's clock gate. We read its path on the sixth route's final
+database at SS aged (launch clock 556.9 ps, the gate's clock 328.7 ps, so the
+data has 1,480.7 ps to arrive against 1,571.1 ps)::
+
+  u_rsp_input.ready$_SDFF_PN0_/CLK   (27.9, 58.1)   556.9  leaf 57 of the west trunk, seven balance BUFx2 above it
+  .../QN                                            626.8
+  9 repeaters along the south strip  to (295.4, 38.7) 1009.0  about 530 um of net
+  _83550_ INVx4                      (394.0, 38.5)  1047.3
+  13 repeaters up x = 446            to (396.4, 212.6) 1362.9  about 280 um
+  _89797_ AO21x2, A2                 (396.7, 214.2) 1386.5
+  5 BUFx3 back south-east            to (454.2, 165.4) 1568.9  about 150 um
+  u_rsp_input.u_gate.u_icg/ENA       (465.9, 146.6) 1571.1  slack -90.5 ps
+
+=============================  =========================================
+stage                          delay (ps)
+=============================  =========================================
+clock to QN                    69.9
+south strip repeaters          382.2
+inverter                       38.3
+repeaters to the north strip   315.6
+AO21                           23.6
+repeaters to the gate          184.6
+=============================  =========================================
+
+The register sits at the die's west edge, beside the reset synchronizer
+whose output it samples and beside its scan neighbours, while every one of
+its loads is at the east end: the gate enable, the ``line_valid`` logic and
+``rt_rsp_ready``. The AO21 that forms the enable stands in the north strip
+beside the ``line_valid`` logic, 136 um from the gate it feeds. A clock gate
+is clocked a subtree earlier than the registers around it (here 228 ps), so
+its enable has only about 300 ps for wire, and this one crossed about 960 um.
+The second path into the same pin, from ``rt_rsp_valid`` at the east edge
+(479.3, 62.0), went north to the AO21 and back and missed by 76.9 ps. Flavour
+and drive steps took both to -35.8 ps, and nothing on them was left to step.
+
+A new pass, ``relocate`` (SS, functional mode), runs after the setup pass
+on the endpoints that still fail and moves a cell instead of sizing it:
+
+- A gate whose output runs through a chain of single-load repeaters to one
+  endpoint 100 um or more away is placed beside the endpoint. The chain is
+  turned round to bring the input whose driver stands nearest its start,
+  and each other input is taken from the point of its own repeater chain
+  nearest the new place, with repeaters where that is still far.
+- A register whose output runs through such a chain to loads 100 um or more
+  away is moved beside them and clocked from the nearest leaf of its own,
+  ungated clock within 60 um. The chain is turned round to bring the
+  register's input, its scan enable is taken from a register on the new
+  leaf, and its two scan hops get a BUFx4f every 60 um, so the chain order
+  and the stitch report stay as they are.
+
+The pass repeats until a round moves nothing, since each move can bring
+another path of the endpoint to the front. On the sixth route it moved the
+AO21 beside the gate (its A2 now comes through the five turned BUFx3, its A1
+from the ``rt_rsp_valid`` chain at (448.6, 121.9), its B through two
+repeaters), which left -10.5 ps on the path from the register, and then the
+register to (371.3, 37.2) on ``clknet_balance_33``, with its input brought
+through the nine south strip repeaters. The enable then reads +175.8 ps.
+Both leave the function as it was (a moved register, a moved gate and buffers). Run first
+ahead of the setup pass, the gate rule had also moved eleven gates in front of
+the lane crossbar's lookup registers, which flavour and drive steps mend as
+well, so the pass now comes after the setup pass.
+
+Clock slew
+~~~~~~~~~~
+
+A second new pass, ``leaves`` (SS, functional mode, before the setup pass),
+splits every clock leaf whose registers, gates or macros see more than 55 ps.
+A BUFx12f like the leaf's own is placed at the centre of the sinks in the
+leaf's farther half and hung on the leaf net itself, so no net above the
+leaf buffers gains a pin. Where the leaf buffer's own input is already over
+55 ps, the buffer that drives it first gets the smallest stronger size that
+brings its net under 55 ps. On the sixth route it split the two register
+leaves (``clknet_4_12__leaf_clknet_trunk_south``, 69.1 ps, and
+``clknet_balance_5``, 67.3 ps) and the eight lane store macro leaves (55.3 to
+58.9 ps), and sized up three balance buffers (``clkbuf_balance_310`` BUFx2 to
+BUFx8, whose net read 129.4 ps, ``clkbuf_balance_500`` to BUFx6f, 114.2 ps,
+``clkbuf_balance_550`` to BUFx4f, 96.3 ps). The clock nets above the leaf
+buffers keep their wires, apart from the three short balance hops.
+
+The clock arrival that the two passes move, from the check passes:
+
+=============================================  ================  ================
+sinks                                          SS (ps)           FF (ps)
+=============================================  ================  ================
+10 registers on ``clknet_leaf_27`` (west)      -40.2             -14.5
+9 on ``clknet_balance_13``                     -37.3             -15.3
+12 on ``clknet_balance_16``                    -24.7             -10.8
+lane store macros 2 to 7                       -28.5 to -12.4    -11.8 to -6.0
+lane store macros 0 and 1                      +12.1 to +12.8    +3.7 to +5.0
+8 registers of ``clknet_4_12`` (split)         +1.5 to +2.4      -9.3 to -8.4
+7 registers of ``clknet_balance_5`` (split)    +3.6 to +9.0      -7.3 to -2.1
+``u_rsp_input.ready`` (moved)                  -14.7             -24.5
+=============================================  ================  ================
+
+The new leaf nets have no wires in the old parasitics, so the split leaves'
+figures leave out their wire. The balance buffers made strong take up to
+40 ps off their subtrees, which the hold passes then see.
+
+Results on the old wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole stage on a copy of the sixth route's routed database, one corner
+and mode a session with two threads, the partition views it was built with:
+
+============  ==========================  ==========================  ==========  ===================
+corner, mode  setup WNS, routed to after  hold WNS, routed to after   slew rows   worst clock sink
+============  ==========================  ==========================  ==========  ===================
+SS func       -90.5 (55) to +4.9 (0)      -13.4 (14) to +5.4 (0)      63 to 17    69.1 to 54.9 ps
+SS shift      +1,100.6 to +1,101.6        -17.3 (1) to +20.5 (0)      63 to 17    69.1 to 54.9 ps
+TT func       +133.9 to +187.3            +9.5 to +18.8               18 to 0     64.8 to 47.9 ps
+TT shift      +1,151.4 to +1,152.2        -14.9 (1) to +16.0 (0)      18 to 0     64.8 to 47.9 ps
+FF func       +225.5 to +272.0            +1.6 to +5.4                13 to 0     63.7 to 44.9 ps
+FF shift      +1,176.9 to +1,177.4        -13.9 (1) to +5.5 (0)       13 to 0     63.7 to 44.9 ps
+============  ==========================  ==========================  ==========  ===================
+
+The setup pass made the same 485 flavour steps and 41 drive steps as
+before, and the hold passes added 27 BUFx2 (19 in the address lanes at SS,
+five at FF in the functional mode, three at FF in shift). The check passes
+found no endpoint made worse in any corner and mode. No register, gate or
+macro clock pin is over 55 ps at SS. The 17 slew rows left at SS are nine
+clock buffer inputs on the nets above the leaf buffers (``clkbuf_leaf_49``
+to ``52`` of the west trunk and ``clkbuf_leaf_2`` to ``6`` of
+``u_lane_xbar.older_clk``, 100.9 to 106.1 ps), which this stage leaves to
+the tree, and eight data pins at 101.3 to 102.3 ps on wires that the setup
+pass cut once. The clock slew check reads OpenSTA's ``is_clock`` property,
+which marks register, gate and macro clock pins only, so those buffer
+inputs are not among its figures.
+
+Not run: the routed ECO of these edits, with its clock-net comparison, the
+final stage and sign-off. Every figure above rests on the sixth route's
+parasitics, in which the moved cells' new wires, the scan hop repeaters and
+the split leaves have no wire, so they are estimates.

@@ -3,6 +3,7 @@
 # passes before it, and writes its own edits. eco_route.tcl then makes them
 # all in the routed database.
 
+set top_flow [file dirname [file normalize [info script]]]
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
@@ -36,25 +37,29 @@ proc report_pass {label} {
 
 # Clock network
 # Every net from a clock port through buffers, inverters and clock gates is
-# part of the tree. No pass edits a cell on such a net, since the tree and
-# its trunk stay exactly as they were built.
+# part of the tree. Only the leaves pass changes it, below the leaf buffers
+# and in the size of a buffer that drives one, so the trunk stays exactly as
+# it was built. The tree is found again after the earlier passes' edits.
 set block [ord::get_db_block]
-set clock_nets [dict create]
-set pending [lmap port {clk_core pclk} {[$block findBTerm $port] getNet}]
-while {[llength $pending] > 0} {
-  set pending [lassign $pending net]
-  if {[dict exists $clock_nets [$net getName]]} continue
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
+proc find_clock_nets {} {
+  set ::clock_nets [dict create]
+  set pending [lmap port {clk_core pclk} {[$::block findBTerm $port] getNet}]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $::clock_nets [$net getName]]} continue
+    dict set ::clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
       }
     }
   }
 }
+find_clock_nets
 
 proc is_clock_pin {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -62,6 +67,38 @@ proc is_clock_pin {pin} {
     return 0
   }
   return [dict exists $::clock_nets [[$iterm getNet] getName]]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# The clock gate or port above a clock net
+proc clock_root {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    if {[regexp {^ICG} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc has_register_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Cells that no pass changes: the tree's cells and registers, the
@@ -177,11 +214,31 @@ if {$pass eq "check"} {
     }
   }
 }
+
+# Clock arrival at every register, clock gate and macro before the edits
+proc clock_sink_arrivals {} {
+  set arrivals [dict create]
+  dict for {name net} $::clock_nets {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || !([regexp {^(SDF|DFF|ICG)} [$master getName]] || [$master isBlock])} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      dict set arrivals [get_full_name $pin] [list [get_property $pin arrival_max_rise] $name]
+    }
+  }
+  return $arrivals
+}
+if {$pass eq "check"} {
+  set sink_arrivals [clock_sink_arrivals]
+}
+
 source $::env(BANK_FLOW)/eco_edits.tcl
+source $top_flow/eco_edits_top.tcl
 foreach file $::env(ECO_EDITS) {
   source $out/$file
 }
 if {[llength $::env(ECO_EDITS)] > 0} {
+  find_clock_nets
   report_pass "with [join $::env(ECO_EDITS) {, }]"
 }
 set edits [open $out/${pass}_${role}_$mode.tcl w]
@@ -196,6 +253,358 @@ switch $pass {
       write_edit hold_cell $name [format %.1f $slack]
     }
     puts "eco: [dict size $guard] cells on hold paths under $::env(ECO_HOLD_GUARD_PS) ps"
+  }
+
+  relocate {
+    # Registers far from their loads
+    # A register on a failing path whose output runs through a chain of
+    # repeaters to loads far away is moved beside them and clocked from the
+    # nearest leaf of its own clock there. The chain is turned round to bring
+    # the register's input instead, so no new long wire is needed, and its
+    # scan hops, which now span the same distance, get repeaters of their own.
+    # A move can bring another path of the same endpoint to the front, so
+    # the pass runs again until a round moves nothing.
+    set target $::env(ECO_SETUP_TARGET_PS)
+    set limit $::env(ECO_RELOCATE_UM)
+    set leaf_limit $::env(ECO_RELOCATE_LEAF_UM)
+    set spacing $::env(ECO_REPEAT_UM)
+    set master $::env(ECO_REPEAT_BUFFER)
+    set moved [dict create]
+    for {set round 1} {$round <= 3} {incr round} {
+      set count [dict size $moved]
+      foreach entry [endpoints_below max $target] {
+        set endpoint [sta::find_pin [lindex $entry 0]]
+        if {$endpoint eq "NULL" || $endpoint eq ""} continue
+        set path [lindex [find_timing_paths -path_delay max -to $endpoint -endpoint_path_count 1] 0]
+        set points [lmap point [get_property $path points] {get_property $point pin}]
+
+        # Launch register and the chain behind it
+        set index 0
+        while {$index < [llength $points] && [get_property [lindex $points $index] direction] ne "output"} {
+          incr index
+        }
+        set output [lindex $points $index]
+        if {$output eq "" || [get_property $output is_port]} continue
+        set register [get_cells -of_objects $output]
+        set register_name [get_full_name $register]
+        if {![regexp {^SDF} [get_property $register ref_name]] || [dict exists $moved $register_name]} continue
+        set output_net [get_nets -of_objects $output]
+        set head [lindex $points [incr index]]
+        if {$head eq "" || [get_property $head is_port]} continue
+        set end_net ""
+        set chain 0
+        while {$index + 1 < [llength $points]} {
+          set cell [get_cells -of_objects [lindex $points $index]]
+          if {![regexp {^BUF} [get_property $cell ref_name]]} break
+          set net [get_nets -of_objects [lindex $points [incr index]]]
+          incr chain
+          set loads [get_pins -of_objects $net -filter "direction==input"]
+          if {[llength $loads] != 1 || ![regexp {^BUF} [get_property [get_cells -of_objects $loads] ref_name]]} {
+            set end_net $net
+            break
+          }
+          incr index
+        }
+        if {$end_net eq "" || $chain < 2} continue
+
+        # The register's other loads must be scan hops alone.
+        set scan_loads {}
+        set functional 0
+        foreach load [get_pins -of_objects $output_net -filter "direction==input"] {
+          if {[get_full_name $load] eq [get_full_name $head]} continue
+          set load_cell [get_cells -of_objects $load]
+          set next [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $load_cell -filter "direction==output"]] -filter "direction==input"]
+          if {[get_property $load lib_pin_name] eq "SI" || ([regexp {^BUF} [get_property $load_cell ref_name]] && [llength $next] == 1 && [get_property $next lib_pin_name] eq "SI")} {
+            lappend scan_loads $load
+          } else {
+            incr functional
+          }
+        }
+        if {$functional > 0} continue
+
+        # Place beside the chain's far loads
+        set end_loads [get_pins -of_objects $end_net -filter "direction==input"]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $end_loads {
+          lassign [eco_pin_xy $load] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $end_loads]}]
+        set centre_y [expr {$sum_y / [llength $end_loads]}]
+        lassign [eco_pin_xy $output] register_x register_y
+        set span [expr {abs($centre_x - $register_x) + abs($centre_y - $register_y)}]
+        if {$span < $limit} continue
+
+        # Nearest leaf of the same clock, ungated like the register's own
+        set clock_pin [get_pins -of_objects $register -filter "lib_pin_name==CLK"]
+        set root [clock_root [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]]
+        set leaf ""
+        set leaf_span $leaf_limit
+        dict for {name net} $::clock_nets {
+          set driver [clock_driver $net]
+          if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || ![has_register_sink $net]} continue
+          if {[clock_root $net] ne $root} continue
+          lassign [eco_pin_xy [sta::find_pin "[$driver getName]/Y"]] x y
+          set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+          if {$distance < $leaf_span} {
+            set leaf $net
+            set leaf_span $distance
+            lassign [list $x $y] leaf_x leaf_y
+          }
+        }
+        if {$leaf eq ""} {
+          puts [format "eco: relocate %s left, no leaf of its clock within %.0f um of (%.1f, %.1f)" $register_name $leaf_limit $centre_x $centre_y]
+          continue
+        }
+        set new_x [expr {($centre_x + $leaf_x) / 2}]
+        set new_y [expr {($centre_y + $leaf_y) / 2}]
+
+        # Scan enable from a register on that leaf
+        set scan_enable ""
+        foreach iterm [$leaf getITerms] {
+          set sink [$iterm getInst]
+          if {[$iterm isInputSignal] && [regexp {^SDF} [[$sink getMaster] getName]] && [$sink findITerm SE] ne "NULL"} {
+            set scan_enable [[[$sink findITerm SE] getNet] getName]
+            break
+          }
+        }
+
+        # Edits
+        set data_pin "$register_name/D"
+        set data_net [get_full_name [get_nets -of_objects [sta::find_pin $data_pin]]]
+        set end_name [get_full_name $end_net]
+        set output_name [get_full_name $output_net]
+        set changes {}
+        foreach load $end_loads {
+          lappend changes [list reconnect [get_full_name $load] $output_name]
+        }
+        lappend changes [list reconnect [get_full_name $head] $data_net] [list reconnect $data_pin $end_name]
+        if {$scan_enable ne ""} {
+          lappend changes [list reconnect $register_name/SE $scan_enable]
+        }
+        lappend changes [list move_register $register_name [format %.2f $new_x] [format %.2f $new_y] [$leaf getName]]
+        set hop [expr {int(ceil(($span + $leaf_span / 2.0) / $spacing)) - 1}]
+        lappend changes [list repeat_wire $register_name/SI $master $hop]
+        foreach load $scan_loads {
+          lappend changes [list repeat_wire [get_full_name $load] $master $hop]
+        }
+        set before [get_property $endpoint slack_max]
+        foreach edit $changes {
+          {*}$edit
+          write_edit {*}$edit
+        }
+        dict set moved $register_name 1
+        puts [format "eco: relocate %s from (%.1f, %.1f) to (%.1f, %.1f) on %s, %d repeaters turned round, %d scan hops of %d repeaters, %s %.1f ps, now %.1f ps" \
+          $register_name $register_x $register_y $new_x $new_y [$leaf getName] $chain [expr {1 + [llength $scan_loads]}] $hop \
+          [lindex $entry 0] $before [get_property $endpoint slack_max]]
+      }
+
+      # Gates far from the endpoint that they feed
+      # A gate whose output runs through a chain of repeaters to one far
+      # endpoint is moved beside it. The chain is turned round to bring the
+      # input whose driver stands nearest the chain's start, and every other
+      # input is taken from the point of its own repeater chain nearest the
+      # new place, with repeaters where that is still far.
+      foreach entry [endpoints_below max $target] {
+        set endpoint [sta::find_pin [lindex $entry 0]]
+        if {$endpoint eq "NULL" || $endpoint eq ""} continue
+        set path [lindex [find_timing_paths -path_delay max -to $endpoint -endpoint_path_count 1] 0]
+        set points [lmap point [get_property $path points] {get_property $point pin}]
+        if {[lsearch -exact [lmap point $points {get_property $point is_port}] 1] > 0} continue
+        set index [expr {[llength $points] - 2}]
+        set chain 0
+        while {$index > 0} {
+          set cell [get_cells -of_objects [lindex $points $index]]
+          if {![regexp {^BUF} [get_property $cell ref_name]]} break
+          if {[llength [get_pins -of_objects [get_nets -of_objects [lindex $points $index]] -filter "direction==input"]] != 1} {
+            set chain 0
+            break
+          }
+          incr chain
+          incr index -2
+        }
+        if {$chain < 2 || $index <= 0} continue
+        set output [lindex $points $index]
+        set gate [get_cells -of_objects $output]
+        set gate_name [get_full_name $gate]
+        set output_net [get_nets -of_objects $output]
+        if {[is_fixed_cell $gate] || [regexp {^(BUF|INV|HB)} [get_property $gate ref_name]] || [dict exists $moved $gate_name]} continue
+        if {[llength [get_pins -of_objects $output_net -filter "direction==input"]] != 1} continue
+        set head [lindex $points [expr {$index + 1}]]
+        set tail_net [get_nets -of_objects [lindex $points end-1]]
+        lassign [eco_pin_xy $output] gate_x gate_y
+        lassign [eco_pin_xy $endpoint] new_x new_y
+        set span [expr {abs($new_x - $gate_x) + abs($new_y - $gate_y)}]
+        if {$span < $limit} continue
+
+        # The input that the chain will bring
+        lassign [eco_pin_xy $head] head_x head_y
+        set inputs [get_pins -of_objects $gate -filter "direction==input"]
+        set carried ""
+        set carried_span 1e9
+        foreach input $inputs {
+          set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+          if {$driver eq ""} continue
+          lassign [eco_pin_xy $driver] x y
+          set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+          if {$distance < $carried_span} {
+            set carried $input
+            set carried_span $distance
+          }
+        }
+
+        if {$carried eq ""} continue
+
+        # Edits
+        set changes [list [list reconnect [get_full_name $endpoint] [get_full_name $output_net]] \
+          [list reconnect [get_full_name $head] [get_full_name [get_nets -of_objects $carried]]] \
+          [list reconnect [get_full_name $carried] [get_full_name $tail_net]] \
+          [list move_cell $gate_name [format %.2f $new_x] [format %.2f $new_y]]]
+        foreach input $inputs {
+          if {[get_full_name $input] eq [get_full_name $carried]} continue
+          set net [get_nets -of_objects $input]
+          set tap $net
+          set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+          if {$driver eq ""} continue
+          lassign [eco_pin_xy $driver] x y
+          set tap_span [expr {abs($x - $new_x) + abs($y - $new_y)}]
+          if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+            set upper $net
+            for {set step 0} {$step < 20} {incr step} {
+              set driver [get_cells -of_objects [get_pins -of_objects $upper -filter "direction==output"]]
+              if {![regexp {^BUF} [get_property $driver ref_name]]} break
+              set upper [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]
+              set upper_driver [get_pins -quiet -of_objects $upper -filter "direction==output"]
+              if {$upper_driver eq ""} break
+              lassign [eco_pin_xy $upper_driver] x y
+              if {abs($x - $new_x) + abs($y - $new_y) < $tap_span} {
+                set tap $upper
+                set tap_span [expr {abs($x - $new_x) + abs($y - $new_y)}]
+              }
+            }
+          }
+          if {[get_full_name $tap] ne [get_full_name $net]} {
+            lappend changes [list reconnect [get_full_name $input] [get_full_name $tap]]
+          }
+          set hop [expr {int(ceil($tap_span / $spacing)) - 1}]
+          if {$hop > 0} {
+            lappend changes [list repeat_wire [get_full_name $input] $master $hop]
+          }
+        }
+        set before [get_property $endpoint slack_max]
+        foreach edit $changes {
+          {*}$edit
+          write_edit {*}$edit
+        }
+        dict set moved $gate_name 1
+        puts [format "eco: relocate %s from (%.1f, %.1f) beside %s, %d repeaters turned round to bring %s, %.1f ps, now %.1f ps" \
+          $gate_name $gate_x $gate_y [get_full_name $endpoint] $chain [get_full_name $carried] $before [get_property $endpoint slack_max]]
+      }
+      if {[dict size $moved] == $count} break
+    }
+    report_pass "[dict size $moved] cells moved"
+  }
+
+  leaves {
+    # Clock leaves over the slew target
+    # A leaf whose registers, clock gates or macros see too slow an edge
+    # gets a second buffer of the same size beside its farther half, hung on
+    # the leaf net itself, so the nets above keep their wires. Where the leaf
+    # buffer's own input is already too slow, the buffer that drives it gets
+    # the smallest stronger size that brings its net under the target first.
+    set target $::env(ECO_CLOCK_SLEW_TARGET_PS)
+    set split 0
+    set resized [dict create]
+    set left {}
+    foreach name [lsort [dict keys $::clock_nets]] {
+      set net [dict get $::clock_nets $name]
+      set driver [clock_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([regexp {^(SDF|DFF|ICG)} [$master getName]] || [$master isBlock])} {
+          lappend sinks [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      if {[llength $sinks] == 0} continue
+      set worst [tcl::mathfunc::max {*}[lmap pin $sinks {pin_slew $pin}]]
+      if {$worst <= $target} continue
+
+      # The net above first
+      set input [sta::find_pin "[$driver getName]/A"]
+      set upper [clock_driver [[$driver findITerm A] getNet]]
+      if {[pin_slew $input] > $target && $upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]] &&
+          ![dict exists $resized [$upper getName]]} {
+        set upper_cell [sta::find_instance [$upper getName]]
+        set upper_net [get_nets -of_objects $input]
+        set upper_input [get_nets -of_objects [get_pins -of_objects $upper_cell -filter "direction==input"]]
+        set master [get_property $upper_cell ref_name]
+        set fixed ""
+        foreach stronger [stronger_masters $master] {
+          replace_cell $upper_cell $stronger
+          if {max([net_worst_slew $upper_net], [net_worst_slew $upper_input]) <= $target} {
+            set fixed $stronger
+            break
+          }
+        }
+        replace_cell $upper_cell $master
+        dict set resized [$upper getName] $fixed
+        if {$fixed ne ""} {
+          set upper_name [get_full_name $upper_cell]
+          set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+          set before [net_worst_slew $upper_net]
+          resize $upper_name $fixed
+          write_edit resize $upper_name $fixed
+          set shift [lmap pin $sinks before_arrival $arrivals {expr {[get_property $pin arrival_max_rise] - $before_arrival}}]
+          puts [format "eco: clock %s from %s to %s, its net %.1f to %.1f ps, sinks of %s %.1f to %.1f ps, their clock %+.1f ps" \
+            $upper_name $master $fixed $before [net_worst_slew $upper_net] $name $worst \
+            [tcl::mathfunc::max {*}[lmap pin $sinks {pin_slew $pin}]] [tcl::mathfunc::max {*}$shift]]
+          set worst [tcl::mathfunc::max {*}[lmap pin $sinks {pin_slew $pin}]]
+          if {$worst <= $target} continue
+        }
+      }
+      if {[pin_slew $input] > $target} {
+        lappend left [format "%s (its buffer's input %.1f ps)" $name [pin_slew $input]]
+        continue
+      }
+
+      # Split
+      lassign [eco_pin_xy [sta::find_pin "[$driver getName]/Y"]] driver_x driver_y
+      set reach 0
+      foreach pin $sinks {
+        lassign [eco_pin_xy $pin] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+      set far {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $sinks {
+        lassign [eco_pin_xy $pin] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) >= $reach / 2} {
+          lappend far [get_full_name $pin]
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      set x [format %.2f [expr {$sum_x / [llength $far]}]]
+      set y [format %.2f [expr {$sum_y / [llength $far]}]]
+      set master [[$driver getMaster] getName]
+      set arrivals [lmap pin $far {get_property [sta::find_pin $pin] arrival_max_rise}]
+      leaf_buffer $name $master $x $y $far
+      write_edit leaf_buffer $name $master $x $y $far
+      incr split
+      set shift [lmap pin $far before $arrivals {expr {[get_property [sta::find_pin $pin] arrival_max_rise] - $before}}]
+      puts [format "eco: leaf %s, %d of %d sinks to a %s at (%s, %s), worst sink slew %.1f to %.1f ps, their clock %+.1f to %+.1f ps" \
+        $name [llength $far] [llength $sinks] $master $x $y $worst [tcl::mathfunc::max {*}[lmap pin $sinks {pin_slew $pin}]] \
+        [tcl::mathfunc::min {*}$shift] [tcl::mathfunc::max {*}$shift]]
+    }
+    foreach entry $left {
+      puts "eco: clock slew left at $entry"
+    }
+    report_pass "$split clock leaves split, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger"
   }
 
   setup {
@@ -446,6 +855,30 @@ switch $pass {
         }
       }
     }
+    # Clock arrival that the edits moved, by the leaf the sink hangs on now
+    set shifts [dict create]
+    dict for {name entry} [clock_sink_arrivals] {
+      lassign $entry after leaf
+      if {![dict exists $sink_arrivals $name]} continue
+      # A sink that no clock reaches in this mode has no finite arrival.
+      if {[catch {expr {$after - [lindex [dict get $sink_arrivals $name] 0]}} shift]} continue
+      if {abs($shift) >= 1.0} {
+        dict lappend shifts $leaf $shift
+      }
+    }
+    dict for {leaf values} $shifts {
+      puts [format "eco: clock arrival moved at %d sinks of %s, %+.1f to %+.1f ps" [llength $values] $leaf \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set clock_worst 0
+    foreach name [dict keys $::clock_nets] {
+      foreach iterm [[dict get $::clock_nets $name] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || !([regexp {^(SDF|DFF|ICG)} [$master getName]] || [$master isBlock])} continue
+        set clock_worst [expr {max($clock_worst, [pin_slew [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]])}]
+      }
+    }
+    puts [format "eco: worst clock sink slew %.1f ps" $clock_worst]
     if {$worse > 0} {
       error "eco: $role $mode has $worse endpoints worse after the edits"
     }

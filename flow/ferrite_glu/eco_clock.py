@@ -47,12 +47,19 @@ def wiring(net):
 before = clock_nets(odb.read_db(odb.dbDatabase.create(), sys.argv[1]).getChip().getBlock())
 after_block = odb.read_db(odb.dbDatabase.create(), sys.argv[2]).getChip().getBlock()
 after = clock_nets(after_block)
-if set(before) != set(after):
-    print(f"eco_clock: the clock network changed, {len(before)} nets before and {len(after)} after")
+
+# The only new clock nets are the leaf splits' own, below a leaf buffer.
+removed = sorted(set(before) - set(after))
+added = sorted(set(after) - set(before))
+strays = [name for name in added if not name.startswith("eco_leaf_net") or is_trunk(after[name])]
+if removed or strays:
+    print(f"eco_clock: the clock network changed, {len(removed)} nets gone and {len(strays)} new nets that are no leaf split"
+          f" ({' '.join(removed + strays)[:400]})")
     sys.exit(1)
+print(f"eco_clock: {len(added)} leaf nets added by leaf splits")
 
 dbu = after_block.getDbUnitsPerMicron()
-changed = [name for name in after if wiring(before[name]) != wiring(after[name])]
+changed = [name for name in before if wiring(before[name]) != wiring(after[name])]
 trunk = [name for name in changed if is_trunk(after[name])]
 length_before = sum(before[name].getWire().getLength() for name in changed if before[name].getWire()) / dbu
 length_after = sum(after[name].getWire().getLength() for name in changed if after[name].getWire()) / dbu

@@ -27,6 +27,7 @@ proc db_net {name} {
 remove_fillers
 global_route -start_incremental
 source $::env(BANK_FLOW)/eco_edits.tcl
+source [file dirname [file normalize [info script]]]/eco_edits_top.tcl
 foreach file $::env(ECO_EDITS) {
   source $out/$file
 }
