@@ -218,6 +218,16 @@ the stage was not reached.
      - \-
      - 1,633 after the second pass (fourth, stopped)
      - sixth: 485 flavour steps, 66 resized, 17 + 23 buffers
+   * - :doc:`top_eco_stage` (gate enable, clock slew)
+     - 4bb7fa0
+     - ferrite_glu
+     - ECO passes with the relocate and leaves passes on a copy of the sixth route
+     - +4.9 (estimate, old wires)
+     - 0
+     - +5.4 at SS and FF (estimate)
+     - \-
+     - \-
+     - 2 cells moved, 10 clock leaves split, 3 clock buffers stronger, worst clock sink 54.9 ps at SS
    * - :doc:`top_sixth_route`
      - 8b58e1d (first-run variant), ae7a279
      - ferrite_glu
