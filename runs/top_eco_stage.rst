@@ -314,7 +314,19 @@ pass cut once. The clock slew check reads OpenSTA's ``is_clock`` property,
 which marks register, gate and macro clock pins only, so those buffer
 inputs are not among its figures.
 
-Not run: the routed ECO of these edits, with its clock-net comparison, the
-final stage and sign-off. Every figure above rests on the sixth route's
-parasitics, in which the moved cells' new wires, the scan hop repeaters and
-the split leaves have no wire, so they are estimates.
+The detailed route of the leaves and relocate edits alone (29 cells placed,
+54 nets, eight threads) stopped in its first pass, 17 minutes in, at 80% with
+312 violations and a peak of 35.9 GB, on a pin of a net that no edit
+touched::
+
+  [ERROR DRT-1231] Pin u_drain_xbar.g_bank\[0\].g_word\[1\].u_fifo.g_place\[1\].word\[24\]$_DFF_P_/SE does not have access point
+
+The stage's second attempt routes that net again. It was not started, since
+the router lock was wanted for the next top run. The clock-net comparison
+passes on two equal databases and fails on two different runs' databases
+(254 nets gone, 319 new nets that are no leaf split).
+
+Not run: the routed ECO of these edits, the final stage and sign-off. Every
+figure above rests on the sixth route's parasitics, in which the moved
+cells' new wires, the scan hop repeaters and the split leaves have no wire,
+so they are estimates.
