@@ -298,7 +298,7 @@ def check_layers(report, block, settings, level):
 # A link runs from a flop's output to the next scan input, perhaps through
 # buffers or inverters that repair put in. We search those for scan inputs
 # and for the scan output port.
-def next_links(net, depth=6):
+def next_links(net, depth=64):
     scan_inputs = []
     ports = []
     frontier = [net]
