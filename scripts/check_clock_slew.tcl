@@ -29,30 +29,61 @@ if {[catch {
   read_spef $::env(SLEW_SPEF)
   read_sdc $::env(SLEW_SDC)
   read_spef $::env(SLEW_SPEF)
+  sta::find_logic_constants
 } message]} {
   slew_fail $message
 }
 
-# Clock network pins
-# STA marks every pin that the clock reaches, through buffers, inverters
-# and clock gates, down to the register and macro clock pins.
-set limit $::env(SLEW_LIMIT_PS)
+# Clock tree
+# OpenSTA's is_clock marks only the clock pins of registers, gates and
+# macros, so the tree is found by walking the netlist. From each clock source
+# the walk takes every pin on the nets that the clock reaches and goes on
+# through combinational arcs (buffers, inverters, muxes and a gate's CLK to
+# GCLK) that case analysis leaves enabled. Registers, SRAMs and partitions end it.
 set pins {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin is_clock]} {
-    lappend pins $pin
+set buffer_pins 0
+array set seen {}
+if {[catch {
+  foreach clock [all_clocks] {
+    set drivers [get_property $clock sources]
+    while {[llength $drivers] > 0} {
+      set drivers [lassign $drivers driver]
+      set connected [$driver connected_pin_iterator]
+      while {[$connected has_next]} {
+        set pin [$connected next]
+        if {[$pin is_hierarchical] || [info exists seen($pin)]} {
+          continue
+        }
+        set seen($pin) 1
+        lappend pins $pin
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+
+        set instance [$pin instance]
+        if {[get_property $instance is_buffer] || [get_property $instance is_inverter]} {
+          incr buffer_pins
+        }
+        if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock] || [$pin is_driver]} {
+          continue
+        }
+        foreach edge [concat {*}[get_timing_edges -from $pin]] {
+          if {[$edge role] eq "combinational" && ![$edge is_disabled_constant] && ![$edge is_disabled_constraint]} {
+            lappend drivers [$edge to_pin]
+          }
+        }
+      }
+      $connected finish
+    }
   }
-}
-# Ports have no is_clock property, so the clock ports come from the clocks.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend pins $source
-  }
+} message]} {
+  slew_fail $message
 }
 if {[llength $pins] == 0} {
   slew_fail "no clock pin found"
 }
 
+set limit $::env(SLEW_LIMIT_PS)
 set worst 0.0
 set worst_pin ""
 set over {}
@@ -71,8 +102,8 @@ foreach pin $pins {
 }
 
 set report [open $::env(SLEW_REPORT) w]
-puts $report [format "%-8s %-6s clock_pins %6d worst_slew_ps %6.1f at %s over_%s_ps %d" \
-  $::env(SLEW_ROLE) $::env(SLEW_MODE) [llength $pins] $worst $worst_pin $limit [llength $over]]
+puts $report [format "%-8s %-6s clock_pins %6d worst_slew_ps %6.1f at %s over_%s_ps %d buffer_pins %d" \
+  $::env(SLEW_ROLE) $::env(SLEW_MODE) [llength $pins] $worst $worst_pin $limit [llength $over] $buffer_pins]
 foreach entry [lsort -real -decreasing -index 1 $over] {
   puts $report [format "  %-60s %6.1f" {*}$entry]
 }
