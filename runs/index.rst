@@ -248,3 +248,13 @@ the stage was not reached.
      - \-
      - \-
      - drop VDD 1.16% to 1.02%, VSS 1.76% to 1.21% (estimate)
+   * - :doc:`clock_slew_check`
+     - 279d27f
+     - merge_bank, ferrite_glu
+     - clock slew check over every pin of the tree, on the partition's fifth route and the top's sixth route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock pins over 60 ps at SS: partition 13 (64.6 ps), top 161 (129.4 ps)
