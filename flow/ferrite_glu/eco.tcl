@@ -200,6 +200,39 @@ proc net_worst_slew {net} {
   return $worst
 }
 
+# A split buffer halfway along a wire must find a row there. Between the
+# partitions the channels have none, and the legalizer took such a buffer
+# 89 um away from a crossing, which cost its path 170 ps once routed.
+proc row_halfway {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set ends {}
+  foreach end [list $driver $pin] {
+    set box [[sta::sta_to_db_pin $end] getBBox]
+    lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign $ends x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 0
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc write_edit {args} {
   puts $::edits $args
 }
@@ -738,6 +771,9 @@ switch $pass {
       set slew [pin_slew $pin]
       if {[llength $load] != 1} {
         lappend left $name
+      } elseif {$slew > $target && ![row_halfway [get_full_name $load]]} {
+        lappend left $name
+        puts [format "eco: slew %s at %.1f ps left, no row halfway from %s" $name $slew $cell_name]
       } elseif {$slew > $target} {
         set flavour [lindex [cell_parts $master] 2]
         if {$flavour eq ""} {
