@@ -114,23 +114,23 @@ the block's mean register arrival.
 
 The table holds every clock figure of these notes. Ranges are the earliest
 and latest register clock pin, in ps, with the rise and fall arcs of a
-view averaged. The top's figures are those of its sixth route, whose tree
-misses the skew target on 73 register pairs, and which was built against
-the partition's fourth route after its ECO. The partition's view row is
-that of its signed-off fifth route, whose latest arcs lie 29.5 ps (SS) and
-9.9 ps (FF) earlier than the fourth route's, so the top must be balanced
-again against it. The top's views have not been written since its third
-route, so the top's view rows still give the third route's.
+view averaged. The top's figures are those of its seventh route, which
+merges the partition's signed-off fifth route and was timed with its views.
+Its tree was balanced against the fourth route's views, whose latest arcs
+lie 29.5 ps (SS) and 9.9 ps (FF) later, so the partitions' registers now
+sit between 30.1 ps before and 31.7 ps after the top's mean at SS. The top's
+views have not been written since its third route, so the top's view rows
+still give the third route's.
 
 ===================================================  ================  ================  ===============================
 figure                                               SS aged           FF fresh          run
 ===================================================  ================  ================  ===============================
 partition, pin to registers and SRAMs, BUFx4 driver  145.5 to 296.9    93.7 to 181.3     *merge_bank port-chain ECO*
 partition view, ``clk_core`` clock tree path arcs    141.8 to 284.9    89.3 to 182.4     *merge_bank fifth route*
-top, pin to the top's own registers                  431.1 to 633.0    255.0 to 376.4    *ferrite_glu sixth route*
-top, mean arrival at the top's own registers         566.5             336.5             *ferrite_glu sixth route*
-top, arrival at the four partition pins              201.8 to 295.0    120.2 to 185.3    *ferrite_glu sixth route*
-top, partitions' registers                           346.5 to 609.4    211.4 to 377.5    *ferrite_glu sixth route*
+top, pin to the top's own registers                  414.0 to 613.1    246.9 to 383.7    *ferrite_glu seventh route*
+top, mean arrival at the top's own registers         552.1             331.8             *ferrite_glu seventh route*
+top, arrival at the four partition pins              198.7 to 298.9    116.2 to 172.7    *ferrite_glu seventh route*
+top, partitions' registers                           340.4 to 583.8    205.6 to 355.0    *ferrite_glu seventh route*
 top view, ``clk_core`` clock tree path arcs          252.4 to 691.5    167.1 to 526.2    *ferrite_glu third route*
 top, ``pclk`` pin to registers                       45.6 to 152.6     26.3 to 82.3      *ferrite_glu third route*
 top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 71.9      *ferrite_glu third route*
@@ -240,7 +240,10 @@ Power
 The block has one supply, ``VDD`` with ``VSS``, at 0.63 V in the SS
 corner. The chip feeds it at bump points over the block, 50 for ``VDD`` and
 36 for ``VSS`` on a 50 um grid, with the two rails interleaved like a
-checkerboard. The points are listed in ``signoff/ferrite_glu_bumps.toml``.
+checkerboard. The array is counted from the core's north-west corner, where
+a ``VDD`` bump stands, with rows every 25 um southward that alternate
+between the rails, so that a row of each rail lies over the lane store's
+north end. The points are listed in ``signoff/ferrite_glu_bumps.toml``.
 
 =========  ========================================================================
 level      grid
@@ -261,18 +264,18 @@ lane-store register file in the top's sign-off power run), so every drop
 figure is an estimate. Since commit 08380c9 the top's flow draws the grid of
 *ferrite_glu lane-store supply grid*: M8 and M9 straps of 2 um at a 6 um
 pitch, and over each lane-store column 11 M5 pairs and 3 M7 pairs for every
-register file. The figures below are from routes with the earlier grid
-(M8 and M9 at 25 um with 1.6 um straps, one or two M5 straps a register
-file), and no routed top has the new one yet. The partition's own drop on
-its fourth route is 1.108% on ``VDD``, in one row at its west edge
-(*merge_bank fourth route, ECO and sign-off*).
+register file. The top's figures below are from its seventh route, the
+first with this grid and with the bump plan from the north-west corner
+(*ferrite_glu bump plan*). The partition's figures are from its signed-off
+fifth route, where the SRAM grid keeps 1 um above and below each macro so
+that every rail reaches M5.
 
 =====================================  ===============  ===============  ===============================
 figure                                 VDD              VSS              run
 =====================================  ===============  ===============  ===============================
-partition alone                        0.21%            0.21%            *merge_bank third route*
-top alone, worst at the lane store     5.46%            7.56%            *ferrite_glu third route*
-partition plus the top's drop at the   1.84%            2.15%            *ferrite_glu third route*
+partition alone                        0.21%            0.21%            *merge_bank fifth route*
+top alone, worst at the lane store     1.02%            1.21%            *ferrite_glu seventh route*
+partition plus the top's drop at the   0.77%            0.81%            *ferrite_glu seventh route*
 partition's pins
 =====================================  ===============  ===============  ===============================
 

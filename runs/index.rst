@@ -258,3 +258,13 @@ the stage was not reached.
      - \-
      - \-
      - clock pins over 60 ps at SS: partition 13 (64.6 ps), top 161 (129.4 ps)
+   * - :doc:`top_seventh_route`
+     - ae7a279 to 22ea4be
+     - ferrite_glu
+     - fifth-route partition merged, routed, two ECO stages, final, sign-off FAIL (slack), OPEN (clocks, electrical)
+     - +5.9
+     - 0
+     - -0.1 at FF
+     - 0
+     - 0 (router and ECO router); sign-off routing passes
+     - 9 slew pins at SS, VSS drop 1.21%, VDD 1.02%, SLVT 9.3%

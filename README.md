@@ -9,32 +9,39 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu routed](runs/top_sixth_route.png)
+![ferrite_glu routed](runs/top_seventh_route.png)
 
-The picture is the routed top (run record `runs/top_sixth_route.rst`): the
+The picture is the routed top (run record `runs/top_seventh_route.rst`): the
 four partitions in one row across the middle with empty channels between
 them, the lane store at the north-west, the eight drain FIFOs in a column
 west of the first partition, flops in red, clock gates yellow, buffers
 green, other cells blue, filler light grey.
 
-**The design is not signed off.** The partition `merge_bank` is: its fifth
-route (commit b93b4b0, `runs/merge_bank_fifth_route.rst`) ends `signoff
-run` with SIGNOFF PASS, 28 groups passed, at +6.1 ps of setup at SS and
-+7.9 ps of hold at FF, with its VDD drop back at 0.21% and its port skew at
-57.1 ps. Its clock trunk (219.4 um off M5-M6) still fails its own check.
-The top's routed database is the sixth route (`runs/top_sixth_route.rst`),
-the first with each drain FIFO in a region of its own before global
-placement (`runs/top_drain_regions.rst`) and with the lane-store supply
-grid. Its `signoff run` ends OPEN with 24 groups passed, open on setup
-(-90.5 ps at SS, led by the response input's clock-gate enable), hold
-(-13.4 ps at SS), 63 data slew pins, clock slew at TT (64.8 ps), a VSS drop
-of 1.76% at the north end of the lane store, and its levels check, since
-it merged the partition's earlier fourth route. Hierarchy skew (171.6 ps),
-the top's clock slew (69.1 ps) and trunk (1,547.0 um off M6-M7) fail their
-own checks. A top ECO stage (commit 87a32a1, `runs/top_eco_stage.rst`)
-takes this database to -35.8 ps of setup and at least +5.4 ps of hold in
-every corner and mode on the old wires' parasitics, but its detailed route
-has not yet completed. The RTL is frozen at commit c76a5ba.
+**The design is not signed off.** The partition `merge_bank` passes
+`signoff`: its fifth route (commit b93b4b0, `runs/merge_bank_fifth_route.rst`)
+ends `signoff run` with SIGNOFF PASS, 28 groups passed, at +6.1 ps of setup
+at SS and +7.9 ps of hold at FF. Two of its own checks fail: its clock trunk
+(219.4 um off M5-M6, three attempts) and, since the clock slew check reads
+every pin of the tree (`runs/clock_slew_check.rst`), 13 leaf buffer pins at
+up to 64.6 ps at SS.
+The top's latest database is the seventh route (`runs/top_seventh_route.rst`),
+the first that merges the signed-off partition and the first whose ECO stage
+routed to the end. Its final timing meets setup at SS (+5.9 ps) and misses
+hold by 0.1 ps on one register file input at FF. Its `signoff run
+--record` ends SIGNOFF FAIL with 26 groups passed (drc, lvs, routing,
+levels, ir and power among them), failed on slack (that hold miss, in a
+mode its pending row had left out) and open on clocks (slew at TT, 84.8 ps
+under the lane crossbar's lookup clock) and electrical (9 data slew pins
+at SS). The ECO stage's own clock-net comparison failed on this database
+(its leaves pass split a net that feeds four clock gates, which the trunk
+report counts as trunk), so its final stage was run with the ECO stage
+held, and `make` would stop at that check.
+The bump plan now starts at the core's north-west corner
+(`runs/top_bump_plan.rst`), so a VSS row stands over the lane store's north
+end and the top's IR drop passes. Flat timing (hold -2.8 ps at FF on five
+partition-to-strip paths), hierarchy skew (22 pairs, 135.7 ps), the top's clock slew over
+every tree pin (158 pins at SS, 108.4 ps) and its trunk (1,617.1 um off
+M6-M7) fail their own checks. The RTL is frozen at commit c76a5ba.
 `signoff/pending` lists every miss.
 
 ## Targets and results
@@ -54,24 +61,24 @@ typical-only timing views are estimates.
 | Partition data transition | 100 ps at SS | 0 pins over at every corner | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
-| Top global-route overflow | 0 | 0 (24.3% of resources) | 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
-| Top routing and DRC | 0 | router 0 after nine passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `signoff run` |
-| Top setup and hold, routed and extracted | slack 0 | setup -90.5 ps at SS (55 endpoints, led by the response input's clock-gate enable), hold -13.4 ps at SS (14), one shift hold miss a corner, FF func +1.6 ps; estimates; miss | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `signoff run` |
-| Top data transition | 100 ps at SS | 63 pins over, worst 212.2 ps; miss | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `signoff run` |
-| Port skew | port registers within 62.5 ps of their mean | top passes (8b58e1d (first-run variant), `runs/top_sixth_route.rst`); partition 57.1 ps at SS, 0 of 806 over | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
+| Top routing and DRC | 0 | router 0 after 27 passes, ECO route 0 after 14; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279 to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
+| Top setup and hold, routed and extracted | slack 0 | setup +5.9 ps at SS, met at every corner; hold -0.1 ps at FF on one register file input in both modes, every other corner and mode met; estimates; miss | ae7a279 to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
+| Top data transition | 100 ps at SS | 9 pins over at SS (222.9 ps at a strip repeater), 9 at TT, 7 at FF; miss | ae7a279 to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
+| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 10.9%, top 8.6% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
+| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 22ea4be, `runs/top_seventh_route.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
-| Scan shift through every chain | all chains | top 112 of 112 (29,953 flops with the partition's fourth-route netlist); partition 16 of 16 on its fifth route | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
+| Scan shift through every chain | all chains | top 112 of 112 (29,953 flops, with the partition's fifth-route netlist); partition 16 of 16 on its fifth route | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every corner | partition 48.6 ps at SS, passes; top 12 pins over at SS (69.1 ps), 11 at TT (64.8 ps, sign-off clocks group); miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um, top 1,547.0 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
-| Clock skew through the hierarchy | at most 100 ps | 73 register pairs over, worst 171.6 ps at SS (flat timing); miss | 8b58e1d (first-run variant), `runs/top_sixth_route.rst`, `make signoff-check-hierarchy_skew` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD passes, VSS 1.76% at the lane store's north end; combined worst 1.33%, passes; estimates; top miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8b58e1d (first-run variant), `runs/top_sixth_route.rst` |
+| Clock transition | 60 ps at every pin of the tree, every corner | partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 158 pins over at SS (108.4 ps), 81 at TT (101.0 ps), 70 at FF (98.7 ps); sign-off clocks group 24 register pins over 60 ps at TT (84.8 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 22ea4be, `runs/top_seventh_route.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,617.1 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 22ea4be, `runs/top_seventh_route.rst` |
+| Clock skew through the hierarchy | at most 100 ps | 22 register pairs over, worst 135.7 ps at SS (flat timing); miss | 22ea4be, `runs/top_seventh_route.rst`, `make signoff-check-hierarchy_skew` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8af1bbe to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -105,53 +112,64 @@ Closed:
 - The partition `merge_bank`: SIGNOFF PASS on its fifth route (28 groups,
   `runs/merge_bank_fifth_route.rst`), with its ECO stage that judges each
   edit one corner and mode a session, as sign-off does, and routes only the
-  nets it touches. Its clock slew passes its own check (48.6 ps).
-- The top to GDS with the drain FIFO regions (sixth route, sign-off OPEN,
-  24 groups passed, see Open). Its port skew, pulse width, DRC, LVS,
-  combined IR drop (1.33%), SLVT share and scan shift pass.
+  nets it touches.
+- The top to GDS with the signed-off partition merged, through its ECO
+  stage (seventh route, see Open). Setup meets at SS (+5.9 ps), hold misses
+  by 0.1 ps on one endpoint at FF, and the top's IR drop passes with the
+  bump plan from the north-west corner (VSS 1.21% and VDD 1.02% on the
+  sixth route's database, `runs/top_bump_plan.rst`).
 - Own checks on the final layouts: flat timing, skew through the hierarchy,
   combined IR drop, clock trunk and clock slew and SLVT share of both
   levels, scan shift through every chain, four-state simulation, floorplan
-  and scan targets, each seen to fail on a planted input. `make signoff`
-  has not run from a clean checkout to its end.
+  and scan targets, each seen to fail on a planted input. The clock slew
+  check that reads every pin of the tree (commit 279d27f) was seen to fail
+  on the sixth route and on a missing parasitics file; its planted fault
+  (`bank-own-checks-faults`) was not run again. `make signoff` has not run
+  from a clean checkout to its end.
 - Hand-off: `make handoff` gathers GDS, LEF, Liberty at SS, TT and FF,
   netlists with and without physical-only cells, SPEF, an SDC per mode and
   corner and the clock trunk report of both levels, with a manifest of
   size, sha256, database, run and commit. It was tried on the third route
   and the port-chain ECO; it has not run on the fourth or later routes.
+- The floorplan check follows a scan hop through up to 64 buffers (commit
+  5ecb384), so all 48 chains of the placed top close; at 6 it read 13
+  chains as open.
 - Coverage and the drain FIFO proof in CI. The top's bump feed points are in
   its sign-off configuration (`signoff/ferrite_glu_bumps.toml`, generated by
-  `flow/ferrite_glu/bumps.py` from the grid of commit 08380c9).
+  `flow/ferrite_glu/bumps.py` from the core's north-west corner and the
+  grid of commit 08380c9).
 
 Open:
-- The top's setup at SS (-90.5 ps, 55 endpoints, sixth route), led by the
-  response input's clock-gate enable (`u_rsp_input.u_gate.u_icg/ENA`) and
-  the lane crossbar's lookup registers behind the address lanes' error
-  flags. No drain FIFO endpoint misses since the FIFOs have their regions.
-- The top's hold at SS (-13.4 ps, 14 endpoints inside the address lanes),
-  one shift hold miss a corner (`presetn` into the APB reset synchronizer),
-  and 63 data slew pins at SS. The ECO stage (commit 87a32a1) mends all of
-  them but the gate enable (-35.8 ps) and 25 slew pins on the old wires'
-  parasitics; its detailed route on the top has not completed yet (stopped
-  with DRT-1231 on the fourth route, killed for memory on the sixth, and a
-  second start still in its first pass after 30 minutes when the session
-  ended).
-- The top's clock: hierarchy skew (73 pairs, worst 171.6 ps, `u_bank0` and
-  `u_bank1` 43 and 38 ps after the top mean), clock slew (12 pins at SS,
-  69.1 ps) and 1,547.0 um of trunk wire off M6-M7.
-- The top's VSS drop at the north end of the lane store (1.76% against
-  1.5%, estimate), where no VSS bump stands near.
-- The partition's trunk wire off M5-M6 (219.4 um): the router takes M4 under
-  the M6 supply straps.
-- The committed drain FIFO regions (a blockage at the lane store's pin edge
-  after global placement) have run to the clock tree only; the routed sixth
-  route cut the rows there back instead, which fails the floorplan check's
-  macro-orientation item. The floorplan check's scan-chain item also fails
-  on the placed top (13 chains open), not yet looked into.
-- The top must be built again with the partition's fifth route (new clock
-  arcs, 29.5 ps earlier at SS) before its levels check can pass.
+- The top's hold at FF: -0.1 ps on one lane-store register file data input
+  (seventh route), whose clock the ECO's leaf split made 12 ps later; the
+  ECO's hold passes read +5.2 ps there on the old wires. Flat timing reads
+  -2.8 ps at FF on five paths from `u_bank2` and `u_bank3` into the request
+  strips.
+- The top's clock: slew at TT on the lane crossbar's lookup clock (its
+  gate's first net routes 131 um for a box of 48 um, so the registers
+  below see up to 84.8 ps), 158 tree pins over 60 ps at SS in the own
+  check that reads every pin of the tree, hierarchy skew, and 1,617.1 um of
+  trunk wire off M6-M7. The ECO's leaves pass split one net that feeds four
+  clock gates, which by the trunk report's rule is a trunk net, so the
+  ECO's clock-net comparison failed on the seventh route and its final
+  stage was run with the ECO stage held.
+- The top's data slew: electrical pins over 100 ps at SS after the ECO.
+  Its slew pass now cuts a wire only where a row lies at the midpoint
+  (commit 22ea4be); that test also refused five nets at partition edges
+  that the legalizer would have served, so a distance to the nearest row
+  is the better rule.
+- The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
+  clock slew over every tree pin (13 leaf buffer pins at SS, 64.6 ps,
+  where one BUFx12f drives 16 leaf buffers).
+- The tree and global route rebuilt with the partition's fifth-route views
+  (same placement) read setup -146.6 ps at SS at global route and put
+  `u_bank3` 54.8 ps after the top's mean, so they were not routed.
 - Release 1.0: a `make signoff` from a clean checkout and `signoff run
-  --release` at both levels.
+  --release` at both levels. With the stage times of these runs (top
+  global route 2 h 19 min, detailed route 81 min, ECO stage about 75 min,
+  sign-off 40 min, after the partition's own flow and sign-off) it takes
+  longer than the six hours a session allows, so its stages must first get
+  faster.
 
 Known weaknesses:
 - Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
@@ -189,8 +207,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,164 s on four cores at commit e269df8, from a fresh clone with an
-empty home folder.
+It took 1,233 s on four cores at commit 90a2d83, from a fresh clone with an
+empty home folder; the later commits change only documents, run records and
+`signoff/pending`.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
