@@ -22,7 +22,7 @@ Detailed route
 
 The router converged in 27 passes, from 43,061 markers after the first to
 none, in 81 minutes with a peak of 36.8 GB. One marker stood from the
-16th to the 26th pass::
+17th to the 26th pass::
 
   markers  43061 11444 10443 1380 465 282 177 148 142 142 69 29 18 10 10 10 1 ... 1 0
   Total wire length = 1244641 um
@@ -82,13 +82,13 @@ ECO stage with the leaves and relocate passes
 ---------------------------------------------
 
 The second ECO stage started again from the routed and filled database.
-Its leaves pass split nine clock nets over 55 ps at SS (the eight
+Its leaves pass split nine clock nets over 55 ps at SS (seven of the
 lane-store register files' and two others) with a BUFx12f beside their
-sinks and made three balance buffers stronger. Four lookup-clock nets of the
-lane crossbar were left, since their buffers' inputs were already slow (64
-to 77 ps). The setup pass made 157 flavour steps and 9 drive steps, 30
-stronger drivers and 17 cut wires; the new row test refused eight cuts (five
-at ``u_bank0``'s pins, three channel crossings). The relocate pass moved the
+sinks and made three balance buffers stronger. Three lookup-clock nets of the
+lane crossbar and one of the response input were left, since their
+buffers' inputs were already slow (58 to 77 ps). The setup pass made 157 flavour steps and 9 drive steps, 30
+stronger drivers and 17 cut wires; the new row test refused eight cuts (four
+at ``u_bank0``'s pins, four on repeater wires that cross the row). The relocate pass moved the
 enable's AO21 beside ``u_rsp_input.u_gate.u_icg`` and turned six repeaters
 round (-10.0 to +22.6 ps). Hold took 134 buffers at FF in the functional
 mode and 3 in shift. The check passes read setup +5.1 ps at SS and hold
@@ -125,7 +125,7 @@ against the register file's 50 ps hold time. The leaf split had made that
 register file's clock about 12 ps later before the hold passes ran, and
 they left it at +5.2 ps on the old wires. The slew pins over 100 ps at SS
 are repeater inputs on long strip wires (``wire77435/A`` 222.9 ps first),
-the three channel crossings that the row test refused, one scan input and
+the four crossings whose cut the row test refused, one scan input and
 the west trunk's first buffer (``clkbuf_trunk_west_0/A``, 108.4 ps).
 
 Sign-off and own checks

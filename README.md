@@ -155,7 +155,7 @@ Open:
   stage was run with the ECO stage held.
 - The top's data slew: electrical pins over 100 ps at SS after the ECO.
   Its slew pass now cuts a wire only where a row lies at the midpoint
-  (commit 22ea4be); that test also refused five nets at partition edges
+  (commit 22ea4be); that test also refused four nets at `u_bank0`'s pins
   that the legalizer would have served, so a distance to the nearest row
   is the better rule.
 - The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
