@@ -129,8 +129,9 @@ Closed:
 - Hand-off: `make handoff` gathers GDS, LEF, Liberty at SS, TT and FF,
   netlists with and without physical-only cells, SPEF, an SDC per mode and
   corner and the clock trunk report of both levels, with a manifest of
-  size, sha256, database, run and commit. It was tried on the third route
-  and the port-chain ECO; it has not run on the fourth or later routes.
+  size, sha256, database, run and commit. It last ran on the top's seventh
+  route and the partition's fifth route (30 files of two levels, the
+  manifest's commit 50d4a8f).
 - The floorplan check follows a scan hop through up to 64 buffers (commit
   5ecb384), so all 48 chains of the placed top close; at 6 it read 13
   chains as open.
