@@ -208,7 +208,7 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,233 s on four cores at commit 90a2d83, from a fresh clone with an
+It took 1,268 s on four cores at commit 1017e58, from a fresh clone with an
 empty home folder; the later commits change only documents, run records and
 `signoff/pending`.
 
