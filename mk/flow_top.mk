@@ -30,7 +30,8 @@ TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl \
   flow/ferrite_glu/post_global_route.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
 TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
-  flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/common/route_layers.tcl $(TOP_SDC)
+  flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/ferrite_glu/eco_guides.tcl \
+  flow/common/route_layers.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
@@ -181,16 +182,18 @@ top-route: $(TOP_OUT)/route.done
 
 # Timing ECO on the routed top
 # It starts from the router's filled database every time and writes the one
-# that the final stage reads. Parasitics are extracted once, in a session
-# that writes no database. Each pass then times one corner and mode alone,
-# as sign-off does, with the edits of the passes before it, and writes its
-# own. The last session makes every edit in the routed database and routes
-# only the nets that they touch.
+# that the final stage reads, in two rounds (below). In each round the
+# parasitics are extracted once, in a session that writes no database. Each
+# pass then times one corner and mode alone, as sign-off does, with the
+# edits of the passes before it, and writes its own. The last session of
+# the round makes every edit in the routed database and routes only the
+# nets that they touch.
 TOP_ECO_OUT = $(TOP_OUT)/eco
 
 # Targets, judged on the old wires' parasitics
 # Hold is repaired to 5 ps in every corner and mode that sign-off judges for
-# hold. Cells within 15 ps of a hold miss at FF keep their flavour and size
+# hold, and to 10 ps at a register file's input and on paths from a
+# partition's pin. Cells within 15 ps of a hold miss at FF keep their flavour and size
 # in the setup pass, and slew is repaired to 90 ps, a tenth inside the limit.
 # Drive steps for setup are tried on at most 300 cells, each with a timing
 # update of its own. Clock leaves are split where a sink sees more than
@@ -198,19 +201,22 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # that still fails after the setup pass is moved when its loads lie 100 um
 # away or more, a register only where a leaf of its clock stands within
 # 60 um of them, with a repeater every 60 um on the wires that grow.
-TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 \
+# Every net that the route changes and that spans 30 um or more, and every
+# net with a slew miss, is routed on M4 and M5 or above (eco_guides.tcl).
+TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_EXTRA_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 ECO_SLEW_LIMIT_PS=100 \
   ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RELOCATE_UM=100 ECO_RELOCATE_LEAF_UM=60 \
   ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55
 TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl relocate_slow_func.tcl hold_fast_func.tcl \
   hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
 
-# $(call top_eco_pass,PASS,CORNER,MODE,EARLIER EDITS)
+# $(call top_eco_pass,ROUND,PASS,CORNER,MODE,EARLIER EDITS)
 define top_eco_pass
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2)_$(3) \
-	  ECO_OUT=$(TOP_ECO_OUT) ECO_PASS=$(1) ECO_ROLE=$(2) ECO_MODE=$(3) 'ECO_LIBS=$(TOP_LIBS_$(2))' 'ECO_EDITS=$(4)' \
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_$(2)_$(3)_$(4) \
+	  ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) ECO_PASS=$(2) ECO_ROLE=$(3) ECO_MODE=$(4) \
+	  'ECO_LIBS=$(TOP_LIBS_$(3))' 'ECO_EDITS=$(5)' \
 	  LEVEL_SDC=$(TOP_SDC) BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_TARGETS) \
-	  > /dev/null || { tail -3 $(TOP_LOGS)/5_4_eco_$(1)_$(2)_$(3).log; exit 1; }
-	grep '^eco: ' $(TOP_LOGS)/5_4_eco_$(1)_$(2)_$(3).log
+	  > /dev/null || { tail -3 $(TOP_LOGS)/5_4_eco$(1)_$(2)_$(3)_$(4).log; exit 1; }
+	grep '^eco: ' $(TOP_LOGS)/5_4_eco$(1)_$(2)_$(3)_$(4).log
 
 endef
 
@@ -222,37 +228,59 @@ endef
 # the next attempt.
 TOP_ECO_ROUTE_CORES ?= 8
 
+# $(call top_eco_route,ROUND)
 define top_eco_route
-	rm -f $(TOP_LOGS)/5_5_eco_route_*.log
-	: > $(TOP_ECO_OUT)/reroute.txt
+	rm -f $(TOP_LOGS)/5_5_eco$(1)_route_*.log
+	: > $(TOP_ECO_OUT)/round$(1)/reroute.txt
 	for attempt in 1 2 3; do \
-	  log=$(TOP_LOGS)/5_5_eco_route_$$attempt.log; \
+	  log=$(TOP_LOGS)/5_5_eco$(1)_route_$$attempt.log; \
 	  if $(if $(DRT_LOCK),flock $(DRT_LOCK)) $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) run \
-	    RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt \
-	    ECO_OUT=$(TOP_ECO_OUT) 'ECO_EDITS=$(TOP_ECO_EDITS)' BANK_FLOW=$(PROJECT)/flow/merge_bank \
-	    ECO_OUT_ODB=$(TOP_RESULTS)/5_route.odb > /dev/null; \
+	    RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco$(1)_route_$$attempt \
+	    ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) 'ECO_EDITS=$(TOP_ECO_EDITS)' \
+	    BANK_FLOW=$(PROJECT)/flow/merge_bank ECO_LIFT_UM=30 'ECO_LIFT_LAYERS=M4 M5' \
+	    ECO_OUT_ODB=$(TOP_ECO_OUT_$(1)) > /dev/null; \
 	  then break; fi; \
 	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231' $$log; then tail -5 $$log; exit 1; fi; \
-	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) .*/\1/p' $$log | sort -u >> $(TOP_ECO_OUT)/reroute.txt; \
+	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) .*/\1/p' $$log | sort -u >> $(TOP_ECO_OUT)/round$(1)/reroute.txt; \
 	done
-	grep -h '^eco_route: ' $(TOP_LOGS)/5_5_eco_route_*.log
+	grep -h '^eco_route: \|^eco_guides: ' $(TOP_LOGS)/5_5_eco$(1)_route_*.log
 endef
 
+# One round: extraction of its input database, the passes, the route
+# $(call top_eco_round,ROUND)
+define top_eco_round
+	mkdir -p $(TOP_ECO_OUT)/round$(1)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
+	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_$(1)) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round$(1)/original.spef > /dev/null
+	$(call top_eco_pass,$(1),guard,fast,func,)
+	$(call top_eco_pass,$(1),leaves,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,$(1),setup,slow,func,$(wordlist 1,2,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,$(1),relocate,slow,func,$(wordlist 1,3,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,$(1),hold,fast,func,$(wordlist 1,4,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,$(1),hold,fast,shift,$(wordlist 1,5,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,$(1),hold,slow,func,$(wordlist 1,6,$(TOP_ECO_EDITS)))
+	$(call top_eco_pass,$(1),hold,slow,shift,$(wordlist 1,7,$(TOP_ECO_EDITS)))
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,$(1),check,$(corner),$(mode),$(TOP_ECO_EDITS))))
+	$(call top_eco_route,$(1))
+endef
+
+# Two rounds
+# The first round edits the router's filled database. Its nets are routed
+# anew, and some came out slower than the old wires that the passes had
+# read: on the seventh route, five data pins over 100 ps at SS, among them
+# a repeater whose stronger driver was routed 146 um for a box of 106 um.
+# The second round runs the same passes on the first round's database and
+# its own extraction, so that it judges those wires as they are.
+TOP_ECO_IN_1 = $(TOP_RESULTS)/5_3_fillcell.odb
+TOP_ECO_OUT_1 = $(TOP_RESULTS)/5_4_eco_round1.odb
+TOP_ECO_IN_2 = $(TOP_ECO_OUT_1)
+TOP_ECO_OUT_2 = $(TOP_RESULTS)/5_route.odb
+
 $(TOP_OUT)/eco.done: $(TOP_OUT)/route.done $(TOP_OUT)/eco.sha
-	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_ECO_OUT_1) $(TOP_RESULTS)/6_*
 	rm -rf $(TOP_ECO_OUT) && mkdir -p $(TOP_ECO_OUT)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	  ECO_EXTRACT_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/original.spef > /dev/null
-	$(call top_eco_pass,guard,fast,func,)
-	$(call top_eco_pass,leaves,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS)))
-	$(call top_eco_pass,setup,slow,func,$(wordlist 1,2,$(TOP_ECO_EDITS)))
-	$(call top_eco_pass,relocate,slow,func,$(wordlist 1,3,$(TOP_ECO_EDITS)))
-	$(call top_eco_pass,hold,fast,func,$(wordlist 1,4,$(TOP_ECO_EDITS)))
-	$(call top_eco_pass,hold,fast,shift,$(wordlist 1,5,$(TOP_ECO_EDITS)))
-	$(call top_eco_pass,hold,slow,func,$(wordlist 1,6,$(TOP_ECO_EDITS)))
-	$(call top_eco_pass,hold,slow,shift,$(wordlist 1,7,$(TOP_ECO_EDITS)))
-	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,check,$(corner),$(mode),$(TOP_ECO_EDITS))))
-	$(top_eco_route)
+	$(call top_eco_round,1)
+	$(call top_eco_round,2)
 	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 

@@ -7,7 +7,7 @@ set top_flow [file dirname [file normalize [info script]]]
 foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(ECO_IN_ODB)
 
 # Constraints and parasitics as sign-off reads them
 # The port budgets count from the registers' mean clock arrival, so the
@@ -95,6 +95,18 @@ proc clock_root {net} {
 proc has_register_sink {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A leaf net drives a register or a macro; every other clock net is trunk,
+# by the rule of the top's trunk check.
+proc is_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([regexp {^(SDF|DFF|DHL|DLL)} [$master getName]] || [$master isBlock])} {
       return 1
     }
   }
@@ -200,37 +212,74 @@ proc net_worst_slew {net} {
   return $worst
 }
 
-# A split buffer halfway along a wire must find a row there. Between the
-# partitions the channels have none, and the legalizer took such a buffer
-# 89 um away from a crossing, which cost its path 170 ps once routed.
-proc row_halfway {pin_name} {
+# A split buffer must find a row where it stands. Between the partitions
+# the channels have none, and the legalizer took such a buffer 89 um away
+# from a crossing, which cost its path 170 ps once routed. The wire's
+# midpoint comes first; where no row lies within 5 um of it, the two
+# corners of the wire's bounding box, which lie on a shortest path too,
+# are tried, the more even split first. The point is moved into the
+# nearest row, and none may lie within 2 um of a partition or a register
+# file. The result is a point in microns, or nothing.
+proc split_site {pin_name} {
   set pin [sta::find_pin $pin_name]
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction==output"]
-  set ends {}
-  foreach end [list $driver $pin] {
-    set box [[sta::sta_to_db_pin $end] getBBox]
-    lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [eco_pin_xy $driver] x0 y0
+  lassign [eco_pin_xy $pin] x1 y1
+  set candidates [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+  set corners [list [list $x0 $y1] [list $x1 $y0]]
+  set balance [lmap corner $corners {
+    lassign $corner x y
+    expr {abs((abs($x - $x0) + abs($y - $y0)) - (abs($x1 - $x) + abs($y1 - $y)))}
+  }]
+  if {[lindex $balance 1] < [lindex $balance 0]} {
+    set corners [lreverse $corners]
+    set balance [lreverse $balance]
   }
-  lassign $ends x0 y0 x1 y1
-  set x [expr {($x0 + $x1) / 2}]
-  set y [expr {($y0 + $y1) / 2}]
+  # A corner that leaves either part under a quarter of the wire (a
+  # straight crossing's corners are its ends) splits nothing.
+  set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach corner $corners imbalance $balance {
+    if {$imbalance <= $span / 2} {
+      lappend candidates $corner
+    }
+  }
   set block [ord::get_db_block]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
-      return 0
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {5.0 * $dbu}]
+  set margin [expr {2.0 * $dbu}]
+  foreach candidate $candidates {
+    lassign $candidate x y
+    set x [expr {$x * $dbu}]
+    set y [expr {$y * $dbu}]
+    set best ""
+    set best_distance $reach
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set sx [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin)}]
+      set sy [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$distance <= $best_distance} {
+        set best [list $sx $sy]
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best sx sy
+    set clear 1
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$sx > [$box xMin] - $margin && $sx < [$box xMax] + $margin && $sy > [$box yMin] - $margin && $sy < [$box yMax] + $margin} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [list [format %.2f [expr {$sx / $dbu}]] [format %.2f [expr {$sy / $dbu}]]]
     }
   }
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
+  return {}
 }
 
 proc write_edit {args} {
@@ -549,12 +598,58 @@ switch $pass {
     # the smallest stronger size that brings its net under the target first.
     set target $::env(ECO_CLOCK_SLEW_TARGET_PS)
     set split 0
+    set lifted 0
     set resized [dict create]
     set left {}
+
+    # Trunk nets over the data slew limit
+    # A trunk net (one that drives no register or macro) with a pin over the
+    # data slew target gets the smallest stronger driver that brings it under
+    # the clock slew target, or else under the data slew target, or at
+    # least under the limit itself: the west trunk's first buffer read
+    # 108.4 ps at SS on the seventh route, 100 um from the root, where a
+    # BUFx24 root reads 99.0 ps on the old wires and none reads 90. Its net
+    # keeps its trunk layers.
+    foreach name [lsort [dict keys $::clock_nets]] {
+      set net [dict get $::clock_nets $name]
+      set driver [clock_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [is_leaf_net $net]} continue
+      set cell [sta::find_instance [$driver getName]]
+      set sta_net [get_nets -of_objects [sta::find_pin "[$driver getName]/Y"]]
+      set before [net_worst_slew $sta_net]
+      if {$before <= $::env(ECO_SLEW_TARGET_PS)} continue
+      set master [get_property $cell ref_name]
+      set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+      set fixed ""
+      foreach limit [list $target $::env(ECO_SLEW_TARGET_PS) $::env(ECO_SLEW_LIMIT_PS)] {
+        foreach stronger [stronger_masters $master] {
+          replace_cell $cell $stronger
+          if {max([net_worst_slew $sta_net], [net_worst_slew $input_net]) < $limit} {
+            set fixed $stronger
+            break
+          }
+        }
+        if {$fixed ne ""} break
+      }
+      replace_cell $cell $master
+      if {$fixed eq ""} {
+        puts [format "eco: trunk %s left at %.1f ps, no stronger driver brings it under %s ps" $name $before $::env(ECO_SLEW_LIMIT_PS)]
+        continue
+      }
+      resize [get_full_name $cell] $fixed
+      write_edit resize [get_full_name $cell] $fixed
+      dict set resized [$driver getName] $fixed
+      puts [format "eco: trunk %s, %s from %s to %s, %.1f to %.1f ps" $name [get_full_name $cell] $master $fixed \
+        $before [net_worst_slew $sta_net]]
+    }
+
     foreach name [lsort [dict keys $::clock_nets]] {
       set net [dict get $::clock_nets $name]
       set driver [clock_driver $net]
       if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      # A net with clock gates alone below it is trunk, which this pass
+      # leaves as built.
+      if {![is_leaf_net $net]} continue
       set sinks {}
       foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -565,6 +660,11 @@ switch $pass {
       if {[llength $sinks] == 0} continue
       set worst [tcl::mathfunc::max {*}[lmap pin $sinks {pin_slew $pin}]]
       if {$worst <= $target} continue
+
+      # The leaf is routed again off M2 and M3 in any case.
+      lift_net [get_full_name [get_nets -of_objects [lindex $sinks 0]]]
+      write_edit lift_net [get_full_name [get_nets -of_objects [lindex $sinks 0]]]
+      incr lifted
 
       # The net above first
       set input [sta::find_pin "[$driver getName]/A"]
@@ -637,7 +737,7 @@ switch $pass {
     foreach entry $left {
       puts "eco: clock slew left at $entry"
     }
-    report_pass "$split clock leaves split, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger"
+    report_pass "$split clock leaves split, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger, $lifted leaves to be routed off M2 and M3"
   }
 
   setup {
@@ -703,8 +803,10 @@ switch $pass {
     # A net with a pin over its limit gets the smallest stronger driver that
     # brings every pin of it, and the driver's own inputs, under the target.
     # Where none does, or the driver is a register, a partition or a
-    # register file, an input over the limit gets a buffer halfway to its
-    # driver.
+    # register file, an input over the limit gets a buffer where split_site
+    # finds a row. Every net with a pin over the limit is routed again with
+    # its guides off M2 and M3 (lift_net), which the old wires' parasitics
+    # cannot show.
     set target $::env(ECO_SLEW_TARGET_PS)
     set report $out/slew_${role}_$mode.txt
     report_check_types -max_slew -violators > $report
@@ -720,6 +822,7 @@ switch $pass {
     set stronger_cells [dict create]
     set resized 0
     set split 0
+    set lifted 0
     set left {}
     foreach name $pins {
       set pin [sta::find_pin $name]
@@ -736,6 +839,12 @@ switch $pass {
       }
       set cell [get_cells -of_objects $drivers]
       set cell_name [get_full_name $cell]
+      # The net is routed again off M2 and M3 in any case.
+      if {[lsearch -exact $::eco_lifted [get_full_name $net]] < 0} {
+        lift_net [get_full_name $net]
+        write_edit lift_net [get_full_name $net]
+        incr lifted
+      }
       if {[dict exists $stronger_cells $cell_name]} continue
       set master [get_property $cell ref_name]
       if {![dict exists $tried $cell_name] && ![is_fixed_cell $cell]} {
@@ -771,25 +880,25 @@ switch $pass {
       set slew [pin_slew $pin]
       if {[llength $load] != 1} {
         lappend left $name
-      } elseif {$slew > $target && ![row_halfway [get_full_name $load]]} {
+      } elseif {$slew > $target && [set site [split_site [get_full_name $load]]] eq ""} {
         lappend left $name
-        puts [format "eco: slew %s at %.1f ps left, no row halfway from %s" $name $slew $cell_name]
+        puts [format "eco: slew %s at %.1f ps left to its new guides, no row near the wire's midpoint or corners from %s" $name $slew $cell_name]
       } elseif {$slew > $target} {
         set flavour [lindex [cell_parts $master] 2]
         if {$flavour eq ""} {
           set flavour R
         }
         set buffer BUFx4f_ASAP7_75t_$flavour
-        split_buffer [get_full_name $load] $buffer
-        write_edit split_buffer [get_full_name $load] $buffer
-        puts [format "eco: slew %s at %.1f ps, %s halfway from %s to %s" $name $slew $buffer $cell_name [get_full_name $load]]
+        split_buffer_at [get_full_name $load] $buffer {*}$site
+        write_edit split_buffer_at [get_full_name $load] $buffer {*}$site
+        puts [format "eco: slew %s at %.1f ps, %s at (%s, %s) between %s and %s" $name $slew $buffer {*}$site $cell_name [get_full_name $load]]
         incr split
       }
     }
     if {[llength $left] > 0} {
       puts "eco: slew left at [join $left { }]"
     }
-    report_pass "$resized drivers stronger, $split wires cut"
+    report_pass "$resized drivers stronger, $split wires cut, $lifted nets to be routed off M2 and M3"
 
     # Setup slack of the endpoints that later hold buffers may slow down
     foreach entry [endpoints_below max 150] {
@@ -807,14 +916,35 @@ switch $pass {
     # functional mode that slack is read here; elsewhere it is the setup
     # pass's figure less the buffers' cost, which at SS aged is about four
     # times what a buffer gains at FF and about what it gains at SS.
-    set target $::env(ECO_HOLD_TARGET_PS)
+    #
+    # Two kinds of endpoint get a wider target. A register file's input:
+    # its clock comes from a leaf that the leaves pass may split, and the
+    # split's new wire, which the old parasitics leave out, made one such
+    # clock 12 ps later once routed and left -0.1 ps at FF. An endpoint
+    # whose hold path starts at a partition's pin: flat timing reads a
+    # partition's registers with the top's wire on their pins and put five
+    # such paths 2.8 ps below what the partition's timing view gives.
+    set base_target $::env(ECO_HOLD_TARGET_PS)
+    set wide_target [expr {$base_target + $::env(ECO_HOLD_EXTRA_PS)}]
     set setup_target $::env(ECO_SETUP_TARGET_PS)
     set cost_factor [expr {$role eq "fast" ? 4.0 : 1.2}]
     set buffers 0
     set left {}
-    foreach entry [endpoints_below min $target] {
+    foreach entry [endpoints_below min $wide_target] {
       lassign $entry name slack
       set pin [sta::find_pin $name]
+      set target $base_target
+      if {$pin ne "NULL" && ![get_property $pin is_port]} {
+        set path [lindex [find_timing_paths -path_delay min -to $pin -endpoint_path_count 1] 0]
+        set start [get_property $path startpoint]
+        foreach end [list $pin $start] {
+          if {$end ne "" && ![get_property $end is_port] &&
+              [[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isBlock]} {
+            set target $wide_target
+          }
+        }
+      }
+      if {$slack >= $target} continue
       set insert ""
       if {$pin ne "NULL" && [get_property $pin direction] eq "input"} {
         set cell [get_cells -of_objects $pin]

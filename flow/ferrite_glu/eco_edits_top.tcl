@@ -80,3 +80,32 @@ proc leaf_buffer {net_name master x y pins} {
   set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
   lappend ::eco_placed [get_full_name $buffer]
 }
+
+# A net routed again with its guides off M2 and M3
+# The routed misses of data slew and clock slew at the top lie on wires
+# that the router ran on M2 and M3 (172 um of M3 on a channel crossing,
+# 89 um of M2 on an ECO's split net), whose resistance per micron is two to
+# four times that of M4 to M7. The net loses its wires, and eco_guides.tcl
+# moves its new guides up before the detailed route.
+set ::eco_lifted {}
+proc lift_net {name} {
+  set net [eco_lookup nets $name]
+  eco_touch $net
+  if {[lsearch -exact $::eco_lifted [get_full_name $net]] < 0} {
+    lappend ::eco_lifted [get_full_name $net]
+  }
+}
+
+# A buffer at a given point between a net's driver and one of its loads
+# The slew pass picks the point: the wire's midpoint where a row lies
+# there, or else a corner of the wire's bounding box that lies in a row.
+proc split_buffer_at {pin_name master x y} {
+  set pin [eco_lookup pins $pin_name]
+  eco_touch [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_split -net_name eco_split_net -location [list $x $y]
+  set net [get_nets -of_objects $pin]
+  eco_touch $net
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    lappend ::eco_placed [get_full_name [get_cells -of_objects $driver]]
+  }
+}

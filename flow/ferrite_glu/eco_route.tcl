@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(ECO_IN_ODB)
 source $::env(COMMON_FLOW)/route_layers.tcl
 set block [ord::get_db_block]
 set out $::env(ECO_OUT)
@@ -90,6 +90,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 puts "eco_route: [dict size $moving] cells placed, [dict size $touched] nets to route"
+source [file dirname [file normalize [info script]]]/eco_guides.tcl
+eco_guides $touched $::eco_lifted
 
 # Detailed route, fill and the routed database
 source $::env(COMMON_FLOW)/eco_route_finish.tcl
