@@ -593,7 +593,8 @@ switch $pass {
     # Clock leaves over the slew target
     # A leaf whose registers, clock gates or macros see too slow an edge
     # gets a second buffer of the same size beside its farther half, hung on
-    # the leaf net itself, so the nets above keep their wires. Where the leaf
+    # the leaf net itself, so the nets above keep their wires. A leaf whose
+    # sinks all lie in the far half is left to its new guides. Where the leaf
     # buffer's own input is already too slow, the buffer that drives it gets
     # the smallest stronger size that brings its net under the target first.
     set target $::env(ECO_CLOCK_SLEW_TARGET_PS)
@@ -721,6 +722,15 @@ switch $pass {
           set sum_x [expr {$sum_x + $x}]
           set sum_y [expr {$sum_y + $y}]
         }
+      }
+      # Where every sink lies in the far half, a second buffer would take
+      # them all, and the leaf net would then drive that buffer alone: a
+      # trunk net by the trunk report's rule. The second round of the
+      # seventh route's ECO did that to three register files' leaves that
+      # the first round had made, and the clock-net comparison failed.
+      if {[llength $far] == [llength $sinks]} {
+        lappend left [format "%s (all %d sinks in its far half)" $name [llength $sinks]]
+        continue
       }
       set x [format %.2f [expr {$sum_x / [llength $far]}]]
       set y [format %.2f [expr {$sum_y / [llength $far]}]]
