@@ -114,11 +114,13 @@ the block's mean register arrival.
 
 The table holds every clock figure of these notes. Ranges are the earliest
 and latest register clock pin, in ps, with the rise and fall arcs of a
-view averaged. The top's figures are those of its seventh route, which
-merges the partition's signed-off fifth route and was timed with its views.
-Its tree was balanced against the fourth route's views, whose latest arcs
-lie 29.5 ps (SS) and 9.9 ps (FF) later, so the partitions' registers now
-sit between 30.1 ps before and 31.7 ps after the top's mean at SS. The top's
+view averaged. The top's figures are those of its seventh route after the
+ECO stage in two rounds (*ferrite_glu ECO in two rounds on the seventh
+route*), which merges the partition's signed-off fifth route and was timed
+with its views. Its tree was balanced against the fourth route's views,
+whose latest arcs lie 29.5 ps (SS) and 9.9 ps (FF) later, so the
+partitions' registers sit between 29.3 ps before and 31.8 ps after the
+top's mean at SS. The top's
 views have not been written since its third route, so the top's view rows
 still give the third route's.
 
@@ -127,10 +129,10 @@ figure                                               SS aged           FF fresh 
 ===================================================  ================  ================  ===============================
 partition, pin to registers and SRAMs, BUFx4 driver  145.5 to 296.9    93.7 to 181.3     *merge_bank port-chain ECO*
 partition view, ``clk_core`` clock tree path arcs    141.8 to 284.9    89.3 to 182.4     *merge_bank fifth route*
-top, pin to the top's own registers                  414.0 to 613.1    246.9 to 383.7    *ferrite_glu seventh route*
-top, mean arrival at the top's own registers         552.1             331.8             *ferrite_glu seventh route*
-top, arrival at the four partition pins              198.7 to 298.9    116.2 to 172.7    *ferrite_glu seventh route*
-top, partitions' registers                           340.4 to 583.8    205.6 to 355.0    *ferrite_glu seventh route*
+top, pin to the top's own registers                  415.4 to 612.1    249.7 to 382.7    *ferrite_glu ECO in two rounds*
+top, mean arrival at the top's own registers         551.9             334.0             *ferrite_glu ECO in two rounds*
+top, arrival at the four partition pins              199.2 to 298.8    118.6 to 174.7    *ferrite_glu ECO in two rounds*
+top, partitions' registers                           341.0 to 583.7    208.0 to 357.0    *ferrite_glu ECO in two rounds*
 top view, ``clk_core`` clock tree path arcs          252.4 to 691.5    167.1 to 526.2    *ferrite_glu third route*
 top, ``pclk`` pin to registers                       45.6 to 152.6     26.3 to 82.3      *ferrite_glu third route*
 top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 71.9      *ferrite_glu third route*
@@ -139,8 +141,8 @@ top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 7
 The two partition rows differ by the clock pin's driver, which the views
 leave out because ``write_timing_model`` would count it into every arc.
 Clock transition inside the block is held to 60 ps and data transition to
-100 ps at SS. The partition meets both, and the top misses both at present
-(see `Known limitations`_).
+100 ps at SS. The partition meets both; the top meets data transition and
+misses clock transition at present (see `Known limitations`_).
 
 Resets
 ------
@@ -383,28 +385,28 @@ Known limitations
 The block is not signed off. ``signoff/pending`` lists every miss, and these
 are the ones that touch integration:
 
-* The top's registers arrive within 431.1 to 633.0 ps at SS and 255.0 to
-  376.4 ps at FF. The top misses setup by 90.5 ps at SS on 55 endpoints,
-  led by the response input's clock-gate enable, and hold by 13.4 ps at SS
-  on 14 endpoints; FF hold passes (*ferrite_glu sixth route*). Its Liberty
-  views carry these arrivals, so the chip's timing against the block moves
-  with the next top route.
-* Skew through the hierarchy reaches 171.6 ps at SS on 73 register pairs,
-  against 100 ps (*ferrite_glu sixth route*). The partition's port
-  registers lie within 57.1 ps of their mean at SS (*merge_bank fifth
-  route*).
-* Data transition is over 100 ps at 63 pins of the top at SS, and at none
-  of the partition. Clock transition reaches 69.1 ps at 12 pins of the top
-  at SS, against 60 ps, and 48.6 ps in the partition (*ferrite_glu sixth
-  route*, *merge_bank fifth route*).
-* The static drop at the top is 1.76% on ``VSS`` against 1.5%, at the north
-  end of the lane store, and ``VDD`` passes. The combined drop at the
-  partitions is 1.33% at most, within 2%, and the partition's own drop is
-  0.21% (estimates, *ferrite_glu sixth route*, *merge_bank fifth route*).
-* The top's routed GDS holds the partition's fourth route. The partition's
-  signed-off fifth route has the same LEF, but its clock arcs lie up to
-  29.5 ps earlier at SS, so the top must be built again against it before
-  its timing holds for this hand-off.
+* The top's registers arrive within 415.4 to 612.1 ps at SS and 249.7 to
+  382.7 ps at FF. Setup and hold meet at every corner and mode, by +3.5 ps
+  at SS and +0.4 ps at FF (*ferrite_glu ECO in two rounds*), so the block
+  leaves no timing margin to the chip at those corners. Its Liberty views
+  carry these arrivals, so the chip's timing against the block moves with
+  the next top route.
+* Skew through the hierarchy reaches 136.8 ps at SS on 20 register pairs,
+  against 100 ps, from the spread of the top's own tree (*ferrite_glu ECO
+  in two rounds*). The partition's port registers lie within 57.1 ps of
+  their mean at SS (*merge_bank fifth route*).
+* Data transition is within 100 ps at every pin of both levels. Clock
+  transition reaches 75.4 ps at TT at 24 register pins of the top under one
+  lane crossbar lookup clock, against 60 ps, and 97.0 ps at SS at a trunk
+  buffer input; the partition reaches 64.6 ps at SS on 13 leaf buffer
+  inputs (*ferrite_glu ECO in two rounds*, *merge_bank fifth route*).
+* The static drop passes at both levels: the top's own drop is within
+  1.5% and the combined drop at the partitions 0.81% at most, the
+  partition's own drop 0.21% (estimates, *ferrite_glu seventh route*,
+  *merge_bank fifth route*).
+* The top's routed GDS holds the partition's signed-off fifth route, and
+  the top was timed with its views; its tree was balanced against the
+  fourth route's views, whose clock arcs lie up to 29.5 ps later at SS.
 
 What the chip provides
 ----------------------

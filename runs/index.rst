@@ -268,3 +268,13 @@ the stage was not reached.
      - 0
      - 0 (router and ECO router); sign-off routing passes
      - 9 slew pins at SS, VSS drop 1.21%, VDD 1.02%, SLVT 9.3%
+   * - :doc:`top_eco_rounds`
+     - 7c08695
+     - ferrite_glu
+     - the seventh route's routed database, ECO in two rounds (lifted guides, corner splits, trunk drivers, wider hold target), final, sign-off
+     - +3.5
+     - 0
+     - +0.4 at FF
+     - 0
+     - 0 (both ECO routes)
+     - 0 slew pins at every corner, 24 clock pins over 60 ps at TT, SLVT 9.3%

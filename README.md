@@ -9,9 +9,9 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu routed](runs/top_seventh_route.png)
+![ferrite_glu routed](runs/top_eco_rounds.png)
 
-The picture is the routed top (run record `runs/top_seventh_route.rst`): the
+The picture is the routed top (run record `runs/top_eco_rounds.rst`): the
 four partitions in one row across the middle with empty channels between
 them, the lane store at the north-west, the eight drain FIFOs in a column
 west of the first partition, flops in red, clock gates yellow, buffers
@@ -24,25 +24,25 @@ at SS and +7.9 ps of hold at FF. Two of its own checks fail: its clock trunk
 (219.4 um off M5-M6, three attempts) and, since the clock slew check reads
 every pin of the tree (`runs/clock_slew_check.rst`), 13 leaf buffer pins at
 up to 64.6 ps at SS.
-The top's latest database is the seventh route (`runs/top_seventh_route.rst`),
-the first that merges the signed-off partition and the first whose ECO stage
-routed to the end. Its final timing meets setup at SS (+5.9 ps) and misses
-hold by 0.1 ps on one register file input at FF. Its `signoff run
---record` ends SIGNOFF FAIL with 26 groups passed (drc, lvs, routing,
-levels, ir and power among them), failed on slack (that hold miss, in a
-mode its pending row had left out) and open on clocks (slew at TT, 84.8 ps
-under the lane crossbar's lookup clock) and electrical (9 data slew pins
-at SS). The ECO stage's own clock-net comparison failed on this database
-(its leaves pass split a net that feeds four clock gates, which the trunk
-report counts as trunk), so its final stage was run with the ECO stage
-held, and `make` would stop at that check.
-The bump plan now starts at the core's north-west corner
-(`runs/top_bump_plan.rst`), so a VSS row stands over the lane store's north
-end and the top's IR drop passes. Flat timing (hold -2.8 ps at FF on five
-partition-to-strip paths), hierarchy skew (22 pairs, 135.7 ps), the top's clock slew over
-every tree pin (158 pins at SS, 108.4 ps) and its trunk (1,617.1 um off
-M6-M7) fail their own checks. The RTL is frozen at commit c76a5ba.
-`signoff/pending` lists every miss.
+The top's latest database is the seventh route with the ECO stage of commit
+7c08695 in two rounds (`runs/top_eco_rounds.rst`). Its final timing meets
+setup (+3.5 ps at SS) and hold (+0.4 ps at FF) at every corner and mode,
+and no data pin is over 100 ps at any corner. Its `signoff run --record`
+ends SIGNOFF OPEN with 28 groups passed (slack, electrical, drc, lvs,
+routing, levels and ir among them); the seventh route before this ECO ended
+SIGNOFF FAIL on slack.
+The one open sign-off item is clock slew at TT: 24 register clock pins under the
+lane crossbar's lookup clock of `g_lookup[0].g_port[1]` reach 75.4 ps,
+against 60 ps, because the gate's first net routes 126 um for a box of
+48 um and the buffers below it see a slow input. The ECO stage's own
+clock-net comparison failed in the second round (three register files'
+leaves given a buffer that took all their sinks, which the trunk report
+counts as trunk; fixed in commit ab6ec71, not yet run), so the final stage
+was run with the ECO stage held, and `make` would stop at that check.
+Flat timing passes now (hold +0.3 ps at FF). Hierarchy skew (20 pairs,
+136.8 ps), the top's clock slew over every tree pin (144 pins at SS,
+97.0 ps) and its trunk (1,580.8 um off M6-M7) fail their own checks. The
+RTL is frozen at commit c76a5ba. `signoff/pending` lists every miss.
 
 ## Targets and results
 
@@ -62,23 +62,23 @@ typical-only timing views are estimates.
 | Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
-| Top routing and DRC | 0 | router 0 after 27 passes, ECO route 0 after 14; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279 to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
-| Top setup and hold, routed and extracted | slack 0 | setup +5.9 ps at SS, met at every corner; hold -0.1 ps at FF on one register file input in both modes, every other corner and mode met; estimates; miss | ae7a279 to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
-| Top data transition | 100 ps at SS | 9 pins over at SS (222.9 ps at a strip repeater), 9 at TT, 7 at FF; miss | ae7a279 to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
-| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 22 and 6 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
+| Top setup and hold, routed and extracted | slack 0 | setup +3.5 ps at SS, hold +0.4 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +3.5 ps, hold +0.3 ps; estimates | 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
+| Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
+| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 7c08695, `runs/top_eco_rounds.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 22ea4be, `runs/top_seventh_route.rst` |
+| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 7c08695, `runs/top_eco_rounds.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Scan shift through every chain | all chains | top 112 of 112 (29,953 flops, with the partition's fifth-route netlist); partition 16 of 16 on its fifth route | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every pin of the tree, every corner | partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 158 pins over at SS (108.4 ps), 81 at TT (101.0 ps), 70 at FF (98.7 ps); sign-off clocks group 24 register pins over 60 ps at TT (84.8 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 22ea4be, `runs/top_seventh_route.rst` |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,617.1 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 22ea4be, `runs/top_seventh_route.rst` |
-| Clock skew through the hierarchy | at most 100 ps | 22 register pairs over, worst 135.7 ps at SS (flat timing); miss | 22ea4be, `runs/top_seventh_route.rst`, `make signoff-check-hierarchy_skew` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 8af1bbe to 22ea4be, `runs/top_seventh_route.rst`, `signoff run` |
+| Clock transition | 60 ps at every pin of the tree, every corner | partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 144 pins over at SS (97.0 ps), 72 at TT (93.8 ps), 63 at FF (93.5 ps); sign-off clocks group 24 register pins over 60 ps at TT (75.4 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 7c08695, `runs/top_eco_rounds.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,580.8 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 7c08695, `runs/top_eco_rounds.rst` |
+| Clock skew through the hierarchy | at most 100 ps | 20 register pairs over, worst 136.8 ps at SS (flat timing); miss | 7c08695, `runs/top_eco_rounds.rst`, `make signoff-check-hierarchy_skew` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -114,10 +114,13 @@ Closed:
   edit one corner and mode a session, as sign-off does, and routes only the
   nets it touches.
 - The top to GDS with the signed-off partition merged, through its ECO
-  stage (seventh route, see Open). Setup meets at SS (+5.9 ps), hold misses
-  by 0.1 ps on one endpoint at FF, and the top's IR drop passes with the
-  bump plan from the north-west corner (VSS 1.21% and VDD 1.02% on the
-  sixth route's database, `runs/top_bump_plan.rst`).
+  stage in two rounds (`runs/top_eco_rounds.rst`): setup and hold meet at
+  every corner and mode, no data pin is over 100 ps, and sign-off's slack,
+  electrical, ir, drc, lvs, routing and levels groups pass. The ECO routes
+  every net that it changes off M2 and M3, cuts long wires at a row on the
+  midpoint or at a corner of the wire's box, and makes trunk drivers over
+  the slew limit stronger. The top's IR drop passes with the bump plan from
+  the north-west corner (`runs/top_bump_plan.rst`), and flat timing passes.
 - Own checks on the final layouts: flat timing, skew through the hierarchy,
   combined IR drop, clock trunk and clock slew and SLVT share of both
   levels, scan shift through every chain, four-state simulation, floorplan
@@ -141,24 +144,22 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The top's hold at FF: -0.1 ps on one lane-store register file data input
-  (seventh route), whose clock the ECO's leaf split made 12 ps later; the
-  ECO's hold passes read +5.2 ps there on the old wires. Flat timing reads
-  -2.8 ps at FF on five paths from `u_bank2` and `u_bank3` into the request
-  strips.
-- The top's clock: slew at TT on the lane crossbar's lookup clock (its
-  gate's first net routes 131 um for a box of 48 um, so the registers
-  below see up to 84.8 ps), 158 tree pins over 60 ps at SS in the own
-  check that reads every pin of the tree, hierarchy skew, and 1,617.1 um of
-  trunk wire off M6-M7. The ECO's leaves pass split one net that feeds four
-  clock gates, which by the trunk report's rule is a trunk net, so the
-  ECO's clock-net comparison failed on the seventh route and its final
-  stage was run with the ECO stage held.
-- The top's data slew: electrical pins over 100 ps at SS after the ECO.
-  Its slew pass now cuts a wire only where a row lies at the midpoint
-  (commit 22ea4be); that test also refused four nets at `u_bank0`'s pins
-  that the legalizer would have served, so a distance to the nearest row
-  is the better rule.
+- The top's clock: slew at TT on the lane crossbar's lookup clock of
+  `g_lookup[0].g_port[1]` (24 register pins, 75.4 ps; its gate's first net
+  routes 126 um for a box of 48 um, so the buffers below it see a slow
+  input, which a buffer at the gate's output in the tree would mend), 144
+  tree pins over 60 ps at SS in the own check that reads every pin of the
+  tree (97.0 ps at the west trunk's first buffer), hierarchy skew (20 pairs,
+  136.8 ps, from the spread of the top's own tree, 415.4 to 612.1 ps at SS)
+  and 1,580.8 um of trunk wire off M6-M7. Each needs a new tree, so a new
+  top route.
+- The ECO stage's clock-net comparison failed in its second round on the
+  seventh route: its leaves pass gave three register files' leaves a buffer
+  that took every sink, so each leaf net drives a buffer alone, which the
+  trunk report counts as trunk (the first round did the same to eight older
+  leaf nets, which the comparison does not flag). Commit ab6ec71 leaves such
+  a leaf to its new guides; it has not run yet. The final stage was run with
+  the ECO stage held.
 - The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
   clock slew over every tree pin (13 leaf buffer pins at SS, 64.6 ps,
   where one BUFx12f drives 16 leaf buffers).
@@ -167,10 +168,11 @@ Open:
   `u_bank3` 54.8 ps after the top's mean, so they were not routed.
 - Release 1.0: a `make signoff` from a clean checkout and `signoff run
   --release` at both levels. With the stage times of these runs (top
-  global route 2 h 19 min, detailed route 81 min, ECO stage about 75 min,
-  sign-off 40 min, after the partition's own flow and sign-off) it takes
-  longer than the six hours a session allows, so its stages must first get
-  faster.
+  global route 2 h 19 min, detailed route 81 min, ECO stage in two rounds
+  about 2 h (passes 21 and 20 min, routes 51 and 26 min), final 25 min,
+  sign-off 40 min, after the partition's own flow, about 4 h at four
+  threads, and its sign-off) it takes longer than the six hours a session
+  allows, so its stages must first get faster.
 
 Known weaknesses:
 - Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
@@ -208,9 +210,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,268 s on four cores at commit 1017e58, from a fresh clone with an
-empty home folder; the later commits change only documents, run records and
-`signoff/pending`.
+It took 1,142 s on four cores at commit 7c08695, from a fresh clone with an
+empty home folder; the later commits change the top's ECO leaves pass, which
+`make test` does not run, documents, run records and `signoff/pending`.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
