@@ -232,4 +232,10 @@ What is left and where it is fixed
   second driver for the west trunk, and leaves whose wires the router keeps
   on M4 and above.
 - The stage's clock-net comparison: commit ab6ec71, to be run with the
-  next ECO.
+  next ECO. Its guard and leaves sessions alone, run on the seventh route's
+  filled database with round one's extraction (no route, no later pass),
+  split no leaf: the seven register files' leaves and the address
+  generator's ``clknet_2_1_0_u_addr_gen.clk_a`` are left with all their
+  sinks in the far half, the same 12 leaves get new guides and the same
+  seven clock buffers a stronger size. Whether the register files' clock
+  pins then stay under 60 ps at TT is not known until a route.
