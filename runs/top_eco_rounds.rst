@@ -189,9 +189,8 @@ run. Open:
 - clocks: slew at TT in both modes, 24 register pins over 60 ps, worst
   75.4 ps at ``u_lane_xbar.g_lookup[0].g_port[1].tag_reg[0]/CLK`` (84.8 ps
   on the seventh route). The leaves below the lookup gate now run on M4
-  and M5, but the four buffers' inputs, on the gate's first net of 126 um
-  for a box of 48 um, are still 64 to 77 ps at SS. Port skew and pulse
-  width pass.
+  and M5; the cause is the leaf's own wire (see below). Port skew and
+  pulse width pass.
 
 Own checks on the final layouts (inner ``make`` targets with every stage
 held):
@@ -224,7 +223,18 @@ grey.
 What is left and where it is fixed
 ----------------------------------
 
-- The lookup clock's slew, the west trunk's first buffer (97.0 ps at SS,
+- The lookup clock's slew, read again on the final database at TT with
+  the final extraction: the leaf buffer ``clkbuf_2_0_0`` of
+  ``g_lookup[0].g_port[1].lookup_clk`` stands at (140, 29) um, 22 um east
+  of its 15 registers (117 to 120, 23 to 28 um), and its net routes 76 um
+  for a box of 23 x 6 um. Its output slew is 16.3 ps; the registers' pins
+  see 75.4 ps after 24.4 ps of wire delay. A stronger buffer on the gate's
+  first net (BUFx12f to BUFx16f or BUFx24, tried in STA) takes the leaf
+  buffers' inputs from 70.0 to 65.9 ps and leaves the registers' pins at
+  75.3 ps, so the slow input is not the cause. The leaf buffer belongs
+  beside its registers: a move in the ECO's leaves pass or a tree that
+  places leaf buffers at their sinks.
+- The west trunk's first buffer (97.0 ps at SS,
   under the 100 ps data limit but over the tree's 60 ps), the hierarchy
   skew (the top's own registers spread over 196.7 ps at SS) and the trunk
   wire off M6-M7 belong to the tree, so each needs a new top tree and

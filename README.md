@@ -33,8 +33,8 @@ routing, levels and ir among them); the seventh route before this ECO ended
 SIGNOFF FAIL on slack.
 The one open sign-off item is clock slew at TT: 24 register clock pins under the
 lane crossbar's lookup clock of `g_lookup[0].g_port[1]` reach 75.4 ps,
-against 60 ps, because the gate's first net routes 126 um for a box of
-48 um and the buffers below it see a slow input. The ECO stage's own
+against 60 ps, because their leaf buffer stands 22 um from them and its
+net routes 76 um for a box of 23 x 6 um. The ECO stage's own
 clock-net comparison failed in the second round (three register files'
 leaves given a buffer that took all their sinks, which the trunk report
 counts as trunk; fixed in commit ab6ec71, not yet run), so the final stage
@@ -146,14 +146,15 @@ Closed:
 
 Open:
 - The top's clock: slew at TT on the lane crossbar's lookup clock of
-  `g_lookup[0].g_port[1]` (24 register pins, 75.4 ps; its gate's first net
-  routes 126 um for a box of 48 um, so the buffers below it see a slow
-  input, which a buffer at the gate's output in the tree would mend), 144
+  `g_lookup[0].g_port[1]` (24 register pins, 75.4 ps; the leaf buffer
+  stands 22 um east of its registers and its net routes 76 um for a box of
+  23 x 6 um, while a stronger buffer above it changes the pins by 0.1 ps,
+  so the leaf buffer belongs beside its registers), 144
   tree pins over 60 ps at SS in the own check that reads every pin of the
   tree (97.0 ps at the west trunk's first buffer), hierarchy skew (20 pairs,
   136.8 ps, from the spread of the top's own tree, 415.4 to 612.1 ps at SS)
-  and 1,580.8 um of trunk wire off M6-M7. Each needs a new tree, so a new
-  top route.
+  and 1,580.8 um of trunk wire off M6-M7. The leaf buffer can move in the
+  ECO stage; the other three need a new tree, so a new top route.
 - The ECO stage's clock-net comparison failed in its second round on the
   seventh route: its leaves pass gave three register files' leaves a buffer
   that took every sink, so each leaf net drives a buffer alone, which the
