@@ -212,8 +212,8 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,090 s on four cores at commit 655da48, from a fresh clone with an
-empty home folder; the later commits change only the README.
+It took 1,048 s on four cores at commit ce3bdc0, from a fresh clone with an
+empty home folder; the later commit changes only this sentence.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
