@@ -197,7 +197,8 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # in the setup pass, and slew is repaired to 90 ps, a tenth inside the limit.
 # Drive steps for setup are tried on at most 300 cells, each with a timing
 # update of its own. Clock leaves are split where a sink sees more than
-# 55 ps, which leaves 5 ps for the new wires. A register or gate on a path
+# 55 ps, which leaves 5 ps for the new wires, and a leaf buffer that stands
+# more than 10 um from its registers' centroid moves there. A register or gate on a path
 # that still fails after the setup pass is moved when its loads lie 100 um
 # away or more, a register only where a leaf of its clock stands within
 # 60 um of them, with a repeater every 60 um on the wires that grow.
@@ -205,7 +206,7 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # net with a slew miss, is routed on M4 and M5 or above (eco_guides.tcl).
 TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_EXTRA_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 ECO_SLEW_LIMIT_PS=100 \
   ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RELOCATE_UM=100 ECO_RELOCATE_LEAF_UM=60 \
-  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55
+  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55 ECO_LEAF_MOVE_UM=10
 TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl relocate_slow_func.tcl hold_fast_func.tcl \
   hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
 

@@ -600,6 +600,7 @@ switch $pass {
     set target $::env(ECO_CLOCK_SLEW_TARGET_PS)
     set split 0
     set lifted 0
+    set moved_leaves 0
     set resized [dict create]
     set left {}
 
@@ -700,6 +701,42 @@ switch $pass {
           if {$worst <= $target} continue
         }
       }
+      # A leaf buffer far from its registers
+      # The tree can leave a leaf buffer beside its parent rather than its
+      # registers: on the seventh route the lookup clock's buffer stood
+      # 22 um east of its 15 registers, whose net then routed 76 um for a
+      # box of 23 x 6 um. Its output read 16.3 ps at TT and its registers
+      # 75.4 ps after 24.4 ps of wire, and a stronger buffer above it
+      # changed them by 0.1 ps. A buffer that stands more than
+      # ECO_LEAF_MOVE_UM from its registers' centroid moves there; its
+      # input net grows by as much, which costs a buffer's input, not a
+      # register's. Leaves with a macro sink keep their buffers, whose
+      # centroid would lie inside the macro.
+      lassign [eco_pin_xy [sta::find_pin "[$driver getName]/Y"]] driver_x driver_y
+      set registers_only 1
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $sinks {
+        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          set registers_only 0
+        }
+        lassign [eco_pin_xy $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $sinks]}]
+      set y [expr {$sum_y / [llength $sinks]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$registers_only && $distance > $::env(ECO_LEAF_MOVE_UM)} {
+        set buffer_name [get_full_name [sta::find_instance [$driver getName]]]
+        move_cell $buffer_name [format %.2f $x] [format %.2f $y]
+        write_edit move_cell $buffer_name [format %.2f $x] [format %.2f $y]
+        incr moved_leaves
+        puts [format "eco: leaf %s, its buffer %s moved %.1f um to its %d sinks' centroid (%.2f, %.2f), worst sink slew %.1f ps, buffer input %.1f ps" \
+          $name $buffer_name $distance [llength $sinks] $x $y $worst [pin_slew $input]]
+        continue
+      }
+
       if {[pin_slew $input] > $target} {
         lappend left [format "%s (its buffer's input %.1f ps)" $name [pin_slew $input]]
         continue
@@ -747,7 +784,7 @@ switch $pass {
     foreach entry $left {
       puts "eco: clock slew left at $entry"
     }
-    report_pass "$split clock leaves split, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger, $lifted leaves to be routed off M2 and M3"
+    report_pass "$split clock leaves split, $moved_leaves leaf buffers moved, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger, $lifted leaves to be routed off M2 and M3"
   }
 
   setup {
