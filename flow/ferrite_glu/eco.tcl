@@ -717,7 +717,7 @@ switch $pass {
       set sum_x 0.0
       set sum_y 0.0
       foreach pin $sinks {
-        if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
           set registers_only 0
         }
         lassign [eco_pin_xy $pin] x y
