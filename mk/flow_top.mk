@@ -29,7 +29,7 @@ TOP_CTS_INPUTS = flow/ferrite_glu/backend.mk flow/ferrite_glu/pre_cts.tcl flow/f
 TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition_clock.tcl $(TOP_SDC)
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl \
   flow/ferrite_glu/post_global_route.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
-TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
+TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_netlist.tcl scripts/flat_timing.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
   flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/ferrite_glu/eco_guides.tcl \
   flow/common/route_layers.tcl $(TOP_SDC)
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
@@ -206,9 +206,13 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # net with a slew miss, is routed on M4 and M5 or above (eco_guides.tcl).
 TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_EXTRA_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 ECO_SLEW_LIMIT_PS=100 \
   ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RELOCATE_UM=100 ECO_RELOCATE_LEAF_UM=60 \
-  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55 ECO_LEAF_MOVE_UM=10
+  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55 ECO_LEAF_MOVE_UM=10 \
+  ECO_SKEW_LIMIT_PS=$(HIERARCHY_SKEW_PS) ECO_SKEW_MARGIN_PS=8 ECO_SKEW_BUFFER=BUFx4f_ASAP7_75t_L ECO_SKEW_GATE_BUFFER=BUFx2_ASAP7_75t_L
 TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl relocate_slow_func.tcl hold_fast_func.tcl \
   hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
+TOP_ECO_EDITS_1 = $(TOP_ECO_EDITS)
+TOP_ECO_EDITS_2 = $(TOP_ECO_EDITS)
+TOP_ECO_EDITS_3 = guard_fast_func.tcl skew_slow_func.tcl $(wordlist 2,8,$(TOP_ECO_EDITS))
 
 # $(call top_eco_pass,ROUND,PASS,CORNER,MODE,EARLIER EDITS)
 define top_eco_pass
@@ -216,6 +220,7 @@ define top_eco_pass
 	  ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) ECO_PASS=$(2) ECO_ROLE=$(3) ECO_MODE=$(4) \
 	  'ECO_LIBS=$(TOP_LIBS_$(3))' 'ECO_EDITS=$(5)' \
 	  LEVEL_SDC=$(TOP_SDC) BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_TARGETS) \
+	  ECO_SKEW_TABLE=$(TOP_ECO_OUT)/round$(1)/flat/slow_func.boundary.tsv \
 	  > /dev/null || { tail -3 $(TOP_LOGS)/5_4_eco$(1)_$(2)_$(3)_$(4).log; exit 1; }
 	grep '^eco: ' $(TOP_LOGS)/5_4_eco$(1)_$(2)_$(3)_$(4).log
 
@@ -237,7 +242,7 @@ define top_eco_route
 	  log=$(TOP_LOGS)/5_5_eco$(1)_route_$$attempt.log; \
 	  if $(if $(DRT_LOCK),flock $(DRT_LOCK)) $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) run \
 	    RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco$(1)_route_$$attempt \
-	    ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) 'ECO_EDITS=$(TOP_ECO_EDITS)' \
+	    ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) 'ECO_EDITS=$(TOP_ECO_EDITS_$(1))' \
 	    BANK_FLOW=$(PROJECT)/flow/merge_bank ECO_LIFT_UM=30 'ECO_LIFT_LAYERS=M4 M5' \
 	    ECO_OUT_ODB=$(TOP_ECO_OUT_$(1)) > /dev/null; \
 	  then break; fi; \
@@ -265,23 +270,54 @@ define top_eco_round
 	$(call top_eco_route,$(1))
 endef
 
-# Two rounds
+# The skew round
+# Its input database is timed flat first, at SS in the functional mode
+# (scripts/flat_timing.tcl, on a netlist written from that database and the
+# round's extraction), and the skew pass reads the pairs of that table
+# before the other passes run.
+# $(call top_eco_skew_round,ROUND)
+define top_eco_skew_round
+	mkdir -p $(TOP_ECO_OUT)/round$(1)/flat
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
+	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_$(1)) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round$(1)/original.spef > /dev/null
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_netlist.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_netlist \
+	  ECO_NETLIST_ODB=$(TOP_ECO_IN_$(1)) ECO_NETLIST=$(TOP_ECO_OUT)/round$(1)/input.v > /dev/null
+	$(call flat_session,slow,func,$(TOP_ECO_OUT)/round$(1)/flat,$(TOP_ECO_OUT)/round$(1)/input.v,$(TOP_ECO_OUT)/round$(1)/original.spef) || true
+	tail -1 $(TOP_ECO_OUT)/round$(1)/flat/slow_func.log
+	$(call top_eco_pass,$(1),guard,fast,func,)
+	$(call top_eco_pass,$(1),skew,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),leaves,slow,func,$(wordlist 1,2,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),setup,slow,func,$(wordlist 1,3,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),relocate,slow,func,$(wordlist 1,4,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,fast,func,$(wordlist 1,5,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,fast,shift,$(wordlist 1,6,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,slow,func,$(wordlist 1,7,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,slow,shift,$(wordlist 1,8,$(TOP_ECO_EDITS_$(1))))
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,$(1),check,$(corner),$(mode),$(TOP_ECO_EDITS_$(1)))))
+	$(call top_eco_route,$(1))
+endef
+
+# Three rounds
 # The first round edits the router's filled database. Its nets are routed
 # anew, and some came out slower than the old wires that the passes had
 # read: on the seventh route, five data pins over 100 ps at SS, among them
 # a repeater whose stronger driver was routed 146 um for a box of 106 um.
 # The second round runs the same passes on the first round's database and
-# its own extraction, so that it judges those wires as they are.
+# its own extraction, so that it judges those wires as they are. The third
+# round adds the skew pass ahead of them (above).
 TOP_ECO_IN_1 = $(TOP_RESULTS)/5_3_fillcell.odb
 TOP_ECO_OUT_1 = $(TOP_RESULTS)/5_4_eco_round1.odb
 TOP_ECO_IN_2 = $(TOP_ECO_OUT_1)
-TOP_ECO_OUT_2 = $(TOP_RESULTS)/5_route.odb
+TOP_ECO_OUT_2 = $(TOP_RESULTS)/5_4_eco_round2.odb
+TOP_ECO_IN_3 = $(TOP_ECO_OUT_2)
+TOP_ECO_OUT_3 = $(TOP_RESULTS)/5_route.odb
 
 $(TOP_OUT)/eco.done: $(TOP_OUT)/route.done $(TOP_OUT)/eco.sha
-	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_ECO_OUT_1) $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_ECO_OUT_1) $(TOP_ECO_OUT_2) $(TOP_RESULTS)/6_*
 	rm -rf $(TOP_ECO_OUT) && mkdir -p $(TOP_ECO_OUT)
 	$(call top_eco_round,1)
 	$(call top_eco_round,2)
+	$(call top_eco_skew_round,3)
 	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	touch $@
 

@@ -61,9 +61,9 @@ FLAT_LIBS_fast = $(filter-out %/merge_bank_ff.lib,$(shell sed -n 's/^export FF_L
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 
-# $(call flat_session,ROLE,MODE,OUT,TOP_NETLIST)
+# $(call flat_session,ROLE,MODE,OUT,TOP_NETLIST[,TOP_SPEF])
 define flat_session
-	FLAT_ROLE=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_ROLE=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(or $(5),$(FLAT_TOP_SPEF)) \
 	  FLAT_BANK_NETLIST=$(BANK_RESULTS)/6_final.v FLAT_BANK_SPEF=$(BANK_RESULTS)/6_final.spef \
 	  FLAT_BANK_INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" FLAT_SDC=constraints/ferrite_glu.sdc \
 	  FLAT_OUT=$(3) GRADE_DIR=$(GRADE_OUT) \

@@ -589,8 +589,132 @@ switch $pass {
     report_pass "[dict size $moved] cells moved"
   }
 
-  leaves {
-    # Clock leaves over the slew target
+  skew {
+    # Clock skew through the hierarchy
+    # Flat timing of the seventh route after its ECO put every register pair
+    # over the 100 ps limit on a clock gate. A partition's port input gate
+    # stands at the root of its gated subtree, 113 to 136 ps before the
+    # partition's registers at SS, and the top's bank_valid registers that
+    # feed it arrive within 16 ps of those registers, as the top's tree
+    # intends; the top's strip gates stand as early against the partitions'
+    # pin_valid registers. A top register that launches too late gets a leaf
+    # of its own, hung on its clock path above as many balance buffers as it
+    # needs, and a top clock gate that captures too early gets balance
+    # buffers ahead of its clock pin. The pairs and their skew are read from
+    # the flat timing table of this round's database at SS (ECO_SKEW_TABLE),
+    # whose clock arrival is the mean of a pin's early and late arrival; this
+    # session computes the same mean.
+    set target [expr {$::env(ECO_SKEW_LIMIT_PS) - $::env(ECO_SKEW_MARGIN_PS)}]
+    set handle [open $::env(ECO_SKEW_TABLE)]
+    set header [split [gets $handle] "\t"]
+    set late [dict create]
+    set early_capture [dict create]
+    set capture_of [dict create]
+    while {[gets $handle line] >= 0} {
+      set row [dict create {*}[concat {*}[lmap key $header value [split $line "\t"] {list $key $value}]]]
+      set skew [dict get $row skew_ps]
+      set launch [dict get $row launch_clock_pin]
+      set capture [dict get $row capture_clock_pin]
+      # The worst skew at which each top register captures from a partition
+      if {[dict get $row capture_side] eq "top"} {
+        if {![dict exists $capture_of $capture] || $skew > [dict get $capture_of $capture]} {
+          dict set capture_of $capture $skew
+        }
+      }
+      if {$skew <= $target} continue
+      if {[dict get $row launch_side] eq "top"} {
+        if {![dict exists $late $launch] || $skew > [dict get $late $launch]} {
+          dict set late $launch $skew
+        }
+      } elseif {[regexp {^ICG} [get_property [get_cells -of_objects [sta::find_pin $capture]] ref_name]]} {
+        if {![dict exists $early_capture $capture] || $skew > [dict get $early_capture $capture]} {
+          dict set early_capture $capture $skew
+        }
+      } else {
+        puts [format "eco: skew %.1f ps left, %s to %s: the top register captures, not a clock gate" $skew $launch $capture]
+      }
+    }
+    close $handle
+
+    proc mean_arrival {pin} {
+      return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+
+    # Top registers that launch too late
+    set early 0
+    dict for {name skew} $late {
+      set pin [sta::find_pin $name]
+      set need [expr {$skew - $target}]
+      # A register that also captures from a partition may come earlier only
+      # as far as that pair allows.
+      set room 1e9
+      if {[dict exists $capture_of $name]} {
+        set room [expr {$target - [dict get $capture_of $name]}]
+      }
+      set leaf [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set leaf_cell [get_cells -of_objects $leaf]
+      if {![regexp {^BUF} [get_property $leaf_cell ref_name]]} {
+        puts [format "eco: skew %.1f ps left at %s: its leaf driver %s is no buffer" $skew $name [get_full_name $leaf_cell]]
+        continue
+      }
+      set leaf_input [get_pins -of_objects $leaf_cell -filter "direction==input"]
+      set arrival [mean_arrival $pin]
+      # Up the clock path through buffers only, so that the register keeps
+      # its gate and its polarity.
+      set cell $leaf_cell
+      set tap ""
+      for {set level 1} {$level <= 8} {incr level} {
+        set input [get_pins -of_objects $cell -filter "direction==input"]
+        set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+        if {$driver eq "" || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} break
+        set cell [get_cells -of_objects $driver]
+        set upper_input [get_pins -of_objects $cell -filter "direction==input"]
+        # A new buffer on the net above this buffer costs what the leaf
+        # buffer does, so the register gains the delay from that net to the
+        # leaf buffer's input.
+        set gain [expr {[mean_arrival $leaf_input] - [mean_arrival $upper_input]}]
+        if {$gain > $room} break
+        if {$gain >= $need} {
+          set tap [get_full_name [get_nets -of_objects $upper_input]]
+          break
+        }
+      }
+      if {$tap eq ""} {
+        puts [format "eco: skew %.1f ps left at %s: no buffer on its clock path brings it %.1f ps earlier within %.1f ps" \
+          $skew $name $need $room]
+        continue
+      }
+      lassign [eco_pin_xy $pin] x y
+      set master $::env(ECO_SKEW_BUFFER)
+      early_leaf $name $tap $master [format %.2f $x] [format %.2f $y]
+      write_edit early_leaf $name $tap $master [format %.2f $x] [format %.2f $y]
+      incr early
+      puts [format "eco: skew %.1f ps at %s, a leaf of its own on %s, %d levels up: needs %.1f ps, gains %.1f ps (mean arrival %.1f to %.1f ps)" \
+        $skew $name $tap $level $need $gain $arrival [mean_arrival $pin]]
+    }
+
+    # Top clock gates that capture too early
+    set delayed 0
+    dict for {name skew} $early_capture {
+      set pin [sta::find_pin $name]
+      set need [expr {$skew - $target}]
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set master $::env(ECO_SKEW_GATE_BUFFER)
+      set before [mean_arrival $pin]
+      set count 0
+      while {[mean_arrival $pin] - $before < $need && $count < 4} {
+        gate_delay $name $master
+        write_edit gate_delay $name $master
+        incr count
+      }
+      incr delayed
+      puts [format "eco: skew %.1f ps at %s, %d %s ahead of it: needs %.1f ps, gains %.1f ps" \
+        $skew $name $count $master $need [expr {[mean_arrival $pin] - $before}]]
+    }
+    report_pass "$early registers on leaves of their own, $delayed clock gates later"
+  }
+
+  leaves {    # Clock leaves over the slew target
     # A leaf whose registers, clock gates or macros see too slow an edge
     # gets a second buffer of the same size beside its farther half, hung on
     # the leaf net itself, so the nets above keep their wires. A leaf whose

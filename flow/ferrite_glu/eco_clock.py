@@ -37,6 +37,12 @@ def is_trunk(net):
     return True
 
 
+def gate_net(net):
+    """One load: the clock gate, or the next balance buffer ahead of it."""
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    return len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith(("ICG", "BUF"))
+
+
 def wiring(net):
     wire = net.getWire()
     if wire is None:
@@ -48,15 +54,19 @@ before = clock_nets(odb.read_db(odb.dbDatabase.create(), sys.argv[1]).getChip().
 after_block = odb.read_db(odb.dbDatabase.create(), sys.argv[2]).getChip().getBlock()
 after = clock_nets(after_block)
 
-# The only new clock nets are the leaf splits' own, below a leaf buffer.
+# The only new clock nets are the leaf splits' own and the skew pass's
+# leaves, below a leaf buffer, and the nets between a clock gate and the
+# balance buffers that the skew pass puts ahead of it.
 removed = sorted(set(before) - set(after))
 added = sorted(set(after) - set(before))
-strays = [name for name in added if not name.startswith("eco_leaf_net") or is_trunk(after[name])]
+strays = [name for name in added
+          if not (name.startswith("eco_leaf_net") and not is_trunk(after[name]))
+          and not (name.startswith("eco_skew_net") and gate_net(after[name]))]
 if removed or strays:
     print(f"eco_clock: the clock network changed, {len(removed)} nets gone and {len(strays)} new nets that are no leaf split"
           f" ({' '.join(removed + strays)[:400]})")
     sys.exit(1)
-print(f"eco_clock: {len(added)} leaf nets added by leaf splits")
+print(f"eco_clock: {len(added)} clock nets added by leaf splits and the skew pass")
 
 dbu = after_block.getDbUnitsPerMicron()
 changed = [name for name in before if wiring(before[name]) != wiring(after[name])]

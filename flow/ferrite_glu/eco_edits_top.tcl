@@ -109,3 +109,55 @@ proc split_buffer_at {pin_name master x y} {
     lappend ::eco_placed [get_full_name [get_cells -of_objects $driver]]
   }
 }
+
+# A leaf of its own for a register whose clock must come earlier
+# A new buffer hangs on a net further up the register's clock path, above
+# some of its balance buffers, and drives the register alone. The register
+# keeps its gate, since only buffers lie between that net and its old leaf.
+set ::eco_early_count 0
+proc early_leaf {pin_name tap_name master x y} {
+  set pin [eco_lookup pins $pin_name]
+  set tap [eco_db_net $tap_name]
+  eco_touch [get_nets -of_objects $pin]
+  eco_touch [eco_lookup nets $tap_name]
+  set block [ord::get_db_block]
+  set name eco_early[incr ::eco_early_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name eco_early[incr ::eco_early_count]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block eco_leaf_net_$name]
+  $net setSigType CLOCK
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tap
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  $iterm disconnect
+  $iterm connect $net
+  eco_touch [get_nets -of_objects $pin]
+  lappend ::eco_placed $name
+}
+
+# A balance buffer ahead of a clock gate's clock pin, so that the gate
+# captures later
+proc gate_delay {pin_name master} {
+  set pin [eco_lookup pins $pin_name]
+  eco_touch [get_nets -of_objects $pin]
+  set origin [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_skew -net_name eco_skew_net \
+    -location [lmap value $origin {expr {double($value) / $dbu}}]
+  set net [get_nets -of_objects $pin]
+  [sta::sta_to_db_net $net] setSigType CLOCK
+  eco_touch $net
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    lappend ::eco_placed [get_full_name [get_cells -of_objects $driver]]
+  }
+}
