@@ -115,12 +115,12 @@ the block's mean register arrival.
 The table holds every clock figure of these notes. Ranges are the earliest
 and latest register clock pin, in ps, with the rise and fall arcs of a
 view averaged. The top's figures are those of its seventh route after the
-ECO stage in two rounds (*ferrite_glu ECO in two rounds on the seventh
-route*), which merges the partition's signed-off fifth route and was timed
-with its views. Its tree was balanced against the fourth route's views,
-whose latest arcs lie 29.5 ps (SS) and 9.9 ps (FF) later, so the
-partitions' registers sit between 29.3 ps before and 31.8 ps after the
-top's mean at SS. The top's
+ECO stage in three rounds (*ferrite_glu ECO with moved leaf buffers and a
+skew round on the seventh route*), which merges the partition's signed-off
+fifth route and was timed with its views. Its tree was balanced against the
+fourth route's views, whose latest arcs lie 29.5 ps (SS) and 9.9 ps (FF)
+later, so the partitions' registers sit between 31.1 ps before and 31.4 ps
+after the top's mean at SS. The top's
 views have not been written since its third route, so the top's view rows
 still give the third route's.
 
@@ -129,10 +129,10 @@ figure                                               SS aged           FF fresh 
 ===================================================  ================  ================  ===============================
 partition, pin to registers and SRAMs, BUFx4 driver  145.5 to 296.9    93.7 to 181.3     *merge_bank port-chain ECO*
 partition view, ``clk_core`` clock tree path arcs    141.8 to 284.9    89.3 to 182.4     *merge_bank fifth route*
-top, pin to the top's own registers                  415.4 to 612.1    249.7 to 382.7    *ferrite_glu ECO in two rounds*
-top, mean arrival at the top's own registers         551.9             334.0             *ferrite_glu ECO in two rounds*
-top, arrival at the four partition pins              199.2 to 298.8    118.6 to 174.7    *ferrite_glu ECO in two rounds*
-top, partitions' registers                           341.0 to 583.7    208.0 to 357.0    *ferrite_glu ECO in two rounds*
+top, pin to the top's own registers                  408.8 to 612.2    244.2 to 377.3    *ferrite_glu skew round*
+top, mean arrival at the top's own registers         553.8             335.2             *ferrite_glu skew round*
+top, arrival at the four partition pins              199.3 to 300.3    118.7 to 175.7    *ferrite_glu skew round*
+top, partitions' registers                           341.1 to 585.2    208.0 to 358.1    *ferrite_glu skew round*
 top view, ``clk_core`` clock tree path arcs          252.4 to 691.5    167.1 to 526.2    *ferrite_glu third route*
 top, ``pclk`` pin to registers                       45.6 to 152.6     26.3 to 82.3      *ferrite_glu third route*
 top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 71.9      *ferrite_glu third route*
@@ -385,21 +385,24 @@ Known limitations
 The block is not signed off. ``signoff/pending`` lists every miss, and these
 are the ones that touch integration:
 
-* The top's registers arrive within 415.4 to 612.1 ps at SS and 249.7 to
-  382.7 ps at FF. Setup and hold meet at every corner and mode, by +3.5 ps
-  at SS and +0.4 ps at FF (*ferrite_glu ECO in two rounds*), so the block
-  leaves no timing margin to the chip at those corners. Its Liberty views
-  carry these arrivals, so the chip's timing against the block moves with
-  the next top route.
-* Skew through the hierarchy reaches 136.8 ps at SS on 20 register pairs,
-  against 100 ps, from the spread of the top's own tree (*ferrite_glu ECO
-  in two rounds*). The partition's port registers lie within 57.1 ps of
-  their mean at SS (*merge_bank fifth route*).
-* Data transition is within 100 ps at every pin of both levels. Clock
-  transition reaches 75.4 ps at TT at 24 register pins of the top under one
-  lane crossbar lookup clock, against 60 ps, and 97.0 ps at SS at a trunk
-  buffer input; the partition reaches 64.6 ps at SS on 13 leaf buffer
-  inputs (*ferrite_glu ECO in two rounds*, *merge_bank fifth route*).
+* Both levels pass ``signoff run``. The top's registers arrive within 408.8
+  to 612.2 ps at SS and 244.2 to 377.3 ps at FF. Setup and hold meet at
+  every corner and mode, by +6.1 ps at SS and +2.3 ps at FF (*ferrite_glu
+  ECO with moved leaf buffers and a skew round on the seventh route*), so
+  the block leaves little timing margin to the chip at those corners. Its
+  Liberty views carry these arrivals, so the chip's timing against the
+  block moves with the next top route.
+* Skew through the hierarchy reaches 113.8 ps at SS on 8 register pairs,
+  against 100 ps. Each pair runs from a top ``bank_valid`` register to a
+  partition's port input clock gate, which stands 113 to 136 ps before the
+  partition's registers (same run). The partition's port registers lie
+  within 57.1 ps of their mean at SS (*merge_bank fifth route*).
+* Data transition is within 100 ps at every pin of both levels, and clock
+  transition within 60 ps at every register clock pin at TT (53.9 ps at the
+  top). Over every pin of the tree, clock transition reaches 99.3 ps at SS
+  at a trunk buffer input of the top, and 64.6 ps at SS on 13 leaf buffer
+  inputs of the partition, against 60 ps (same run, *merge_bank fifth
+  route*).
 * The static drop passes at both levels: the top's own drop is within
   1.5% and the combined drop at the partitions 0.81% at most, the
   partition's own drop 0.21% (estimates, *ferrite_glu seventh route*,

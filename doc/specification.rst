@@ -569,6 +569,19 @@ register file's clock buffer stands 8.5 um outside its pin edge.
 On the fourth route the top's registers arrive within 376.8 to 569.0 ps at
 SS and 227.7 to 335.0 ps at FF (*ferrite_glu fourth route*).
 
+The routed top's ECO stage edits the tree only below its trunk. A leaf
+buffer that stands more than 10 um from its registers' centroid moves
+there, and a leaf whose registers see more than 55 ps at SS is routed again
+on M4 and M5. Its third round reads flat timing at SS and brings every
+register pair across the partition boundary within 92 ps, the 100 ps limit
+less 8 ps. Those pairs all end at a clock gate. A partition's port input
+gate stands at the root of its gated subtree, 113 to 136 ps before the
+partition's registers at SS, so the top's ``bank_valid`` registers that
+feed it get leaves of their own above some of their balance buffers and run
+earlier than the registers beside them. The top's strip gates, which
+capture from a partition's ``pin_valid`` registers, get one or two balance
+buffers more ahead of them.
+
 ``pclk`` serves only the APB bridge at the south-west corner. In shift mode
 both clocks run at 10 ns.
 

@@ -278,3 +278,13 @@ the stage was not reached.
      - 0
      - 0 (both ECO routes)
      - 0 slew pins at every corner, 24 clock pins over 60 ps at TT, SLVT 9.3%
+   * - :doc:`top_eco_skew_round`
+     - cb022a5, 52b2020
+     - ferrite_glu
+     - the seventh route's routed database, ECO in three rounds (leaf buffers moved to their registers, skew round from flat timing), final, sign-off PASS
+     - +6.1
+     - 0
+     - +2.3 at FF
+     - 0
+     - 0 (three ECO routes)
+     - 0 slew pins, clock slew at TT 53.9 ps, hierarchy skew 8 pairs (113.8 ps), SLVT 9.3%

@@ -9,40 +9,35 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu routed](runs/top_eco_rounds.png)
+![ferrite_glu routed](runs/top_eco_skew_round.png)
 
-The picture is the routed top (run record `runs/top_eco_rounds.rst`): the
-four partitions in one row across the middle with empty channels between
-them, the lane store at the north-west, the eight drain FIFOs in a column
-west of the first partition, flops in red, clock gates yellow, buffers
-green, other cells blue, filler light grey.
+The picture is the routed top (run record `runs/top_eco_skew_round.rst`):
+the four partitions in one row across the middle with empty channels
+between them, the lane store at the north-west, the eight drain FIFOs in a
+column west of the first partition, flops in red, clock gates yellow,
+buffers green, other cells blue, filler light grey.
 
-**The design is not signed off.** The partition `merge_bank` passes
-`signoff`: its fifth route (commit b93b4b0, `runs/merge_bank_fifth_route.rst`)
-ends `signoff run` with SIGNOFF PASS, 28 groups passed, at +6.1 ps of setup
-at SS and +7.9 ps of hold at FF. Two of its own checks fail: its clock trunk
-(219.4 um off M5-M6, three attempts) and, since the clock slew check reads
-every pin of the tree (`runs/clock_slew_check.rst`), 13 leaf buffer pins at
-up to 64.6 ps at SS.
-The top's latest database is the seventh route with the ECO stage of commit
-7c08695 in two rounds (`runs/top_eco_rounds.rst`). Its final timing meets
-setup (+3.5 ps at SS) and hold (+0.4 ps at FF) at every corner and mode,
-and no data pin is over 100 ps at any corner. Its `signoff run --record`
-ends SIGNOFF OPEN with 28 groups passed (slack, electrical, drc, lvs,
-routing, levels and ir among them); the seventh route before this ECO ended
-SIGNOFF FAIL on slack.
-The one open sign-off item is clock slew at TT: 24 register clock pins under the
-lane crossbar's lookup clock of `g_lookup[0].g_port[1]` reach 75.4 ps,
-against 60 ps, because their leaf buffer stands 22 um from them and its
-net routes 76 um for a box of 23 x 6 um. The ECO stage's own
-clock-net comparison failed in the second round (three register files'
-leaves given a buffer that took all their sinks, which the trunk report
-counts as trunk; fixed in commit ab6ec71, not yet run), so the final stage
-was run with the ECO stage held, and `make` would stop at that check.
-Flat timing passes now (hold +0.3 ps at FF). Hierarchy skew (20 pairs,
-136.8 ps), the top's clock slew over every tree pin (144 pins at SS,
-97.0 ps) and its trunk (1,580.8 um off M6-M7) fail their own checks. The
-RTL is frozen at commit c76a5ba. `signoff/pending` lists every miss.
+**Both levels pass `signoff run` (SIGNOFF PASS); the design is not yet
+released.** The partition `merge_bank` passes on its fifth route (commit
+b93b4b0, `runs/merge_bank_fifth_route.rst`, 28 groups, +6.1 ps of setup at
+SS and +7.9 ps of hold at FF). The top `ferrite_glu` passes on the seventh
+route with the ECO stage in three rounds (commits cb022a5 and 52b2020,
+`runs/top_eco_skew_round.rst`): `signoff run --record` ends SIGNOFF PASS
+with 29 groups passed, setup +6.1 ps at SS, hold +2.3 ps at FF, clock slew
+at TT 53.9 ps against 60. Flat timing across both levels, combined IR drop,
+the SLVT share and scan shift through all 112 chains pass.
+
+Still open, each in `signoff/pending` with its figure and cause:
+- Own checks that fail: skew through the hierarchy (8 register pairs over
+  100 ps, worst 113.8 ps at SS, all at a partition's port input gate); the
+  clock slew over every pin of each level's tree (top 124 pins at SS, 99.3
+  ps; partition 13 pins, 64.6 ps); the clock trunk wire off its layers (top
+  1,604.4 um off M6-M7, and one dead leaf net that the skew round left;
+  partition 219.4 um off M5-M6, three attempts).
+- `make signoff` has not run from a clean checkout. At these stage times it
+  takes longer than a session (see Open below), so release 1.0 waits.
+
+The RTL is frozen at commit c76a5ba.
 
 ## Targets and results
 
@@ -62,23 +57,23 @@ typical-only timing views are estimates.
 | Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
-| Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 22 and 6 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
-| Top setup and hold, routed and extracted | slack 0 | setup +3.5 ps at SS, hold +0.4 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +3.5 ps, hold +0.3 ps; estimates | 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
-| Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
-| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 7c08695, `runs/top_eco_rounds.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
+| Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
+| Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
+| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 52b2020, `runs/top_eco_skew_round.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 7c08695, `runs/top_eco_rounds.rst` |
+| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 52b2020, `runs/top_eco_skew_round.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Scan shift through every chain | all chains | top 112 of 112 (29,953 flops, with the partition's fifth-route netlist); partition 16 of 16 on its fifth route | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every pin of the tree, every corner | partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 144 pins over at SS (97.0 ps), 72 at TT (93.8 ps), 63 at FF (93.5 ps); sign-off clocks group 24 register pins over 60 ps at TT (75.4 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 7c08695, `runs/top_eco_rounds.rst` |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,580.8 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 7c08695, `runs/top_eco_rounds.rst` |
-| Clock skew through the hierarchy | at most 100 ps | 20 register pairs over, worst 136.8 ps at SS (flat timing); miss | 7c08695, `runs/top_eco_rounds.rst`, `make signoff-check-hierarchy_skew` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 7c08695, `runs/top_eco_rounds.rst`, `signoff run` |
+| Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 124 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 52b2020, `runs/top_eco_skew_round.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,604.4 um of trunk on other layers away from pins and one trunk net without wire; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 52b2020, `runs/top_eco_skew_round.rst` |
+| Clock skew through the hierarchy | at most 100 ps | 8 register pairs over, worst 113.8 ps at SS (flat timing), all at a partition's port input gate; miss | 52b2020, `runs/top_eco_skew_round.rst`, `make signoff-check-hierarchy_skew` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -114,13 +109,16 @@ Closed:
   edit one corner and mode a session, as sign-off does, and routes only the
   nets it touches.
 - The top to GDS with the signed-off partition merged, through its ECO
-  stage in two rounds (`runs/top_eco_rounds.rst`): setup and hold meet at
-  every corner and mode, no data pin is over 100 ps, and sign-off's slack,
-  electrical, ir, drc, lvs, routing and levels groups pass. The ECO routes
-  every net that it changes off M2 and M3, cuts long wires at a row on the
-  midpoint or at a corner of the wire's box, and makes trunk drivers over
-  the slew limit stronger. The top's IR drop passes with the bump plan from
-  the north-west corner (`runs/top_bump_plan.rst`), and flat timing passes.
+  stage in three rounds (`runs/top_eco_skew_round.rst`): `signoff run`
+  ends SIGNOFF PASS (29 groups), setup and hold meet at every corner and
+  mode, no data pin is over 100 ps and no register clock pin over 60 ps at
+  TT. The ECO routes every net that it changes off M2 and M3, cuts long
+  wires at a row on the midpoint or at a corner of the wire's box, makes
+  trunk drivers over the slew limit stronger, moves a leaf buffer that
+  stands more than 10 um from its registers to them, and in its third round
+  reads flat timing at SS to bring boundary register pairs nearer 100 ps of
+  skew. The top's IR drop passes with the bump plan from the north-west
+  corner (`runs/top_bump_plan.rst`), and flat timing passes.
 - Own checks on the final layouts: flat timing, skew through the hierarchy,
   combined IR drop, clock trunk and clock slew and SLVT share of both
   levels, scan shift through every chain, four-state simulation, floorplan
@@ -145,23 +143,20 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The top's clock: slew at TT on the lane crossbar's lookup clock of
-  `g_lookup[0].g_port[1]` (24 register pins, 75.4 ps; the leaf buffer
-  stands 22 um east of its registers and its net routes 76 um for a box of
-  23 x 6 um, while a stronger buffer above it changes the pins by 0.1 ps,
-  so the leaf buffer belongs beside its registers), 144
-  tree pins over 60 ps at SS in the own check that reads every pin of the
-  tree (97.0 ps at the west trunk's first buffer), hierarchy skew (20 pairs,
-  136.8 ps, from the spread of the top's own tree, 415.4 to 612.1 ps at SS)
-  and 1,580.8 um of trunk wire off M6-M7. The leaf buffer can move in the
-  ECO stage; the other three need a new tree, so a new top route.
-- The ECO stage's clock-net comparison failed in its second round on the
-  seventh route: its leaves pass gave three register files' leaves a buffer
-  that took every sink, so each leaf net drives a buffer alone, which the
-  trunk report counts as trunk (the first round did the same to eight older
-  leaf nets, which the comparison does not flag). Commit ab6ec71 leaves such
-  a leaf to its new guides; it has not run yet. The final stage was run with
-  the ECO stage held.
+- Skew through the hierarchy: 8 register pairs over 100 ps at SS, worst
+  113.8 ps (20 pairs, 136.8 ps before the skew round). Each ends at a
+  partition's port input gate, which stands at the root of its gated
+  subtree 113 to 136 ps before the partition's registers; the top's
+  `bank_valid` registers that feed it got leaves of their own above some
+  balance buffers, but came 8 ps later to 46 ps earlier where the pass,
+  reading the old wires, expected 23 to 59 ps earlier, because the wire
+  from the tap to the new leaf buffer (up to 45 um) was not in its
+  estimate.
+- The top's clock slew over every pin of the tree (124 pins over 60 ps at
+  SS, 99.3 ps at the west trunk's first buffer) and its trunk wire off
+  M6-M7 (1,604.4 um) need a new tree, so a new top route. The skew round
+  left one leaf net (`clknet_balance_35`) and the two balance buffers above
+  it clocking nothing; the trunk check fails on that net too.
 - The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
   clock slew over every tree pin (13 leaf buffer pins at SS, 64.6 ps,
   where one BUFx12f drives 16 leaf buffers).
@@ -170,9 +165,10 @@ Open:
   `u_bank3` 54.8 ps after the top's mean, so they were not routed.
 - Release 1.0: a `make signoff` from a clean checkout and `signoff run
   --release` at both levels. With the stage times of these runs (top
-  global route 2 h 19 min, detailed route 81 min, ECO stage in two rounds
-  about 2 h (passes 21 and 20 min, routes 51 and 26 min), final 25 min,
-  sign-off 40 min, after the partition's own flow, about 4 h at four
+  global route 2 h 19 min, detailed route 81 min, ECO stage in three
+  rounds 3 h 8 min (1 h 50 min for the first two, 1 h 18 min for the skew
+  round with one route attempt that stopped on DRT-1231), final 17 min,
+  sign-off 31 min, after the partition's own flow, about 4 h at four
   threads, and its sign-off) it takes longer than the six hours a session
   allows, so its stages must first get faster.
 
@@ -188,6 +184,14 @@ Known weaknesses:
   (`FIGURE waiter_write_occupancy`); the specification sets no limit.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
   real fill. The router must never send one (see `doc/integration.rst`).
+- The skew round's third round was run by hand with the commands that
+  `make top-eco` gives for it, on the database of the first two rounds,
+  which `make` had run at commit cb022a5 before the third round was added.
+  Its skew pass judges a new leaf on the old wires, where the wire from its
+  tap to the new buffer does not exist yet, so it expects more gain than the
+  route gives (8 ps later to 46 ps earlier, against 23 to 59 ps earlier).
+- Hold at FF meets by +2.3 ps at sign-off, on a scan hop into a strip whose
+  gate the skew round made 40 ps later.
 - The flow's repair sessions load both corners at once and read the top's
   setup better than sign-off does (-53.0 ps against -89.4 ps at the sixth
   route's global route), so the repair stops early. The ECO stage times one
