@@ -121,8 +121,8 @@ fifth route and was timed with its views. Its tree was balanced against the
 fourth route's views, whose latest arcs lie 29.5 ps (SS) and 9.9 ps (FF)
 later, so the partitions' registers sit between 31.1 ps before and 31.4 ps
 after the top's mean at SS. The top's
-views have not been written since its third route, so the top's view rows
-still give the third route's.
+view rows come from the views that ``make handoff`` wrote from the same
+database; the ``pclk`` register row is still the third route's.
 
 ===================================================  ================  ================  ===============================
 figure                                               SS aged           FF fresh          run
@@ -133,9 +133,9 @@ top, pin to the top's own registers                  408.8 to 612.2    244.2 to 
 top, mean arrival at the top's own registers         553.8             335.2             *ferrite_glu skew round*
 top, arrival at the four partition pins              199.3 to 300.3    118.7 to 175.7    *ferrite_glu skew round*
 top, partitions' registers                           341.1 to 585.2    208.0 to 358.1    *ferrite_glu skew round*
-top view, ``clk_core`` clock tree path arcs          252.4 to 691.5    167.1 to 526.2    *ferrite_glu third route*
+top view, ``clk_core`` clock tree path arcs          207.3 to 582.4    121.9 to 362.1    *ferrite_glu skew round*
 top, ``pclk`` pin to registers                       45.6 to 152.6     26.3 to 82.3      *ferrite_glu third route*
-top view, ``pclk`` clock tree path arcs              36.0 to 125.6     21.8 to 71.9      *ferrite_glu third route*
+top view, ``pclk`` clock tree path arcs              34.6 to 123.0     21.1 to 70.5      *ferrite_glu skew round*
 ===================================================  ================  ================  ===============================
 
 The two partition rows differ by the clock pin's driver, which the views

@@ -164,6 +164,13 @@ clock-net comparison passed::
   eco_clock: 17 clock nets added by leaf splits and the skew pass
   eco_clock: 59 of 3493 clock nets rerouted, 33 of them trunk nets, 2282.6 um of their wire before and 2252.3 um after
 
+On a bad input, the same routed database with one register's clock pin
+moved onto a net between the skew pass's buffers and a strip gate
+(a scratch copy written by a ten-line odb script), the
+comparison fails as it should::
+
+  eco_clock: the clock network changed, 0 nets gone and 1 new nets that are no leaf split (eco_skew_net98686)
+
 Final timing of the three rounds, one corner and mode a session:
 
 =============  ======================  ======================  ==========
