@@ -17,8 +17,9 @@ between them, the lane store at the north-west, the eight drain FIFOs in a
 column west of the first partition, flops in red, clock gates yellow,
 buffers green, other cells blue, filler light grey.
 
-**Both levels pass `signoff run` (SIGNOFF PASS); the design is not yet
-released.** The partition `merge_bank` passes on its fifth route (commit
+**Both levels pass `signoff run` (SIGNOFF PASS), but three of the
+design's own targets still miss (below), so it does not yet meet every
+target, and it is not released.** The partition `merge_bank` passes on its fifth route (commit
 b93b4b0, `runs/merge_bank_fifth_route.rst`, 28 groups, +6.1 ps of setup at
 SS and +7.9 ps of hold at FF). The top `ferrite_glu` passes on the seventh
 route with the ECO stage in three rounds (commits cb022a5 and 52b2020,
@@ -131,9 +132,9 @@ Closed:
   netlists with and without physical-only cells, SPEF, an SDC per mode and
   corner and the clock trunk report of both levels, with a manifest of
   size, sha256, database, run and commit. It last ran on the top's seventh
-  route after the ECO in two rounds, with the top's views written anew,
+  route after the ECO in three rounds, with the top's views written anew,
   and the partition's fifth route (30 files of two levels, the manifest's
-  commit 655da48).
+  commit 9ae5fd5).
 - The floorplan check follows a scan hop through up to 64 buffers (commit
   5ecb384), so all 48 chains of the placed top close; at 6 it read 13
   chains as open.
