@@ -134,7 +134,7 @@ Closed:
   size, sha256, database, run and commit. It last ran on the top's seventh
   route after the ECO in three rounds, with the top's views written anew,
   and the partition's fifth route (30 files of two levels, the manifest's
-  commit 9ae5fd5).
+  commit 200df66).
 - The floorplan check follows a scan hop through up to 64 buffers (commit
   5ecb384), so all 48 chains of the placed top close; at 6 it read 13
   chains as open.
@@ -217,8 +217,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,048 s on four cores at commit ce3bdc0, from a fresh clone with an
-empty home folder; the later commit changes only this sentence.
+It took 1,086 s on four cores at commit 11f7b6e, from a fresh clone with an
+empty home folder; the later commits change only the run record, the
+integration notes and this README.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
