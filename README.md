@@ -185,9 +185,10 @@ Known weaknesses:
   (`FIGURE waiter_write_occupancy`); the specification sets no limit.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
   real fill. The router must never send one (see `doc/integration.rst`).
-- The skew round's third round was run by hand with the commands that
-  `make top-eco` gives for it, on the database of the first two rounds,
-  which `make` had run at commit cb022a5 before the third round was added.
+- The ECO's third round (the skew round) ran outside `make`, as a script of
+  the commands that `make -n top-eco` gives for it, on the database of the
+  first two rounds, which `make` had built at commit cb022a5 before the
+  third round was added.
   Its skew pass judges a new leaf on the old wires, where the wire from its
   tap to the new buffer does not exist yet, so it expects more gain than the
   route gives (8 ps later to 46 ps earlier, against 23 to 59 ps earlier).
