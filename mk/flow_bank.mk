@@ -170,7 +170,7 @@ bank-global-route: $(BANK_OUT)/grt.done
 # Detailed route and fill cells
 $(BANK_OUT)/route.done: $(BANK_OUT)/grt.done
 	rm -f $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_route.* $(BANK_RESULTS)/6_*
-	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(if $(DRT_LOCK),flock $(DRT_LOCK)) $(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
 .PHONY: bank-route

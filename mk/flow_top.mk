@@ -174,7 +174,7 @@ top-global-route: $(TOP_OUT)/grt.done
 # The ECO stage writes 5_route.odb from the filled database.
 $(TOP_OUT)/route.done: $(TOP_OUT)/grt.done
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(if $(DRT_LOCK),flock $(DRT_LOCK)) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 	touch $@
 
 .PHONY: top-route
