@@ -222,7 +222,7 @@ define bank_eco_route
 	for attempt in 1 2 3; do \
 	  $(if $(DRT_LOCK),flock $(DRT_LOCK)) $(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt ECO_OUT=$(BANK_OUT)/eco 'ECO_EDITS=$(BANK_ECO_EDITS)' \
-	    "ECO_REROUTE_PINS=$$(cat $(BANK_OUT)/eco/reroute.txt)" ECO_OUT_ODB=$(BANK_RESULTS)/5_route.odb \
+	    ECO_OUT_ODB=$(BANK_RESULTS)/5_route.odb \
 	    > /dev/null && break; \
 	  log=$(BANK_LOGS)/5_5_eco_route_$$attempt.log; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) .*/\1/p' $$log | sort -u >> $(BANK_OUT)/eco/reroute.txt; \

@@ -38,7 +38,14 @@ check_placement
 # guides. Clearing their guides as well left the detailed router 5,624
 # markers after its first pass, where it could not move the old wires.
 set touched [lmap name $::eco_touched {sta::sta_to_db_net [eco_lookup nets $name]}]
-foreach pin_name [split [string trim $::env(ECO_REROUTE_PINS)]] {
+# Nets of the pins where an earlier attempt stopped with DRT-1231
+# The names are read from the file, since a flop's name holds a dollar
+# sign that make expands on a command line: passed there, the clean build's
+# second attempt read g_store[6].word[30]$_DFF_P_ as ending in /usr/bin/flock.
+set handle [open $::env(ECO_OUT)/reroute.txt]
+set reroute_pins [split [string trim [read $handle]]]
+close $handle
+foreach pin_name $reroute_pins {
   if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
     error "eco_route: no pin $pin_name"
   }
