@@ -204,10 +204,12 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # 60 um of them, with a repeater every 60 um on the wires that grow.
 # Every net that the route changes and that spans 30 um or more, and every
 # net with a slew miss, is routed on M4 and M5 or above (eco_guides.tcl).
+TOP_ECO_LIFT = ECO_LIFT_UM=30 'ECO_LIFT_LAYERS=M4 M5'
 TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_EXTRA_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 ECO_SLEW_LIMIT_PS=100 \
   ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RELOCATE_UM=100 ECO_RELOCATE_LEAF_UM=60 \
   ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55 ECO_LEAF_MOVE_UM=10 \
-  ECO_SKEW_LIMIT_PS=$(HIERARCHY_SKEW_PS) ECO_SKEW_MARGIN_PS=8 ECO_SKEW_BUFFER=BUFx4f_ASAP7_75t_L ECO_SKEW_GATE_BUFFER=BUFx2_ASAP7_75t_L
+  ECO_SKEW_LIMIT_PS=$(HIERARCHY_SKEW_PS) ECO_SKEW_MARGIN_PS=8 ECO_SKEW_BUFFER=BUFx4f_ASAP7_75t_L ECO_SKEW_GATE_BUFFER=BUFx2_ASAP7_75t_L \
+  $(TOP_ECO_LIFT)
 TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl relocate_slow_func.tcl hold_fast_func.tcl \
   hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
 TOP_ECO_EDITS_1 = $(TOP_ECO_EDITS)
@@ -243,7 +245,7 @@ define top_eco_route
 	  if $(if $(DRT_LOCK),flock $(DRT_LOCK)) $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) run \
 	    RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco$(1)_route_$$attempt \
 	    ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) 'ECO_EDITS=$(TOP_ECO_EDITS_$(1))' \
-	    BANK_FLOW=$(PROJECT)/flow/merge_bank ECO_LIFT_UM=30 'ECO_LIFT_LAYERS=M4 M5' \
+	    BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_LIFT) \
 	    ECO_OUT_ODB=$(TOP_ECO_OUT_$(1)) > /dev/null; \
 	  then break; fi; \
 	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231' $$log; then tail -5 $$log; exit 1; fi; \
@@ -323,6 +325,25 @@ $(TOP_OUT)/eco.done: $(TOP_OUT)/route.done $(TOP_OUT)/eco.sha
 
 .PHONY: top-eco
 top-eco: $(TOP_OUT)/eco.done
+
+# The clock-net comparison on two bad inputs made from the ECO's output:
+# it must fail on each (tests/cases/eco_clock_fault.py).
+ECO_CLOCK_FAULT_OUT ?= $(TOP_OUT)/eco_clock_fault
+.PHONY: eco-clock-fault
+eco-clock-fault: $(TOP_OUT)/eco.done
+	rm -rf $(ECO_CLOCK_FAULT_OUT) && mkdir -p $(ECO_CLOCK_FAULT_OUT)
+	@for case in gate_load live_buffer; do \
+	  openroad -python -exit -no_init tests/cases/eco_clock_fault.py $(TOP_RESULTS)/5_route.odb \
+	    $(ECO_CLOCK_FAULT_OUT)/$$case.odb $$case > $(ECO_CLOCK_FAULT_OUT)/$$case.plant.log 2>&1 \
+	    || { tail -3 $(ECO_CLOCK_FAULT_OUT)/$$case.plant.log; exit 1; }; \
+	  grep '^eco_clock_fault: ' $(ECO_CLOCK_FAULT_OUT)/$$case.plant.log; \
+	  if openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb \
+	      $(ECO_CLOCK_FAULT_OUT)/$$case.odb > $(ECO_CLOCK_FAULT_OUT)/$$case.log 2>&1; then \
+	    echo "eco-clock-fault: the comparison passed the $$case input"; exit 1; fi; \
+	  grep '^eco_clock: the clock network changed' $(ECO_CLOCK_FAULT_OUT)/$$case.log \
+	    || { echo "eco-clock-fault: no verdict for the $$case input"; exit 1; }; \
+	done
+	@echo "eco-clock-fault: the clock-net comparison failed on both bad inputs, as it must"
 
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.

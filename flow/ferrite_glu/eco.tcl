@@ -315,6 +315,7 @@ if {$pass eq "check"} {
 }
 
 source $::env(BANK_FLOW)/eco_edits.tcl
+set ::eco_model_wires 1
 source $top_flow/eco_edits_top.tcl
 foreach file $::env(ECO_EDITS) {
   source $out/$file
@@ -640,8 +641,71 @@ switch $pass {
       return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     }
 
+    # Clock arrival of the table's top pins before the edits, to predict
+    # each pair's skew after them
+    set start_arrival [dict create]
+    set handle [open $::env(ECO_SKEW_TABLE)]
+    gets $handle
+    set pairs [dict create]
+    while {[gets $handle line] >= 0} {
+      set row [dict create {*}[concat {*}[lmap key $header value [split $line "\t"] {list $key $value}]]]
+      if {[dict get $row skew_ps] <= $target - 20} continue
+      dict set pairs [list [dict get $row launch_clock_pin] [dict get $row capture_clock_pin]] $row
+      foreach side {launch capture} {
+        if {[dict get $row ${side}_side] eq "top"} {
+          set name [dict get $row ${side}_clock_pin]
+          dict set start_arrival $name [mean_arrival [sta::find_pin $name]]
+        }
+      }
+    }
+    close $handle
+    set offset_of [dict create]
+
+    # Nearest pin of a net to a point
+    proc nearest_pin {net x y} {
+      set best ""
+      set best_span 1e9
+      foreach pin [get_pins -of_objects $net] {
+        lassign [eco_pin_xy $pin] px py
+        set span [expr {abs($px - $x) + abs($py - $y)}]
+        if {$span < $best_span} {
+          set best $pin
+          set best_span $span
+        }
+      }
+      return $best
+    }
+
+    # The new leaf buffer of early_leaf onto another tap, in this session
+    # only: the pass tries taps further up until its register comes early
+    # enough, and writes the last one as its edit.
+    proc early_retap {inst_name pin tap_name x y} {
+      set block [ord::get_db_block]
+      set inst [$block findInst $inst_name]
+      set input [get_pins $inst_name/A]
+      set old_tap [get_nets -of_objects $input]
+      set old_cap [eco_wire_cap $old_tap]
+      set new_tap [eco_lookup nets $tap_name]
+      set new_cap [eco_wire_cap $new_tap]
+      set iterm [sta::sta_to_db_pin $input]
+      $iterm disconnect
+      $iterm connect [sta::sta_to_db_net $new_tap]
+      set dbu [$block getDbUnitsPerMicron]
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      eco_touch $new_tap
+      eco_model_lumped $old_tap $old_cap
+      eco_model_lumped $new_tap $new_cap
+      lassign [eco_pin_xy $pin] pin_x pin_y
+      eco_model_wire [get_pins $inst_name/Y] $pin [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    }
+
     # Top registers that launch too late
+    # Each candidate tap is the net above one more balance buffer. The new
+    # buffer stands beside the tap's pin nearest to the register, and its
+    # register's arrival is read with the wire models of early_leaf, plus
+    # the tap's old wire delay from its driver to that pin.
     set early 0
+    set old_leaves {}
     dict for {name skew} $late {
       set pin [sta::find_pin $name]
       set need [expr {$skew - $target}]
@@ -662,35 +726,80 @@ switch $pass {
       # Up the clock path through buffers only, so that the register keeps
       # its gate and its polarity.
       set cell $leaf_cell
-      set tap ""
+      set taps {}
       for {set level 1} {$level <= 8} {incr level} {
         set input [get_pins -of_objects $cell -filter "direction==input"]
         set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
         if {$driver eq "" || ![regexp {^BUF} [get_property [get_cells -of_objects $driver] ref_name]]} break
         set cell [get_cells -of_objects $driver]
         set upper_input [get_pins -of_objects $cell -filter "direction==input"]
-        # A new buffer on the net above this buffer costs what the leaf
-        # buffer does, so the register gains the delay from that net to the
-        # leaf buffer's input.
-        set gain [expr {[mean_arrival $leaf_input] - [mean_arrival $upper_input]}]
-        if {$gain > $room} break
-        if {$gain >= $need} {
-          set tap [get_full_name [get_nets -of_objects $upper_input]]
+        set upper_net [get_nets -of_objects $upper_input]
+        set upper_driver [get_pins -of_objects $upper_net -filter "direction==output"]
+        lassign [eco_pin_xy $pin] x y
+        set near [nearest_pin $upper_net $x $y]
+        lassign [eco_pin_xy $near] near_x near_y
+        lappend taps [list $level [get_full_name $upper_net] [format %.2f $near_x] [format %.2f $near_y] \
+          [expr {[mean_arrival $near] - [mean_arrival $upper_driver]}] \
+          [expr {[mean_arrival $leaf_input] - [mean_arrival $upper_input]}]]
+      }
+      if {[llength $taps] == 0} {
+        puts [format "eco: skew %.1f ps left at %s: no balance buffer above its leaf" $skew $name]
+        continue
+      }
+      # The first try is the lowest tap that the old wires' delays allow.
+      set index [llength $taps]
+      incr index -1
+      for {set i 0} {$i < [llength $taps]} {incr i} {
+        if {[lindex $taps $i 5] >= $need} {
+          set index $i
           break
         }
       }
-      if {$tap eq ""} {
-        puts [format "eco: skew %.1f ps left at %s: no buffer on its clock path brings it %.1f ps earlier within %.1f ps" \
-          $skew $name $need $room]
-        continue
-      }
-      lassign [eco_pin_xy $pin] x y
+      lappend old_leaves [get_full_name [get_nets -of_objects $pin]]
       set master $::env(ECO_SKEW_BUFFER)
-      early_leaf $name $tap $master [format %.2f $x] [format %.2f $y]
-      write_edit early_leaf $name $tap $master [format %.2f $x] [format %.2f $y]
+      lassign [lindex $taps $index] level tap x y offset
+      early_leaf $name $tap $master $x $y
+      set inst_name eco_early$::eco_early_count
+      set gain [expr {$arrival - [mean_arrival $pin] - $offset}]
+      while {$gain < $need && $index + 1 < [llength $taps]} {
+        incr index
+        lassign [lindex $taps $index] level tap x y offset
+        early_retap $inst_name $pin $tap $x $y
+        set gain [expr {$arrival - [mean_arrival $pin] - $offset}]
+      }
+      if {$gain > $room && $index > 0} {
+        incr index -1
+        lassign [lindex $taps $index] level tap x y offset
+        early_retap $inst_name $pin $tap $x $y
+        set gain [expr {$arrival - [mean_arrival $pin] - $offset}]
+      }
+      dict set offset_of $name $offset
+      write_edit early_leaf $name $tap $master $x $y
       incr early
-      puts [format "eco: skew %.1f ps at %s, a leaf of its own on %s, %d levels up: needs %.1f ps, gains %.1f ps (mean arrival %.1f to %.1f ps)" \
-        $skew $name $tap $level $need $gain $arrival [mean_arrival $pin]]
+      puts [format "eco: skew %.1f ps at %s, a leaf of its own on %s at (%s, %s), %d levels up: needs %.1f ps, gains %.1f ps with the wire models (%.1f ps on the old wires)" \
+        $skew $name $tap $x $y $level $need $gain [lindex $taps $index 5]]
+    }
+
+    # Leaves that clock nothing any more
+    # A leaf all of whose registers have leaves of their own goes, with each
+    # balance buffer above it that fed only it.
+    set removed 0
+    foreach net_name [lsort -unique $old_leaves] {
+      set net [get_nets -quiet $net_name]
+      while {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0} {
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+        if {![regexp {^BUF} [get_property $driver ref_name]]} {
+          puts "eco: clock net [get_full_name $net] has no load, but its driver [get_full_name $driver] is no buffer"
+          break
+        }
+        set above [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]
+        set driver_name [get_full_name $driver]
+        remove_clock_buffer $driver_name
+        write_edit remove_clock_buffer $driver_name
+        incr removed
+        puts "eco: $driver_name removed, it clocked nothing"
+        set net $above
+      }
     }
 
     # Top clock gates that capture too early
@@ -711,7 +820,32 @@ switch $pass {
       puts [format "eco: skew %.1f ps at %s, %d %s ahead of it: needs %.1f ps, gains %.1f ps" \
         $skew $name $count $master $need [expr {[mean_arrival $pin] - $before}]]
     }
-    report_pass "$early registers on leaves of their own, $delayed clock gates later"
+    # Each pair's skew after the edits, from the top pins' new arrivals
+    # (the partitions' side is unchanged)
+    set over 0
+    dict for {key row} $pairs {
+      set shift 0
+      foreach side {launch capture} sign {1 -1} {
+        set pin_name [dict get $row ${side}_clock_pin]
+        if {[dict exists $start_arrival $pin_name]} {
+          set now [mean_arrival [sta::find_pin $pin_name]]
+          if {[dict exists $offset_of $pin_name]} {
+            set now [expr {$now + [dict get $offset_of $pin_name]}]
+          }
+          set shift [expr {$shift + $sign * ($now - [dict get $start_arrival $pin_name])}]
+        }
+      }
+      set predicted [expr {[dict get $row skew_ps] + $shift}]
+      if {$predicted > $target} {
+        puts [format "eco: skew %.1f ps expected after the edits (%.1f ps before), %s to %s" \
+          $predicted [dict get $row skew_ps] {*}$key]
+      }
+      if {$predicted > $::env(ECO_SKEW_LIMIT_PS)} {
+        incr over
+      }
+    }
+    puts "eco: $over register pairs expected over $::env(ECO_SKEW_LIMIT_PS) ps after the edits"
+    report_pass "$early registers on leaves of their own, $removed clock buffers removed, $delayed clock gates later"
   }
 
   leaves {    # Clock leaves over the slew target

@@ -57,19 +57,43 @@ after = clock_nets(after_block)
 # The only new clock nets are the leaf splits' own and the skew pass's
 # leaves, below a leaf buffer, and the nets between a clock gate and the
 # balance buffers that the skew pass puts ahead of it.
+def dead_branch(net):
+    """Gone with its driver, and each of its loads gone too or moved to a skew-pass leaf."""
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF") \
+            or after_block.findInst(drivers[0].getInst().getName()) is not None:
+        return False
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = after_block.findInst(iterm.getInst().getName())
+        if iterm.getInst().getMaster().getName().startswith("BUF"):
+            if inst is not None:
+                return False
+        else:
+            moved = inst.findITerm(iterm.getMTerm().getName()) if inst is not None else None
+            if moved is None or moved.getNet() is None or not moved.getNet().getName().startswith("eco_leaf_net_eco_early"):
+                return False
+    return True
+
+
 removed = sorted(set(before) - set(after))
 added = sorted(set(after) - set(before))
-strays = [name for name in added
-          if not (name.startswith("eco_leaf_net") and not is_trunk(after[name]))
-          and not (name.startswith("eco_skew_net") and gate_net(after[name]))]
-if removed or strays:
-    print(f"eco_clock: the clock network changed, {len(removed)} nets gone and {len(strays)} new nets that are no leaf split"
-          f" ({' '.join(removed + strays)[:400]})")
+# The skew pass removes a leaf whose registers all have leaves of their own,
+# with the balance buffers above it that fed only it.
+strays = [name for name in removed if not dead_branch(before[name])]
+strays += [name for name in added
+           if not (name.startswith("eco_leaf_net") and not is_trunk(after[name]))
+           and not (name.startswith("eco_skew_net") and gate_net(after[name]))]
+if strays:
+    print(f"eco_clock: the clock network changed, {len(strays)} nets gone or new that are no leaf split, "
+          f"skew-pass leaf or removed dead branch ({' '.join(strays)[:400]})")
     sys.exit(1)
-print(f"eco_clock: {len(added)} clock nets added by leaf splits and the skew pass")
+print(f"eco_clock: {len(added)} clock nets added by leaf splits and the skew pass, "
+      f"{len(removed)} removed with the branches that clocked nothing")
 
 dbu = after_block.getDbUnitsPerMicron()
-changed = [name for name in before if wiring(before[name]) != wiring(after[name])]
+changed = [name for name in before if name in after and wiring(before[name]) != wiring(after[name])]
 trunk = [name for name in changed if is_trunk(after[name])]
 length_before = sum(before[name].getWire().getLength() for name in changed if before[name].getWire()) / dbu
 length_after = sum(after[name].getWire().getLength() for name in changed if after[name].getWire()) / dbu
