@@ -115,11 +115,11 @@ the block's mean register arrival.
 The table holds every clock figure of these notes. Ranges are the earliest
 and latest register clock pin, in ps, with the rise and fall arcs of a
 view averaged. The top's figures are those of its seventh route after the
-ECO stage in three rounds (*ferrite_glu ECO with moved leaf buffers and a
-skew round on the seventh route*), which merges the partition's signed-off
-fifth route and was timed with its views. Its tree was balanced against the
+ECO stage in three rounds, the third at commit 716e085 (*ferrite_glu skew
+round with wire models on the seventh route*), which merges the partition's
+signed-off fifth route and was timed with its views. Its tree was balanced against the
 fourth route's views, whose latest arcs lie 29.5 ps (SS) and 9.9 ps (FF)
-later, so the partitions' registers sit between 31.1 ps before and 31.4 ps
+later, so the partitions' registers sit between 31.0 ps before and 31.4 ps
 after the top's mean at SS. The top's
 view rows come from the views that ``make handoff`` wrote from the same
 database; the ``pclk`` register row is still the third route's.
@@ -129,13 +129,13 @@ figure                                               SS aged           FF fresh 
 ===================================================  ================  ================  ===============================
 partition, pin to registers and SRAMs, BUFx4 driver  145.5 to 296.9    93.7 to 181.3     *merge_bank port-chain ECO*
 partition view, ``clk_core`` clock tree path arcs    141.8 to 284.9    89.3 to 182.4     *merge_bank fifth route*
-top, pin to the top's own registers                  408.8 to 612.2    244.2 to 377.3    *ferrite_glu skew round*
-top, mean arrival at the top's own registers         553.8             335.2             *ferrite_glu skew round*
-top, arrival at the four partition pins              199.3 to 300.3    118.7 to 175.7    *ferrite_glu skew round*
-top, partitions' registers                           341.1 to 585.2    208.0 to 358.1    *ferrite_glu skew round*
-top view, ``clk_core`` clock tree path arcs          207.3 to 582.4    121.9 to 362.1    *ferrite_glu skew round*
+top, pin to the top's own registers                  387.7 to 612.2    236.0 to 377.3    *ferrite_glu wire models*
+top, mean arrival at the top's own registers         553.7             335.2             *ferrite_glu wire models*
+top, arrival at the four partition pins              199.3 to 300.3    118.7 to 175.7    *ferrite_glu wire models*
+top, partitions' registers                           341.1 to 585.2    208.0 to 358.1    *ferrite_glu wire models*
+top view, ``clk_core`` clock tree path arcs          207.3 to 582.4    121.9 to 362.1    *ferrite_glu wire models*
 top, ``pclk`` pin to registers                       45.6 to 152.6     26.3 to 82.3      *ferrite_glu third route*
-top view, ``pclk`` clock tree path arcs              34.6 to 123.0     21.1 to 70.5      *ferrite_glu skew round*
+top view, ``pclk`` clock tree path arcs              34.6 to 123.0     21.1 to 70.5      *ferrite_glu wire models*
 ===================================================  ================  ================  ===============================
 
 The two partition rows differ by the clock pin's driver, which the views
@@ -385,18 +385,19 @@ Known limitations
 The block is not signed off. ``signoff/pending`` lists every miss, and these
 are the ones that touch integration:
 
-* Both levels pass ``signoff run``. The top's registers arrive within 408.8
-  to 612.2 ps at SS and 244.2 to 377.3 ps at FF. Setup and hold meet at
+* Both levels pass ``signoff run``. The top's registers arrive within 387.7
+  to 612.2 ps at SS and 236.0 to 377.3 ps at FF. Setup and hold meet at
   every corner and mode, by +6.1 ps at SS and +2.3 ps at FF (*ferrite_glu
-  ECO with moved leaf buffers and a skew round on the seventh route*), so
+  skew round with wire models on the seventh route*), so
   the block leaves little timing margin to the chip at those corners. Its
   Liberty views carry these arrivals, so the chip's timing against the
   block moves with the next top route.
-* Skew through the hierarchy reaches 113.8 ps at SS on 8 register pairs,
-  against 100 ps. Each pair runs from a top ``bank_valid`` register to a
-  partition's port input clock gate, which stands 113 to 136 ps before the
-  partition's registers (same run). The partition's port registers lie
-  within 57.1 ps of their mean at SS (*merge_bank fifth route*).
+* Skew through the hierarchy is 93.5 ps at worst at SS, against 100 ps, on
+  a pair from a top ``bank_valid`` register to a partition's port input
+  clock gate, which stands 113 to 136 ps before the partition's registers;
+  the top's ECO brings those registers early on leaves of their own (same
+  run). The partition's port registers lie within 57.1 ps of their mean at
+  SS (*merge_bank fifth route*).
 * Data transition is within 100 ps at every pin of both levels, and clock
   transition within 60 ps at every register clock pin at TT (53.9 ps at the
   top). Over every pin of the tree, clock transition reaches 99.3 ps at SS

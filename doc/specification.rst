@@ -578,9 +578,14 @@ less 8 ps. Those pairs all end at a clock gate. A partition's port input
 gate stands at the root of its gated subtree, 113 to 136 ps before the
 partition's registers at SS, so the top's ``bank_valid`` registers that
 feed it get leaves of their own above some of their balance buffers and run
-earlier than the registers beside them. The top's strip gates, which
-capture from a partition's ``pin_valid`` registers, get one or two balance
-buffers more ahead of them.
+earlier than the registers beside them. Each new leaf buffer stands beside
+its tap, so that the balance buffer there sees one more input and a short
+branch, and drives the longer wire to its register; a leaf that loses all
+its registers goes, with the balance buffers that fed only it. The top's
+strip gates, which capture from a partition's ``pin_valid`` registers, get
+one or two balance buffers more ahead of them. The worst pair then comes to
+93.5 ps at SS (*ferrite_glu skew round with wire models on the seventh
+route*).
 
 ``pclk`` serves only the APB bridge at the south-west corner. In shift mode
 both clocks run at 10 ns.

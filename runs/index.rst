@@ -288,3 +288,13 @@ the stage was not reached.
      - 0
      - 0 (three ECO routes)
      - 0 slew pins, clock slew at TT 53.9 ps, hierarchy skew 8 pairs (113.8 ps), SLVT 9.3%
+   * - :doc:`top_skew_wire_models`
+     - 716e085
+     - ferrite_glu
+     - the skew round again on the same two-round database, with wire models, new leaf buffers at their taps and dead leaves removed; final, sign-off PASS
+     - +6.1
+     - 0
+     - +2.3 at FF
+     - 0
+     - 0 (ECO route, 4 passes)
+     - 0 slew pins, clock slew at TT 53.9 ps, hierarchy skew 93.5 ps (passes), SLVT 9.3%

@@ -9,34 +9,35 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu routed](runs/top_eco_skew_round.png)
+![ferrite_glu routed](runs/top_skew_wire_models.png)
 
-The picture is the routed top (run record `runs/top_eco_skew_round.rst`):
+The picture is the routed top (run record `runs/top_skew_wire_models.rst`):
 the four partitions in one row across the middle with empty channels
 between them, the lane store at the north-west, the eight drain FIFOs in a
 column west of the first partition, flops in red, clock gates yellow,
 buffers green, other cells blue, filler light grey.
 
-**Both levels pass `signoff run` (SIGNOFF PASS), but three of the
-design's own targets still miss (below), so it does not yet meet every
-target, and it is not released.** The partition `merge_bank` passes on its fifth route (commit
+**Both levels pass `signoff run` (SIGNOFF PASS), but two of the
+design's own targets still miss at both levels (below), so it does not yet
+meet every target, and it is not released.** The partition `merge_bank` passes on its fifth route (commit
 b93b4b0, `runs/merge_bank_fifth_route.rst`, 28 groups, +6.1 ps of setup at
 SS and +7.9 ps of hold at FF). The top `ferrite_glu` passes on the seventh
-route with the ECO stage in three rounds (commits cb022a5 and 52b2020,
-`runs/top_eco_skew_round.rst`): `signoff run --record` ends SIGNOFF PASS
-with 29 groups passed, setup +6.1 ps at SS, hold +2.3 ps at FF, clock slew
-at TT 53.9 ps against 60. Flat timing across both levels, combined IR drop,
-the SLVT share and scan shift through all 112 chains pass.
+route with the ECO stage in three rounds (rounds one and two at commit
+cb022a5, the skew round at 716e085, `runs/top_skew_wire_models.rst`):
+`signoff run --record` ends SIGNOFF PASS with 29 groups passed, setup
++6.1 ps at SS, hold +2.3 ps at FF, clock slew at TT 53.9 ps against 60.
+Flat timing across both levels, skew through the hierarchy (93.5 ps at
+worst), combined IR drop, the SLVT share and scan shift through all 112
+chains pass.
 
 Still open, each in `signoff/pending` with its figure and cause:
-- Own checks that fail: skew through the hierarchy (8 register pairs over
-  100 ps, worst 113.8 ps at SS, all at a partition's port input gate); the
-  clock slew over every pin of each level's tree (top 124 pins at SS, 99.3
-  ps; partition 13 pins, 64.6 ps); the clock trunk wire off its layers (top
-  1,604.4 um off M6-M7, and one dead leaf net that the skew round left;
-  partition 219.4 um off M5-M6, three attempts).
-- `make signoff` has not run from a clean checkout. At these stage times it
-  takes longer than a session (see Open below), so release 1.0 waits.
+- Own checks that fail: the clock slew over every pin of each level's tree
+  (top 121 pins at SS, 99.3 ps; partition 13 pins, 64.6 ps); the clock
+  trunk wire off its layers (top 1,599.4 um off M6-M7; partition 219.4 um
+  off M5-M6, three attempts).
+- `make signoff` from a clean checkout has not run to its end. It runs in
+  stages, since it takes longer than a session (see Open below); release
+  1.0 waits for it.
 
 The RTL is frozen at commit c76a5ba.
 
@@ -58,23 +59,23 @@ typical-only timing views are estimates.
 | Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
-| Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
-| Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
-| Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
-| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 52b2020, `runs/top_eco_skew_round.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 716e085, `runs/top_skew_wire_models.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
-| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 52b2020, `runs/top_eco_skew_round.rst` |
+| SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Scan shift through every chain | all chains | top 112 of 112 (29,953 flops, with the partition's fifth-route netlist); partition 16 of 16 on its fifth route | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 124 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 52b2020, `runs/top_eco_skew_round.rst` |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,604.4 um of trunk on other layers away from pins and one trunk net without wire; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 52b2020, `runs/top_eco_skew_round.rst` |
-| Clock skew through the hierarchy | at most 100 ps | 8 register pairs over, worst 113.8 ps at SS (flat timing), all at a partition's port input gate; miss | 52b2020, `runs/top_eco_skew_round.rst`, `make signoff-check-hierarchy_skew` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 52b2020, `runs/top_eco_skew_round.rst`, `signoff run` PASS |
+| Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 121 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 716e085, `runs/top_skew_wire_models.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,599.4 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst` |
+| Clock skew through the hierarchy | at most 100 ps | 93.5 ps at worst over 6,680 register pairs at SS (flat timing) | 716e085, `runs/top_skew_wire_models.rst`, `make signoff-check-hierarchy_skew` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -110,15 +111,19 @@ Closed:
   edit one corner and mode a session, as sign-off does, and routes only the
   nets it touches.
 - The top to GDS with the signed-off partition merged, through its ECO
-  stage in three rounds (`runs/top_eco_skew_round.rst`): `signoff run`
-  ends SIGNOFF PASS (29 groups), setup and hold meet at every corner and
-  mode, no data pin is over 100 ps and no register clock pin over 60 ps at
-  TT. The ECO routes every net that it changes off M2 and M3, cuts long
+  stage in three rounds (`runs/top_eco_skew_round.rst`, and the third round
+  again at commit 716e085 in `runs/top_skew_wire_models.rst`): `signoff
+  run` ends SIGNOFF PASS (29 groups), setup and hold meet at every corner
+  and mode, no data pin is over 100 ps and no register clock pin over 60 ps
+  at TT. The ECO routes every net that it changes off M2 and M3, cuts long
   wires at a row on the midpoint or at a corner of the wire's box, makes
   trunk drivers over the slew limit stronger, moves a leaf buffer that
   stands more than 10 um from its registers to them, and in its third round
-  reads flat timing at SS to bring boundary register pairs nearer 100 ps of
-  skew. The top's IR drop passes with the bump plan from the north-west
+  reads flat timing at SS and brings every boundary register pair under
+  100 ps of skew (93.5 ps at worst, was 113.8 ps): it gives late top
+  registers leaves of their own, hung beside a tap further up their clock
+  path, with the new wires modelled, and removes the leaves it leaves
+  without a load. The top's IR drop passes with the bump plan from the north-west
   corner (`runs/top_bump_plan.rst`), and flat timing passes.
 - Own checks on the final layouts: flat timing, skew through the hierarchy,
   combined IR drop, clock trunk and clock slew and SLVT share of both
@@ -144,20 +149,15 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- Skew through the hierarchy: 8 register pairs over 100 ps at SS, worst
-  113.8 ps (20 pairs, 136.8 ps before the skew round). Each ends at a
-  partition's port input gate, which stands at the root of its gated
-  subtree 113 to 136 ps before the partition's registers; the top's
-  `bank_valid` registers that feed it got leaves of their own above some
-  balance buffers, but came 8 ps later to 46 ps earlier where the pass,
-  reading the old wires, expected 23 to 59 ps earlier, because the wire
-  from the tap to the new leaf buffer (up to 45 um) was not in its
-  estimate.
-- The top's clock slew over every pin of the tree (124 pins over 60 ps at
-  SS, 99.3 ps at the west trunk's first buffer) and its trunk wire off
-  M6-M7 (1,604.4 um) need a new tree, so a new top route. The skew round
-  left one leaf net (`clknet_balance_35`) and the two balance buffers above
-  it clocking nothing; the trunk check fails on that net too.
+- The top's clock slew over every pin of the tree (121 pins over 60 ps at
+  SS, 99.3 ps at the west trunk's first buffer, on 30 nets) and its trunk
+  wire off M6-M7 (1,599.4 um) need a new tree, so a new top route: a
+  stronger driver brings only the eight register-file leaf buffers under
+  60 ps, and the other nets are over it with the strongest buffer
+  (`runs/top_skew_wire_models.rst`). The cause of the hierarchy skew that
+  the skew round mends also lies in a tree: the partition's port input
+  gates stand at the root of their gated subtrees, 113 to 136 ps before
+  the partition's registers.
 - The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
   clock slew over every tree pin (13 leaf buffer pins at SS, 64.6 ps,
   where one BUFx12f drives 16 leaf buffers).
