@@ -36,15 +36,18 @@ signoff:
 signoff-levels: bank-final bank-views top-final top-views
 
 # Sign-off command
-# OPEN and PARTIAL exit 0, but only SIGNOFF PASS signs a level off.
+# OPEN and PARTIAL exit 0, but only SIGNOFF PASS signs a level off. The
+# verdict line reads "SIGNOFF PASS <level>: ..."; the first clean run of
+# make signoff compared the text before the colon with "SIGNOFF PASS" and
+# so failed a level that had passed.
 define signoff_level
 .PHONY: signoff-check-$(1)
 signoff-check-$(1): $(2)
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(NUM_CORES) > $(SIGNOFF_OUT)/$(1).log 2>&1 || status=1; \
-	  verdict=$$$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(SIGNOFF_OUT)/$(1).log | tail -1); \
-	  [ "$$$${verdict%%:*}" = "SIGNOFF PASS" ] || status=1; \
-	  $$(call result,$(1),$$$$status,$$$${verdict:-no verdict})
+	  line=$$$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL) ' $(SIGNOFF_OUT)/$(1).log | tail -1); \
+	  case "$$$$line" in "SIGNOFF PASS $(1): "*) ;; *) status=1;; esac; \
+	  $$(call result,$(1),$$$$status,$$$${line:-no verdict})
 endef
 $(eval $(call signoff_level,merge_bank,bank-final bank-views))
 $(eval $(call signoff_level,ferrite_glu,signoff-levels))

@@ -137,9 +137,9 @@ Closed:
   netlists with and without physical-only cells, SPEF, an SDC per mode and
   corner and the clock trunk report of both levels, with a manifest of
   size, sha256, database, run and commit. It last ran on the top's seventh
-  route after the ECO in three rounds, with the top's views written anew,
-  and the partition's fifth route (30 files of two levels, the manifest's
-  commit 200df66).
+  route after the ECO in three rounds with the skew round of commit
+  716e085, with the top's views written anew, and the partition's fifth
+  route (30 files of two levels, the manifest's commit 8319c97).
 - The floorplan check follows a scan hop through up to 64 buffers (commit
   5ecb384), so all 48 chains of the placed top close; at 6 it read 13
   chains as open.
