@@ -298,3 +298,13 @@ the stage was not reached.
      - 0
      - 0 (ECO route, 4 passes)
      - 0 slew pins, clock slew at TT 53.9 ps, hierarchy skew 93.5 ps (passes), SLVT 9.3%
+   * - :doc:`clean_make_signoff`
+     - 79dddfb, 4933d31, 716e085, 264d48f
+     - both
+     - make signoff from an empty build, first part: partition to sign-off PASS, top to its clock tree
+     - +6.5 (partition)
+     - 0
+     - +7.1 at FF (partition)
+     - \-
+     - 0 (partition)
+     - partition 22,649 logic cells; two flow faults found and fixed

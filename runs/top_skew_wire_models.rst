@@ -18,14 +18,14 @@ earlier. Read on that run's round input and final layout at SS (arrival
 late / early, and slew, at the tap's balance buffer and the new leaf
 buffer):
 
-=====================================  ======================  ======================
-pin                                    round input             final layout
-=====================================  ======================  ======================
-``clkbuf_balance_1127/Y`` (g_strip[2])  453.9 / 380.4 ps, 9.7   465.0 / 388.9 ps, 31.3
-``clkbuf_balance_1165/Y`` (g_strip[0])  511.8 / 432.3 ps, 8.9   526.2 / 443.6 ps, 36.2
-``clkbuf_balance_1116/Y`` (g_strip[3])  451.9 / 379.4 ps, 8.9   470.6 / 394.6 ps, 47.9
-``clkbuf_balance_1048/Y`` (g_strip[1])  447.5 / 375.6 ps, 8.9   480.2 / 403.5 ps, 84.6
-=====================================  ======================  ======================
+==========================================  ======================  ======================
+pin                                         round input             final layout
+==========================================  ======================  ======================
+``clkbuf_balance_1127/Y`` (``g_strip[2]``)  453.9 / 380.4 ps, 9.7   465.0 / 388.9 ps, 31.3
+``clkbuf_balance_1165/Y`` (``g_strip[0]``)  511.8 / 432.3 ps, 8.9   526.2 / 443.6 ps, 36.2
+``clkbuf_balance_1116/Y`` (``g_strip[3]``)  451.9 / 379.4 ps, 8.9   470.6 / 394.6 ps, 47.9
+``clkbuf_balance_1048/Y`` (``g_strip[1]``)  447.5 / 375.6 ps, 8.9   480.2 / 403.5 ps, 84.6
+==========================================  ======================  ======================
 
 Each tap is driven by a BUFx2 balance buffer. The pass had placed each new
 BUFx4f beside its register, so the tap grew a branch of 10 to 55 um, which

@@ -36,8 +36,9 @@ Still open, each in `signoff/pending` with its figure and cause:
   trunk wire off its layers (top 1,599.4 um off M6-M7; partition 219.4 um
   off M5-M6, three attempts).
 - `make signoff` from a clean checkout has not run to its end. It runs in
-  stages, since it takes longer than a session (see Open below); release
-  1.0 waits for it.
+  parts, since it takes longer than a session; its first part built the
+  partition to SIGNOFF PASS and the top to its clock tree (see Open
+  below). Release 1.0 waits for it.
 
 The RTL is frozen at commit c76a5ba.
 
@@ -165,13 +166,18 @@ Open:
   (same placement) read setup -146.6 ps at SS at global route and put
   `u_bank3` 54.8 ps after the top's mean, so they were not routed.
 - Release 1.0: a `make signoff` from a clean checkout and `signoff run
-  --release` at both levels. With the stage times of these runs (top
-  global route 2 h 19 min, detailed route 81 min, ECO stage in three
-  rounds 3 h 8 min (1 h 50 min for the first two, 1 h 18 min for the skew
-  round with one route attempt that stopped on DRT-1231), final 17 min,
-  sign-off 31 min, after the partition's own flow, about 4 h at four
-  threads, and its sign-off) it takes longer than the six hours a session
-  allows, so its stages must first get faster.
+  --release` at both levels. The whole build takes longer than a session,
+  so it runs in parts with make's own targets, and `make signoff` at the
+  end signs both levels off and runs every own check on the stages it
+  finds built (`runs/clean_make_signoff.rst`). Its first part, from an
+  empty `build/` at commit 79dddfb, found two faults of the flow that runs on
+  copied databases had not met, each fixed (commits 4933d31 and 264d48f): the
+  partition's second ECO route attempt lost a pin name to make's
+  expansion of `$_`, and `make signoff` read a level's SIGNOFF PASS line
+  as a fail. It built the partition to SIGNOFF PASS (29 groups, setup
+  +6.5 ps at SS, hold +7.1 ps at FF) and the top to its clock tree. The
+  top's global route (about 2 h 15 min), detailed route (about 80 min) and
+  ECO stage (about 3 h) come next, then `make signoff`.
 
 Known weaknesses:
 - Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
