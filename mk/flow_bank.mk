@@ -314,12 +314,16 @@ BANK_CLOCK_SLEW_PS = 60
 BANK_CHECK_ODB = $(BANK_OUT)/merge_bank_final.odb
 
 # $(call level_clock_slew,CORNER,MODE,LIBS,ODB,SPEF,SDC,CHECKS,GRADE)
+# The sessions of all corners and modes form one shell line, so that a fail
+# in any of them reaches the exit status. With a blank line ending this
+# definition, each session ran in a shell of its own and the check's status
+# was that of its last session (FF shift): the first clean build's partition
+# read PASS with 13 pins over 60 ps at SS.
 define level_clock_slew
 	SLEW_ROLE=$(1) SLEW_MODE=$(2) SLEW_LIBS="$(3)" SLEW_ODB=$(4) SLEW_SPEF=$(5) \
 	  SLEW_SDC=$(6) SLEW_LIMIT_PS=$(BANK_CLOCK_SLEW_PS) SLEW_REPORT=$(7)/clock_slew_$(1)_$(2).txt \
 	  GRADE_DIR=$(8) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_clock_slew.tcl \
 	  > $(7)/clock_slew_$(1)_$(2).log 2>&1 || status=1; tail -1 $(7)/clock_slew_$(1)_$(2).log;
-
 endef
 
 # $(call level_own_checks,PREFIX,LEVEL,STAMP,ODB,SPEF,SDC,LIBS,CHECKS,GRADE)
@@ -335,7 +339,10 @@ $(1)-check-clock-trunk: $(3)
 
 $(1)-check-clock-slew: $(3)
 	mkdir -p $$($(8))
-	status=0; $$(foreach corner,slow typical fast,$$(foreach mode,func shift,$$(call level_clock_slew,$$(corner),$$(mode),$$($(7)_$$(corner)),$$($(4)),$(5),$(6),$$($(8)),$(9)))) exit $$$$status
+	status=0; $$(foreach corner,slow typical fast,$$(foreach mode,func shift,$$(call level_clock_slew,$$(corner),$$(mode),$$($(7)_$$(corner)),$$($(4)),$(5),$(6),$$($(8)),$(9)))) \
+	  if [ $$$$status = 0 ]; then echo "PASS clock slew: every corner and mode"; \
+	  else echo "FAIL clock slew: $$$$(grep -h '^FAIL clock slew' $$($(8))/clock_slew_*_*.log | head -1 | sed 's/^FAIL clock slew: //')"; fi; \
+	  exit $$$$status
 
 $(1)-check-vt-share: $(3)
 	mkdir -p $$($(8))

@@ -47,13 +47,29 @@ build's place, none of which the runs on copied databases had met:
    merge_bank: ...`` and failed on ``SIGNOFF OPEN merge_bank: ...`` and on
    ``SIGNOFF PASS ferrite_glu: ...``.
 
+A fourth fault showed when the partition's own checks ran on this build
+ahead of ``make signoff`` (``make bank-check-clock-slew``): the clock slew
+check printed ``FAIL clock slew: 13 clock pins over 60 ps at slow func,
+worst 64.3 ps`` and still exited 0. Its make definition of one session
+ended with a blank line, so each of the six sessions ran in a shell of its
+own and the check's status was that of the last session (FF shift, which
+passes); at the top, whose FF sessions fail too, it had failed as it
+should. Commit 0c0d5a0 puts the sessions on one shell line and ends the
+check with one verdict line for all corners and modes. On this build the
+check now exits 2 with ``FAIL clock slew: 13 clock pins over 60 ps at slow
+func, worst 64.3 ps``, and with a 70 ps limit given on make's command line
+(a test of the pass path only) it exits 0 with ``PASS clock slew: every
+corner and mode``.
+
 Partition
 ---------
 
 Stage times at 8 threads: synthesis to global route 16 minutes, detailed
 route 40 minutes (9 passes, peak 14.9 GB), ECO stage 61 minutes (its
 second route attempt included), final 6.5 minutes, views 2 minutes,
-``signoff run`` 13.5 minutes. The synthesis gives 22,649 logic cells and
+``signoff run`` 13.5 minutes. Own checks on this build: clock trunk
+224.0 um off M5-M6 (219.4 um on the fifth route), clock slew 13 pins over
+60 ps at SS (64.3 ps; 64.6 ps), SLVT share 10.9%. The synthesis gives 22,649 logic cells and
 3,909 flops, as in the signed-off fifth route.
 
 Final timing, one corner and mode a session, against the fifth route
