@@ -54,7 +54,7 @@ worst 64.3 ps`` and still exited 0. Its make definition of one session
 ended with a blank line, so each of the six sessions ran in a shell of its
 own and the check's status was that of the last session (FF shift, which
 passes); at the top, whose FF sessions fail too, it had failed as it
-should. Commit 0c0d5a0 puts the sessions on one shell line and ends the
+should. Commit db5d29d puts the sessions on one shell line and ends the
 check with one verdict line for all corners and modes. On this build the
 check now exits 2 with ``FAIL clock slew: 13 clock pins over 60 ps at slow
 func, worst 64.3 ps``, and with a 70 ps limit given on make's command line

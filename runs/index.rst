@@ -307,4 +307,4 @@ the stage was not reached.
      - +7.1 at FF (partition)
      - \-
      - 0 (partition)
-     - partition 22,649 logic cells; two flow faults found and fixed
+     - partition 22,649 logic cells; three flow faults found and fixed

@@ -170,11 +170,13 @@ Open:
   so it runs in parts with make's own targets, and `make signoff` at the
   end signs both levels off and runs every own check on the stages it
   finds built (`runs/clean_make_signoff.rst`). Its first part, from an
-  empty `build/` at commit 79dddfb, found two faults of the flow that runs on
-  copied databases had not met, each fixed (commits 4933d31 and 264d48f): the
-  partition's second ECO route attempt lost a pin name to make's
-  expansion of `$_`, and `make signoff` read a level's SIGNOFF PASS line
-  as a fail. It built the partition to SIGNOFF PASS (29 groups, setup
+  empty `build/` at commit 79dddfb, found three faults of the flow that runs on
+  copied databases had not met, each fixed (commits 4933d31, 264d48f and
+  db5d29d): the partition's second ECO route attempt lost a pin name to
+  make's expansion of `$_`, `make signoff` read a level's SIGNOFF PASS
+  line as a fail, and the own clock slew check took its status from its
+  last corner only, so the partition's check passed with 13 pins over
+  60 ps at SS. It built the partition to SIGNOFF PASS (29 groups, setup
   +6.5 ps at SS, hold +7.1 ps at FF) and the top to its clock tree. The
   top's global route (about 2 h 15 min), detailed route (about 80 min) and
   ECO stage (about 3 h) come next, then `make signoff`.
