@@ -47,7 +47,7 @@ build's place, none of which the runs on copied databases had met:
    merge_bank: ...`` and failed on ``SIGNOFF OPEN merge_bank: ...`` and on
    ``SIGNOFF PASS ferrite_glu: ...``.
 
-A fourth fault showed when the partition's own checks ran on this build
+Another fault showed when the partition's own checks ran on this build
 ahead of ``make signoff`` (``make bank-check-clock-slew``): the clock slew
 check printed ``FAIL clock slew: 13 clock pins over 60 ps at slow func,
 worst 64.3 ps`` and still exited 0. Its make definition of one session
