@@ -69,7 +69,9 @@ route 40 minutes (9 passes, peak 14.9 GB), ECO stage 61 minutes (its
 second route attempt included), final 6.5 minutes, views 2 minutes,
 ``signoff run`` 13.5 minutes. Own checks on this build: clock trunk
 224.0 um off M5-M6 (219.4 um on the fifth route), clock slew 13 pins over
-60 ps at SS (64.3 ps; 64.6 ps), SLVT share 10.9%. The synthesis gives 22,649 logic cells and
+60 ps at SS (64.3 ps; 64.6 ps), SLVT share 10.9%, scan shift through
+16 of 16 chains (3,909 flops) and four-state simulation pass. The
+synthesis gives 22,649 logic cells and
 3,909 flops, as in the signed-off fifth route.
 
 Final timing, one corner and mode a session, against the fifth route
