@@ -132,7 +132,10 @@ Closed:
   and scan targets, each seen to fail on a planted input. The clock slew
   check that reads every pin of the tree (commit 279d27f) was seen to fail
   on the sixth route and on a missing parasitics file; its planted fault
-  (`bank-own-checks-faults`) was not run again. `make signoff` has not run
+  (`bank-own-checks-faults`) was not run again. Until commit db5d29d its
+  make target took the exit status of its last corner only (FF shift),
+  so the partition's fails at SS showed in its report but not in its
+  status; it now fails when any corner fails. `make signoff` has not run
   from a clean checkout to its end.
 - Hand-off: `make handoff` gathers GDS, LEF, Liberty at SS, TT and FF,
   netlists with and without physical-only cells, SPEF, an SDC per mode and
