@@ -198,16 +198,22 @@ TOP_ECO_OUT = $(TOP_OUT)/eco
 # Drive steps for setup are tried on at most 300 cells, each with a timing
 # update of its own. Clock leaves are split where a sink sees more than
 # 55 ps, which leaves 5 ps for the new wires, and a leaf buffer that stands
-# more than 10 um from its registers' centroid moves there. A register or gate on a path
-# that still fails after the setup pass is moved when its loads lie 100 um
-# away or more, a register only where a leaf of its clock stands within
-# 60 um of them, with a repeater every 60 um on the wires that grow.
+# more than 10 um from its registers' centroid moves there. A trunk net
+# whose buffers or gates see more than 55 ps is split by place into groups
+# of about five loads, once a round in the first two rounds, with its new
+# and changed nets routed on M6 and M7. The skew round splits none, so that
+# the last round's clock edits are the skew pass's alone and the hold
+# passes time no branch whose slew the wire models misjudge. A register or
+# gate on a path that still fails after the setup pass is moved when its
+# loads lie 100 um away or more, a register only where a leaf of its clock
+# stands within 60 um of them, with a repeater every 60 um on the wires
+# that grow.
 # Every net that the route changes and that spans 30 um or more, and every
 # net with a slew miss, is routed on M4 and M5 or above (eco_guides.tcl).
-TOP_ECO_LIFT = ECO_LIFT_UM=30 'ECO_LIFT_LAYERS=M4 M5'
+TOP_ECO_LIFT = ECO_LIFT_UM=30 'ECO_LIFT_LAYERS=M4 M5' 'ECO_TRUNK_LAYERS=M6 M7'
 TOP_ECO_TARGETS = ECO_SETUP_TARGET_PS=2 ECO_HOLD_TARGET_PS=5 ECO_HOLD_EXTRA_PS=5 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 ECO_SLEW_LIMIT_PS=100 \
   ECO_RESIZE_TRIALS=300 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RELOCATE_UM=100 ECO_RELOCATE_LEAF_UM=60 \
-  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55 ECO_LEAF_MOVE_UM=10 \
+  ECO_REPEAT_UM=60 ECO_REPEAT_BUFFER=BUFx4f_ASAP7_75t_R ECO_CLOCK_SLEW_TARGET_PS=55 ECO_BRANCH_LOADS=5 ECO_LEAF_MOVE_UM=10 \
   ECO_SKEW_LIMIT_PS=$(HIERARCHY_SKEW_PS) ECO_SKEW_MARGIN_PS=8 ECO_SKEW_BUFFER=BUFx4f_ASAP7_75t_L ECO_SKEW_GATE_BUFFER=BUFx2_ASAP7_75t_L \
   $(TOP_ECO_LIFT)
 TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl relocate_slow_func.tcl hold_fast_func.tcl \
@@ -215,13 +221,14 @@ TOP_ECO_EDITS = guard_fast_func.tcl leaves_slow_func.tcl setup_slow_func.tcl rel
 TOP_ECO_EDITS_1 = $(TOP_ECO_EDITS)
 TOP_ECO_EDITS_2 = $(TOP_ECO_EDITS)
 TOP_ECO_EDITS_3 = guard_fast_func.tcl skew_slow_func.tcl $(wordlist 2,8,$(TOP_ECO_EDITS))
+TOP_ECO_ROUND_3 = ECO_BRANCH_LOADS=0
 
 # $(call top_eco_pass,ROUND,PASS,CORNER,MODE,EARLIER EDITS)
 define top_eco_pass
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_$(2)_$(3)_$(4) \
 	  ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) ECO_PASS=$(2) ECO_ROLE=$(3) ECO_MODE=$(4) \
 	  'ECO_LIBS=$(TOP_LIBS_$(3))' 'ECO_EDITS=$(5)' \
-	  LEVEL_SDC=$(TOP_SDC) BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_TARGETS) \
+	  LEVEL_SDC=$(TOP_SDC) BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_TARGETS) $(TOP_ECO_ROUND_$(1)) \
 	  ECO_SKEW_TABLE=$(TOP_ECO_OUT)/round$(1)/flat/slow_func.boundary.tsv \
 	  > /dev/null || { tail -3 $(TOP_LOGS)/5_4_eco$(1)_$(2)_$(3)_$(4).log; exit 1; }
 	grep '^eco: ' $(TOP_LOGS)/5_4_eco$(1)_$(2)_$(3)_$(4).log
@@ -326,13 +333,13 @@ $(TOP_OUT)/eco.done: $(TOP_OUT)/route.done $(TOP_OUT)/eco.sha
 .PHONY: top-eco
 top-eco: $(TOP_OUT)/eco.done
 
-# The clock-net comparison on two bad inputs made from the ECO's output:
+# The clock-net comparison on three bad inputs made from the ECO's output:
 # it must fail on each (tests/cases/eco_clock_fault.py).
 ECO_CLOCK_FAULT_OUT ?= $(TOP_OUT)/eco_clock_fault
 .PHONY: eco-clock-fault
 eco-clock-fault: $(TOP_OUT)/eco.done
 	rm -rf $(ECO_CLOCK_FAULT_OUT) && mkdir -p $(ECO_CLOCK_FAULT_OUT)
-	@for case in gate_load live_buffer; do \
+	@for case in gate_load live_buffer branch_load; do \
 	  openroad -python -exit -no_init tests/cases/eco_clock_fault.py $(TOP_RESULTS)/5_route.odb \
 	    $(ECO_CLOCK_FAULT_OUT)/$$case.odb $$case > $(ECO_CLOCK_FAULT_OUT)/$$case.plant.log 2>&1 \
 	    || { tail -3 $(ECO_CLOCK_FAULT_OUT)/$$case.plant.log; exit 1; }; \
@@ -343,7 +350,7 @@ eco-clock-fault: $(TOP_OUT)/eco.done
 	  grep '^eco_clock: the clock network changed' $(ECO_CLOCK_FAULT_OUT)/$$case.log \
 	    || { echo "eco-clock-fault: no verdict for the $$case input"; exit 1; }; \
 	done
-	@echo "eco-clock-fault: the clock-net comparison failed on both bad inputs, as it must"
+	@echo "eco-clock-fault: the clock-net comparison failed on all three bad inputs, as it must"
 
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.

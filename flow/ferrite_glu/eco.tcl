@@ -244,6 +244,13 @@ proc split_site {pin_name} {
       lappend candidates $corner
     }
   }
+  return [row_site $candidates]
+}
+
+# The first of the candidate points (in microns) that lies within 5 um of a
+# row, moved into that row and clear of partitions and register files by
+# 2 um; or nothing.
+proc row_site {candidates} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {5.0 * $dbu}]
@@ -903,6 +910,122 @@ switch $pass {
         $before [net_worst_slew $sta_net]]
     }
 
+    # Trunk branches over the clock slew target
+    # A trunk net whose clock buffers or gates see more than the clock slew
+    # target is split by place. On the seventh route a BUFx12f at the lane
+    # crossbar drove twelve leaf buffers in a box of 31 x 28 um over 112 um
+    # of M6 and M7, and they read 70 to 90 ps at SS; the strongest buffer
+    # left them over 60 ps. The loads fall in groups of about
+    # ECO_BRANCH_LOADS by k-means on their places (two to four groups). The
+    # group nearest the driver stays on it, and each other group gets a
+    # buffer of the driver's size, hung on the net: at the group's centroid,
+    # or, for a group of one load, at the wire's midpoint, where a row lies
+    # (row_site, split_site). Each net is split once a round, and the next
+    # round judges the routed result: the wire models below time the new
+    # wires' delay but not the slew they lose, and on this net they read
+    # 34 ps where the extraction read 70 to 90. ECO_BRANCH_LOADS of 0 turns
+    # the step off.
+    set branches 0
+    set group_loads $::env(ECO_BRANCH_LOADS)
+    foreach name [expr {$group_loads > 0 ? [lsort [dict keys $::clock_nets]] : {}}] {
+      set db_net [dict get $::clock_nets $name]
+      set driver [clock_driver $db_net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [is_leaf_net $db_net]} continue
+      set net [sta::find_net $name]
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {[llength $loads] == 0} continue
+      set before [tcl::mathfunc::max {*}[lmap pin $loads {pin_slew $pin}]]
+      if {$before <= $target} continue
+      set master [[$driver getMaster] getName]
+      lassign [eco_pin_xy [sta::find_pin "[$driver getName]/Y"]] driver_x driver_y
+      set places [lmap pin $loads {eco_pin_xy $pin}]
+      set count [expr {min(4, max(2, int(ceil([llength $loads] / double($group_loads)))))}]
+      set count [expr {min($count, [llength $loads] + 1)}]
+      # Seeds: the load farthest from the driver, then each time the load
+      # farthest from the seeds so far. With one load, its group is the far
+      # one and the driver keeps none.
+      set centres {}
+      if {[llength $loads] == 1} {
+        set members [list {} [list 0]]
+      } else {
+        set seeds [list [list $driver_x $driver_y]]
+        while {[llength $seeds] < $count} {
+          set pick ""
+          set pick_distance -1
+          foreach place $places {
+            lassign $place x y
+            set nearest [tcl::mathfunc::min {*}[lmap seed $seeds {expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}}]]
+            if {$nearest > $pick_distance} {
+              set pick $place
+              set pick_distance $nearest
+            }
+          }
+          lappend seeds $pick
+        }
+        # The first centre is the driver's group, and it stays at the driver.
+        set centres $seeds
+        for {set step 0} {$step < 20} {incr step} {
+          set members [lrepeat $count {}]
+          for {set index 0} {$index < [llength $places]} {incr index} {
+            lassign [lindex $places $index] x y
+            set group 0
+            set group_cost 1e30
+            for {set g 0} {$g < $count} {incr g} {
+              lassign [lindex $centres $g] cx cy
+              set cost [expr {abs($x - $cx) + abs($y - $cy)}]
+              if {$cost < $group_cost} {
+                set group $g
+                set group_cost $cost
+              }
+            }
+            lset members $group [concat [lindex $members $group] $index]
+          }
+          set moved_centres [list [lindex $centres 0]]
+          for {set g 1} {$g < $count} {incr g} {
+            set group [lindex $members $g]
+            if {[llength $group] == 0} {
+              lappend moved_centres [lindex $centres $g]
+              continue
+            }
+            set sx 0.0
+            set sy 0.0
+            foreach index $group {
+              lassign [lindex $places $index] x y
+              set sx [expr {$sx + $x}]
+              set sy [expr {$sy + $y}]
+            }
+            lappend moved_centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+          }
+          if {$moved_centres eq $centres} break
+          set centres $moved_centres
+        }
+      }
+      set made {}
+      for {set g 1} {$g < [llength $members]} {incr g} {
+        set indices [lindex $members $g]
+        if {[llength $indices] == 0} continue
+        set far [lmap index $indices {get_full_name [lindex $loads $index]}]
+        if {[llength $far] == 1} {
+          set site [split_site [lindex $far 0]]
+        } else {
+          set site [row_site [list [lindex $centres $g]]]
+        }
+        if {$site eq ""} {
+          lappend left [format "%s (trunk, %.1f ps, no row for a buffer of %d loads)" $name $before [llength $far]]
+          continue
+        }
+        lassign $site x y
+        branch_buffer $name $master $x $y $far
+        write_edit branch_buffer $name $master $x $y $far
+        incr branches
+        lappend made [format "%d at (%s, %s)" [llength $far] $x $y]
+      }
+      if {[llength $made] > 0} {
+        puts [format "eco: trunk %s, %.1f ps at SS over %d loads: %d stay on its %s, buffers for %s" $name $before [llength $loads] \
+          [llength [lindex $members 0]] $master [join $made ", "]]
+      }
+    }
+
     foreach name [lsort [dict keys $::clock_nets]] {
       set net [dict get $::clock_nets $name]
       set driver [clock_driver $net]
@@ -918,7 +1041,11 @@ switch $pass {
         }
       }
       if {[llength $sinks] == 0} continue
-      set worst [tcl::mathfunc::max {*}[lmap pin $sinks {pin_slew $pin}]]
+      # The leaf buffer's own output counts too: the register files' buffers
+      # read 65 ps at their outputs on the seventh route, and their one
+      # clock pin each 48 to 55 ps.
+      set output [sta::find_pin "[$driver getName]/Y"]
+      set worst [tcl::mathfunc::max [pin_slew $output] {*}[lmap pin $sinks {pin_slew $pin}]]
       if {$worst <= $target} continue
 
       # The leaf is routed again off M2 and M3 in any case.
@@ -1024,6 +1151,30 @@ switch $pass {
       # seventh route's ECO did that to three register files' leaves that
       # the first round had made, and the clock-net comparison failed.
       if {[llength $far] == [llength $sinks]} {
+        # Such a leaf, a register file's own buffer 8.5 um from its one
+        # clock pin among them, gets the smallest stronger buffer that
+        # brings its sinks under the target while its own input stays under
+        # it too: on the seventh route the eight register files' buffers
+        # read 65 ps at SS, and a BUFx16f 54 ps.
+        set cell [sta::find_instance [$driver getName]]
+        set master [get_property $cell ref_name]
+        set fixed ""
+        foreach stronger [stronger_masters $master] {
+          replace_cell $cell $stronger
+          if {[tcl::mathfunc::max [pin_slew $output] {*}[lmap pin $sinks {pin_slew $pin}]] <= $target && [pin_slew $input] <= $target} {
+            set fixed $stronger
+            break
+          }
+        }
+        replace_cell $cell $master
+        if {$fixed ne ""} {
+          set buffer_name [get_full_name $cell]
+          resize $buffer_name $fixed
+          write_edit resize $buffer_name $fixed
+          puts [format "eco: leaf %s, its buffer %s from %s to %s, worst slew at its output and sinks %.1f to %.1f ps, buffer input %.1f ps" \
+            $name $buffer_name $master $fixed $worst [tcl::mathfunc::max [pin_slew $output] {*}[lmap pin $sinks {pin_slew $pin}]] [pin_slew $input]]
+          continue
+        }
         lappend left [format "%s (all %d sinks in its far half)" $name [llength $sinks]]
         continue
       }
@@ -1042,7 +1193,7 @@ switch $pass {
     foreach entry $left {
       puts "eco: clock slew left at $entry"
     }
-    report_pass "$split clock leaves split, $moved_leaves leaf buffers moved, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger, $lifted leaves to be routed off M2 and M3"
+    report_pass "$branches trunk branches split, $split clock leaves split, $moved_leaves leaf buffers moved, [llength [lsearch -all -not -exact [dict values $resized] {}]] clock buffers stronger, $lifted leaves to be routed off M2 and M3"
   }
 
   setup {

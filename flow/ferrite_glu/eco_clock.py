@@ -55,7 +55,8 @@ after_block = odb.read_db(odb.dbDatabase.create(), sys.argv[2]).getChip().getBlo
 after = clock_nets(after_block)
 
 # The only new clock nets are the leaf splits' own and the skew pass's
-# leaves, below a leaf buffer, and the nets between a clock gate and the
+# leaves, below a leaf buffer, the trunk branches' own, which drive clock
+# buffers and gates only, and the nets between a clock gate and the
 # balance buffers that the skew pass puts ahead of it.
 def dead_branch(net):
     """Gone with its driver, and each of its loads gone too or moved to a skew-pass leaf."""
@@ -84,12 +85,13 @@ added = sorted(set(after) - set(before))
 strays = [name for name in removed if not dead_branch(before[name])]
 strays += [name for name in added
            if not (name.startswith("eco_leaf_net") and not is_trunk(after[name]))
+           and not (name.startswith("eco_branch_net") and is_trunk(after[name]))
            and not (name.startswith("eco_skew_net") and gate_net(after[name]))]
 if strays:
     print(f"eco_clock: the clock network changed, {len(strays)} nets gone or new that are no leaf split, "
-          f"skew-pass leaf or removed dead branch ({' '.join(strays)[:400]})")
+          f"trunk branch, skew-pass leaf or removed dead branch ({' '.join(strays)[:400]})")
     sys.exit(1)
-print(f"eco_clock: {len(added)} clock nets added by leaf splits and the skew pass, "
+print(f"eco_clock: {len(added)} clock nets added by leaf splits, trunk branches and the skew pass, "
       f"{len(removed)} removed with the branches that clocked nothing")
 
 dbu = after_block.getDbUnitsPerMicron()

@@ -81,6 +81,33 @@ proc leaf_buffer {net_name master x y pins} {
   lappend ::eco_placed [get_full_name $buffer]
 }
 
+# A buffer on a trunk net for a group of its loads
+# The leaves pass's branch step hangs it on the net at the group's
+# centroid, or at the wire's midpoint for a net of one load. In a timing
+# session both nets get wire models from their pins' places
+# (eco_model_tree), stretched by the detour that the router gave the net
+# before (eco_detour), with delays scaled to the old net's extracted ones
+# (eco_delay_scale).
+proc branch_buffer {net_name master x y pins} {
+  set loads [lmap name $pins {eco_lookup pins $name}]
+  set net [eco_lookup nets $net_name]
+  if {$::eco_model_wires} {
+    set detour [eco_detour $net]
+    set scale [eco_delay_scale $net $detour]
+  }
+  eco_touch $net
+  insert_buffer -buffer_cell $master -load_pins $loads -buffer_name eco_branch -net_name eco_branch_net -location [list $x $y]
+  set new [get_nets -of_objects [lindex $loads 0]]
+  [sta::sta_to_db_net $new] setSigType CLOCK
+  eco_touch $new
+  set buffer [get_cells -of_objects [get_pins -of_objects $new -filter "direction==output"]]
+  lappend ::eco_placed [get_full_name $buffer]
+  if {$::eco_model_wires} {
+    eco_model_tree [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==input"]] $detour $scale
+    eco_model_tree $new $detour $scale
+  }
+}
+
 # A net routed again with its guides off M2 and M3
 # The routed misses of data slew and clock slew at the top lie on wires
 # that the router ran on M2 and M3 (172 um of M3 on a channel crossing,
@@ -173,6 +200,159 @@ proc eco_model_wire {driver load length_um} {
   set wire_c [expr {$c * $length}]
   sta::set_pi_model [get_full_name $driver] [expr {$wire_c / 2.0}] $wire_r [expr {$wire_c / 2.0}]
   sta::set_elmore [get_full_name $driver] [get_full_name $load] [expr {max($wire_r * $wire_c / 2.0, 0.001)}]
+}
+
+# A trunk net from its pins' places
+# The wire is a minimum spanning tree over the driver and load pins,
+# stretched by DETOUR, with the mean resistance and capacitance per micron
+# of the trunk layers (ECO_TRUNK_LAYERS), on which eco_guides.tcl routes
+# it. The driver sees a pi model of the whole wire, and each load the
+# Elmore delay of its path through the tree.
+proc eco_trunk_rc {} {
+  set rc [eco_layer_rc]
+  set r 0.0
+  set c 0.0
+  foreach layer $::env(ECO_TRUNK_LAYERS) {
+    if {![dict exists $rc $layer]} {
+      error "eco: no resistance and capacitance for $layer in $::env(PLATFORM_DIR)/setRC.tcl"
+    }
+    set r [expr {$r + [lindex [dict get $rc $layer] 0] / [llength $::env(ECO_TRUNK_LAYERS)]}]
+    set c [expr {$c + [lindex [dict get $rc $layer] 1] / [llength $::env(ECO_TRUNK_LAYERS)]}]
+  }
+  return [list $r $c]
+}
+
+# Prim's tree over a net's driver (first) and load pins: the parent and
+# the length in microns of the edge to it, for each point
+proc eco_net_tree {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $drivers] != 1 || [llength $loads] == 0} {
+    error "eco: no wire model for [get_full_name $net]"
+  }
+  set points [list [eco_pin_xy $drivers]]
+  foreach pin $loads {
+    lappend points [eco_pin_xy $pin]
+  }
+  set count [llength $points]
+  set parent [lrepeat $count -1]
+  set edge [lrepeat $count 0.0]
+  set best [lrepeat $count 1e30]
+  set done [lrepeat $count 0]
+  lset best 0 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set pick -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i] && ($pick < 0 || [lindex $best $i] < [lindex $best $pick])} {
+        set pick $i
+      }
+    }
+    lset done $pick 1
+    lset edge $pick [lindex $best $pick]
+    lassign [lindex $points $pick] px py
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $done $i]} continue
+      lassign [lindex $points $i] x y
+      set d [expr {abs($x - $px) + abs($y - $py)}]
+      if {$d < [lindex $best $i]} {
+        lset best $i $d
+        lset parent $i $pick
+      }
+    }
+  }
+  return [list $drivers $loads $parent $edge]
+}
+
+# How much longer the router made a net than its spanning tree: its wire
+# capacitance over the trunk layers' capacitance per micron, against the
+# tree's length, from 1 to 3. The seventh route's lane crossbar net above
+# ran 112 um for twelve loads in a box of 31 x 28 um.
+proc eco_detour {net} {
+  lassign [eco_trunk_rc] r c
+  lassign [eco_net_tree $net] drivers loads parent edge
+  set length 0.0
+  foreach e $edge {
+    set length [expr {$length + $e}]
+  }
+  if {$length < 1.0} {
+    return 1.0
+  }
+  return [expr {min(3.0, max(1.0, [eco_wire_cap $net] / $c / $length))}]
+}
+
+# Elmore delay of each load of a net's tree, its wire's length, and the
+# mean length of the paths from the driver
+proc eco_tree_elmore {net detour} {
+  lassign [eco_trunk_rc] r c
+  lassign [eco_net_tree $net] drivers loads parent edge
+  set edge [lmap e $edge {expr {$e * $detour}}]
+  set count [llength $edge]
+  # Wire below each point (its subtree's edges)
+  set below [lrepeat $count 0.0]
+  set total 0.0
+  for {set i 1} {$i < $count} {incr i} {
+    set total [expr {$total + [lindex $edge $i]}]
+    set j $i
+    while {[lindex $parent $j] > 0} {
+      set j [lindex $parent $j]
+      lset below $j [expr {[lindex $below $j] + [lindex $edge $i]}]
+    }
+  }
+  set path_sum 0.0
+  set elmores {}
+  for {set i 1} {$i < $count} {incr i} {
+    set elmore 0.0
+    set length 0.0
+    set j $i
+    while {$j > 0} {
+      set e [lindex $edge $j]
+      set elmore [expr {$elmore + $r * $e * $c * ([lindex $below $j] + $e / 2.0)}]
+      set length [expr {$length + $e}]
+      set j [lindex $parent $j]
+    }
+    set path_sum [expr {$path_sum + $length}]
+    lappend elmores $elmore
+  }
+  return [list $drivers $loads $elmores [expr {max($total, 0.1)}] [expr {$path_sum / ($count - 1)}]]
+}
+
+# How much slower the extracted net's wire is than its model: the loads'
+# arrivals after the driver's output, summed, over the model's Elmore
+# delays, from 1 to 5. On the seventh route's round input the models read
+# the trunk's wire delays short, and the passes after the first branch
+# splits saw the clock come up to 45 ps early.
+proc eco_delay_scale {net detour} {
+  lassign [eco_tree_elmore $net $detour] drivers loads elmores
+  # A net that the mode's clocks do not reach has no arrival to compare.
+  set start [get_property $drivers arrival_max_rise]
+  if {![string is double -strict $start] || abs($start) > 1e9} {
+    return 1.0
+  }
+  set extracted 0.0
+  set modelled 0.0
+  foreach pin $loads elmore $elmores {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} continue
+    set extracted [expr {$extracted + $arrival - $start}]
+    set modelled [expr {$modelled + $elmore}]
+  }
+  if {$modelled < 0.01} {
+    return 1.0
+  }
+  return [expr {min(5.0, max(1.0, $extracted / $modelled))}]
+}
+
+proc eco_model_tree {net {detour 1.0} {scale 1.0}} {
+  lassign [eco_trunk_rc] r c
+  lassign [eco_tree_elmore $net $detour] drivers loads elmores total mean_path
+  # The pi model first: making it drops the Elmore delays set before.
+  set wire_c [expr {$c * $total}]
+  set wire_r [expr {max($r * $mean_path * $scale, 0.001)}]
+  sta::set_pi_model [get_full_name $drivers] [expr {$wire_c / 2.0}] $wire_r [expr {$wire_c / 2.0}]
+  foreach load $loads elmore $elmores {
+    sta::set_elmore $drivers $load [expr {max($elmore * $scale, 0.001)}]
+  }
+  sta::delays_invalid
 }
 
 # A leaf of its own for a register whose clock must come earlier

@@ -8,6 +8,7 @@
 # ECO_LIFT_LAYERS moved to the layer of that list with its direction. The
 # gcells over a net's own pins keep their guides and get the layers up to
 # the highest of the list, so that each pin's via stack stays whole.
+# Touched clock trunk nets go onto ECO_TRUNK_LAYERS the same way.
 
 proc eco_lift_guides {nets layer_names min_layer} {
   set tech [ord::get_db_tech]
@@ -113,12 +114,20 @@ proc eco_guides {touched lifted} {
     dict set named [[db_net $name] getName] 1
   }
   set nets {}
+  set trunks {}
   dict for {name net} $touched {
-    if {[eco_is_trunk $net]} continue
+    if {[eco_is_trunk $net]} {
+      lappend trunks $net
+      continue
+    }
     if {[dict exists $named $name] || [eco_span_um $net] >= $::env(ECO_LIFT_UM)} {
       lappend nets $net
     }
   }
   lassign [eco_lift_guides $nets $::env(ECO_LIFT_LAYERS) $::env(MIN_ROUTING_LAYER)] moved stacked
   puts "eco_guides: [llength $nets] nets off M2 and M3 ([dict size $named] named by the passes), $moved guides moved up, $stacked added over pins"
+  # Trunk nets that the ECO touched keep to the trunk layers, as the flow's
+  # trunk guides keep them after global route (trunk_guides.tcl).
+  lassign [eco_lift_guides $trunks $::env(ECO_TRUNK_LAYERS) $::env(MIN_ROUTING_LAYER)] moved stacked
+  puts "eco_guides: [llength $trunks] trunk nets onto $::env(ECO_TRUNK_LAYERS), $moved guides moved up, $stacked added over pins"
 }

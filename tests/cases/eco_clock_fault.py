@@ -3,6 +3,8 @@
 #   gate_load    a skew-pass net ahead of a clock gate is given a register as a second load
 #   live_buffer  a balance buffer whose net still clocks registers is taken out, its loads
 #                moved onto the net above it, as if it were a dead branch
+#   branch_load  a trunk branch's net is given a register as a load, which makes it a
+#                leaf net that no pass may create under that name
 import sys
 
 import odb
@@ -48,6 +50,15 @@ elif case == "live_buffer":
     odb.dbInst_destroy(planted)
     odb.dbNet_destroy(output)
     print(f"eco_clock_fault: live_buffer, {len(loads)} registers of {name} onto {above.getName()}")
+elif case == "branch_load":
+    net = next((n for n in block.getNets() if n.getName().startswith("eco_branch_net")), None)
+    register = next((i for i in block.getInsts() if is_register(i)), None)
+    if net is None or register is None:
+        sys.exit("eco_clock_fault: no trunk branch net or no register to plant on")
+    clock = register.findITerm("CLK")
+    clock.disconnect()
+    clock.connect(net)
+    print(f"eco_clock_fault: branch_load, {register.getName()} onto {net.getName()}")
 else:
     sys.exit(f"eco_clock_fault: no case {case}")
 odb.write_db(db, faulty_odb)
