@@ -298,6 +298,16 @@ the stage was not reached.
      - 0
      - 0 (ECO route, 4 passes)
      - 0 slew pins, clock slew at TT 53.9 ps, hierarchy skew 93.5 ps (passes), SLVT 9.3%
+   * - :doc:`top_trunk_branches`
+     - 9baef53 (passes at an earlier state of its wire models)
+     - ferrite_glu
+     - one more ECO round on the three-round database, trunk nets split by place (31 branch buffers); final, own checks (no sign-off run: setup and hold miss)
+     - -17.1
+     - -78.9
+     - -14.0 at FF
+     - 0
+     - 0 (ECO route, 6 passes)
+     - clock slew over 60 ps at SS 25 pins (121 before), trunk off M6-M7 1,556.1 um, hierarchy skew 8 pairs (116.8 ps)
    * - :doc:`clean_make_signoff`
      - 79dddfb, 4933d31, 716e085, 264d48f
      - both
