@@ -569,10 +569,18 @@ register file's clock buffer stands 8.5 um outside its pin edge.
 On the fourth route the top's registers arrive within 376.8 to 569.0 ps at
 SS and 227.7 to 335.0 ps at FF (*ferrite_glu fourth route*).
 
-The routed top's ECO stage edits the tree only below its trunk. A leaf
-buffer that stands more than 10 um from its registers' centroid moves
-there, and a leaf whose registers see more than 55 ps at SS is routed again
-on M4 and M5. Its third round reads flat timing at SS and brings every
+The routed top's ECO stage edits the trunk only where its clock edge is
+too slow. In its first two rounds a trunk net whose clock buffers or gates
+see more than 55 ps at SS has its loads split by place into groups of
+about five; the group nearest the driver stays on it, and each other group
+gets a buffer of the driver's size at its centroid, or at the wire's
+midpoint for a group of one load, routed on M6 and M7. One such round on
+the seventh route's three-round database took the tree pins over 60 ps at
+SS from 121 to 25 (*ferrite_glu trunk branches split by the ECO stage*). A
+leaf buffer that stands more than 10 um from its registers' centroid moves
+there, a register file's own buffer gets a stronger size where its output
+is slow, and a leaf whose registers see more than 55 ps at SS is routed
+again on M4 and M5. Its third round reads flat timing at SS and brings every
 register pair across the partition boundary within 92 ps, the 100 ps limit
 less 8 ps. Those pairs all end at a clock gate. A partition's port input
 gate stands at the root of its gated subtree, 113 to 136 ps before the

@@ -32,7 +32,9 @@ chains pass.
 
 Still open, each in `signoff/pending` with its figure and cause:
 - Own checks that fail: the clock slew over every pin of each level's tree
-  (top 121 pins at SS, 99.3 ps; partition 13 pins, 64.6 ps); the clock
+  (top 121 pins at SS, 99.3 ps; partition 13 pins, 64.6 ps), which the
+  ECO stage's new branch step took to 25 pins at the top in one trial
+  round (`runs/top_trunk_branches.rst`, not signed off); the clock
   trunk wire off its layers (top 1,599.4 um off M6-M7; partition 219.4 um
   off M5-M6, three attempts).
 - `make signoff` from a clean checkout has not run to its end. It runs in
@@ -73,8 +75,8 @@ typical-only timing views are estimates.
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Scan shift through every chain | all chains | top 112 of 112 (29,953 flops, with the partition's fifth-route netlist); partition 16 of 16 on its fifth route | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
-| Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 121 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss | b93b4b0, `runs/clock_slew_check.rst`; 716e085, `runs/top_skew_wire_models.rst` |
-| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,599.4 um of trunk on other layers away from pins; miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst` |
+| Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 121 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss. One more ECO round with the branch step on that database: 25 at SS (97.5 ps), 7 at TT, 7 at FF, with setup and hold misses for later rounds | b93b4b0, `runs/clock_slew_check.rst`; 716e085, `runs/top_skew_wire_models.rst`; 9baef53, `runs/top_trunk_branches.rst` |
+| Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,599.4 um of trunk on other layers away from pins (1,556.1 um after the branch round); miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst`; 9baef53, `runs/top_trunk_branches.rst` |
 | Clock skew through the hierarchy | at most 100 ps | 93.5 ps at worst over 6,680 register pairs at SS (flat timing) | 716e085, `runs/top_skew_wire_models.rst`, `make signoff-check-hierarchy_skew` |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
@@ -154,14 +156,20 @@ Closed:
 
 Open:
 - The top's clock slew over every pin of the tree (121 pins over 60 ps at
-  SS, 99.3 ps at the west trunk's first buffer, on 30 nets) and its trunk
-  wire off M6-M7 (1,599.4 um) need a new tree, so a new top route: a
-  stronger driver brings only the eight register-file leaf buffers under
-  60 ps, and the other nets are over it with the strongest buffer
-  (`runs/top_skew_wire_models.rst`). The cause of the hierarchy skew that
-  the skew round mends also lies in a tree: the partition's port input
-  gates stand at the root of their gated subtrees, 113 to 136 ps before
-  the partition's registers.
+  SS, 99.3 ps at the west trunk's first buffer, on 30 nets, nearly all
+  clock buffer inputs on trunk nets whose wire sets the slew). The ECO
+  stage now splits such nets by place in its first two rounds (commit
+  9baef53). Tried as one more round on the signed-off database, it took
+  the pins over 60 ps to 25 at SS and 7 at TT and FF, and left setup
+  -17.1 ps at SS, hold -14.0 ps at FF and hierarchy skew 116.8 ps for the
+  rounds after it (`runs/top_trunk_branches.rst`); the clean build's ECO
+  stage, with its later rounds, decides the row.
+- The top's trunk wire off M6-M7 (1,599.4 um; 1,556.1 um after that
+  round) is mostly short hops that the clock-tree stage's route put on M3
+  to M5, so it needs a new tree and route. The cause of the hierarchy skew
+  that the skew round mends also lies in a tree: the partition's port
+  input gates stand at the root of their gated subtrees, 113 to 136 ps
+  before the partition's registers.
 - The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
   clock slew over every tree pin (13 leaf buffer pins at SS, 64.6 ps,
   where one BUFx12f drives 16 leaf buffers).
@@ -205,6 +213,13 @@ Known weaknesses:
   route gives (8 ps later to 46 ps earlier, against 23 to 59 ps earlier).
 - Hold at FF meets by +2.3 ps at sign-off, on a scan hop into a strip whose
   gate the skew round made 40 ps later.
+- The ECO's wire models for the nets that its branch step splits time
+  their delay, scaled to the old net's extracted delay, but not the slew
+  the wire loses, so a splitting round's own hold and setup passes judge
+  the moved clocks roughly; the rounds after it judge the routed result.
+  In a timing session, Elmore delays set on a net that kept its extracted
+  network did not change its loads' arrivals; the cause was not traced
+  (`runs/top_trunk_branches.rst`).
 - The flow's repair sessions load both corners at once and read the top's
   setup better than sign-off does (-53.0 ps against -89.4 ps at the sixth
   route's global route), so the repair stops early. The ECO stage times one
