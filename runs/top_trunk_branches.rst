@@ -61,10 +61,21 @@ Commit 9baef53, in ``flow/ferrite_glu/eco.tcl``, ``eco_edits_top.tcl``,
 - The clock-net comparison accepts new nets named ``eco_branch_net`` that
   drive clock buffers and gates only. ``make eco-clock-fault`` gets a
   third bad input (``branch_load``: a register moved onto a branch net);
-  on this run's database the comparison failed on it, as it must::
+  on this run's database, against its input, the comparison fails on it,
+  as it must::
 
-    eco_clock: the clock network changed, 1 nets gone or new that are no leaf split, trunk branch, skew-pass leaf or removed dead branch (eco_branch_net98701)
+    eco_clock: the clock network changed, 1 nets gone, new or turned from trunk to leaf that are no leaf split, trunk branch, skew-pass leaf or removed dead branch (eco_branch_net98701)
 
+- The comparison also fails a net that drove clock buffers and gates only
+  and drives a register or macro after the ECO. Planted on this run's
+  database and compared against its input, the ``gate_load`` bad input (a
+  register on a skew-pass gate net) had passed, because that net already
+  stood in the input; with the rule it fails::
+
+    eco_clock: the clock network changed, 1 nets gone, new or turned from trunk to leaf that are no leaf split, trunk branch, skew-pass leaf or removed dead branch (eco_skew_net98687)
+
+  The comparison of the last run's three rounds (the router's database
+  against their output) and of this round still pass with it.
 - Wire models: a split net and its new branch get a pi model and Elmore
   delays from a spanning tree over their pins at the trunk layers'
   resistance and capacitance, stretched by the router's detour on the old

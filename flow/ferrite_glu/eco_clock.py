@@ -87,9 +87,14 @@ strays += [name for name in added
            if not (name.startswith("eco_leaf_net") and not is_trunk(after[name]))
            and not (name.startswith("eco_branch_net") and is_trunk(after[name]))
            and not (name.startswith("eco_skew_net") and gate_net(after[name]))]
+# No edit hangs a register or macro on a net that drove clock buffers and
+# gates only: a register planted on an existing skew-pass gate net passed
+# the name rules above when the comparison's first database already held
+# that net.
+strays += [name for name in before if name in after and is_trunk(before[name]) and not is_trunk(after[name])]
 if strays:
-    print(f"eco_clock: the clock network changed, {len(strays)} nets gone or new that are no leaf split, "
-          f"trunk branch, skew-pass leaf or removed dead branch ({' '.join(strays)[:400]})")
+    print(f"eco_clock: the clock network changed, {len(strays)} nets gone, new or turned from trunk to leaf that are "
+          f"no leaf split, trunk branch, skew-pass leaf or removed dead branch ({' '.join(strays)[:400]})")
     sys.exit(1)
 print(f"eco_clock: {len(added)} clock nets added by leaf splits, trunk branches and the skew pass, "
       f"{len(removed)} removed with the branches that clocked nothing")

@@ -67,18 +67,25 @@ proc repeat_wire {pin_name master count} {
   eco_touch [get_nets -of_objects $load]
 }
 
-# A second buffer on a clock leaf, beside the sinks that it takes over
-# The new buffer hangs on the leaf net itself, so the nets above the leaf
-# buffers keep their wires.
-proc leaf_buffer {net_name master x y pins} {
+# A clock buffer hung on a clock net at a point, driving the given loads
+# on a new clock net named after PREFIX; the new net is returned.
+proc eco_clock_buffer {net_name master x y pins prefix} {
   set loads [lmap name $pins {eco_lookup pins $name}]
   eco_touch [eco_lookup nets $net_name]
-  insert_buffer -buffer_cell $master -load_pins $loads -buffer_name eco_leaf -net_name eco_leaf_net -location [list $x $y]
+  insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $prefix -net_name ${prefix}_net -location [list $x $y]
   set net [get_nets -of_objects [lindex $loads 0]]
   [sta::sta_to_db_net $net] setSigType CLOCK
   eco_touch $net
   set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
   lappend ::eco_placed [get_full_name $buffer]
+  return $net
+}
+
+# A second buffer on a clock leaf, beside the sinks that it takes over
+# The new buffer hangs on the leaf net itself, so the nets above the leaf
+# buffers keep their wires.
+proc leaf_buffer {net_name master x y pins} {
+  eco_clock_buffer $net_name $master $x $y $pins eco_leaf
 }
 
 # A buffer on a trunk net for a group of its loads
@@ -89,20 +96,14 @@ proc leaf_buffer {net_name master x y pins} {
 # before (eco_detour), with delays scaled to the old net's extracted ones
 # (eco_delay_scale).
 proc branch_buffer {net_name master x y pins} {
-  set loads [lmap name $pins {eco_lookup pins $name}]
   set net [eco_lookup nets $net_name]
   if {$::eco_model_wires} {
     set detour [eco_detour $net]
     set scale [eco_delay_scale $net $detour]
   }
-  eco_touch $net
-  insert_buffer -buffer_cell $master -load_pins $loads -buffer_name eco_branch -net_name eco_branch_net -location [list $x $y]
-  set new [get_nets -of_objects [lindex $loads 0]]
-  [sta::sta_to_db_net $new] setSigType CLOCK
-  eco_touch $new
-  set buffer [get_cells -of_objects [get_pins -of_objects $new -filter "direction==output"]]
-  lappend ::eco_placed [get_full_name $buffer]
+  set new [eco_clock_buffer $net_name $master $x $y $pins eco_branch]
   if {$::eco_model_wires} {
+    set buffer [get_cells -of_objects [get_pins -of_objects $new -filter "direction==output"]]
     eco_model_tree [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==input"]] $detour $scale
     eco_model_tree $new $detour $scale
   }

@@ -19,15 +19,20 @@ def is_register(inst):
     return inst.getMaster().getName().startswith(("SDF", "DFF"))
 
 
-if case == "gate_load":
-    net = next((n for n in block.getNets() if n.getName().startswith("eco_skew_net")), None)
+def plant_register(prefix, what):
+    """The first register's clock pin onto the first net whose name starts with prefix."""
+    net = next((n for n in block.getNets() if n.getName().startswith(prefix)), None)
     register = next((i for i in block.getInsts() if is_register(i)), None)
     if net is None or register is None:
-        sys.exit("eco_clock_fault: no skew-pass gate net or no register to plant on")
+        sys.exit(f"eco_clock_fault: no {what} or no register to plant on")
     clock = register.findITerm("CLK")
     clock.disconnect()
     clock.connect(net)
-    print(f"eco_clock_fault: gate_load, {register.getName()} onto {net.getName()}")
+    print(f"eco_clock_fault: {case}, {register.getName()} onto {net.getName()}")
+
+
+if case == "gate_load":
+    plant_register("eco_skew_net", "skew-pass gate net")
 elif case == "live_buffer":
     planted = None
     for inst in block.getInsts():
@@ -51,14 +56,7 @@ elif case == "live_buffer":
     odb.dbNet_destroy(output)
     print(f"eco_clock_fault: live_buffer, {len(loads)} registers of {name} onto {above.getName()}")
 elif case == "branch_load":
-    net = next((n for n in block.getNets() if n.getName().startswith("eco_branch_net")), None)
-    register = next((i for i in block.getInsts() if is_register(i)), None)
-    if net is None or register is None:
-        sys.exit("eco_clock_fault: no trunk branch net or no register to plant on")
-    clock = register.findITerm("CLK")
-    clock.disconnect()
-    clock.connect(net)
-    print(f"eco_clock_fault: branch_load, {register.getName()} onto {net.getName()}")
+    plant_register("eco_branch_net", "trunk branch net")
 else:
     sys.exit(f"eco_clock_fault: no case {case}")
 odb.write_db(db, faulty_odb)
