@@ -1,5 +1,5 @@
-make signoff from a clean checkout, first part
-==============================================
+make signoff from a clean checkout, in parts
+============================================
 
 ``make signoff NUM_CORES=8 DRT_LOCK=<lock file>`` on a fresh clone of
 commit 79dddfb with an empty ``build/`` (a link to an empty folder),
@@ -127,9 +127,75 @@ The worst setup endpoint after the tree's repair is
 ECO stage mended it. The partitions' taps come from this build's
 partition views (clock arcs 141.7 to 286.2 ps at SS).
 
+Top route
+---------
+
+``make top-route`` at commit 5bf96ff (the stages before it held as built
+above; the later commits changed no input of them), 8 threads, the
+detailed route under the route lock. The global route with its repairs
+took 2 hours 0 minutes:
+
+=========================================  =================  =======================
+figure                                     this build         the seventh route's
+                                                              build
+=========================================  =================  =======================
+global-route overflow                      0 (26.2% used)     0 (24.2% used)
+repair after global route, buffers         3,570 and 362      \-
+hold buffers after global route            40 and 33          \-
+setup WNS at global route (flow session)   -37.9 ps           -56.2 ps
+setup TNS at global route (flow session)   -468.3 ps          -414.8 ps
+=========================================  =================  =======================
+
+The flow's session loads SS and FF together and reads the top's setup
+better than sign-off does (README, Known weaknesses); the ECO stage times
+one corner and mode a session. The detailed route waited for the route
+lock while the branch trial of ``runs/top_trunk_branches.rst`` routed, and
+then converged in 9 passes in 1 hour 39 minutes with pin access, peak
+38.5 GB (the seventh route: 27 passes, 81 minutes at 10 threads)::
+
+  markers  40004 10030 8474 404 43 5 4 4 0
+
+``make top-route`` ended at 07:18 UTC, 4 hours after it started, with the
+filled database.
+
+.. image:: clean_make_signoff_top_route.png
+
+The clean build's routed top before its ECO stage: partitions and the lane
+store grey, flops red, clock gates yellow, buffers green, other logic blue,
+filler light grey.
+
+First round's passes, read ahead
+--------------------------------
+
+The extraction and the first round's guard, leaves and setup passes were
+run by hand on the routed database, at commit 33c9703, with the commands
+that ``make -n top-eco`` gives, into a folder of their own (make starts
+the stage afresh, so nothing of them is kept). Each reads the routed
+wires, one corner and mode a session:
+
+==========================  =====================  ======================
+pass, corner and mode       setup WNS (violators)  hold WNS (violators)
+==========================  =====================  ======================
+routed, FF func             +246.8 ps              +6.6 ps
+routed, SS func             -88.6 ps (77)          -5.5 ps (16)
+after the leaves pass, SS   -116.0 ps (102)        +6.9 ps
+after the setup pass, SS    +2.8 ps                +6.9 ps
+==========================  =====================  ======================
+
+The seventh route read -64.6 ps (25) at SS and -25.6 ps (70) of hold at FF
+on its routed wires. The leaves pass split 34 trunk nets (the lane
+crossbar's gated trunks at 64 to 85 ps, the west region's branches, the
+root at 84.9 ps), split 2 leaves, moved 3 leaf buffers and gave seven
+register files' buffers a BUFx16f or BUFx24; it left three nets
+(``clknet_macro_2`` with its two sinks, and two one-load nets without a
+row for a buffer). The setup pass then made 883 cells one flavour faster
+and 14 drivers stronger and cut 7 wires. These are the passes' own
+estimates on the old wires; the round's route and the rounds after it
+decide.
+
 Next part
 ---------
 
-``make top-route`` (global route with its repair, then detailed route),
-``make top-eco`` (three rounds), then ``make signoff``, which signs both
-levels off again, runs every own check and writes the hand-off views.
+``make top-eco`` (three rounds; from commit 9baef53 on, the first two
+split slow trunk nets), then ``make signoff``, which signs both levels off
+again, runs every own check and writes the hand-off views.

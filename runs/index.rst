@@ -309,12 +309,12 @@ the stage was not reached.
      - 0 (ECO route, 6 passes)
      - clock slew over 60 ps at SS 25 pins (121 before), trunk off M6-M7 1,556.1 um, hierarchy skew 8 pairs (116.8 ps)
    * - :doc:`clean_make_signoff`
-     - 79dddfb, 4933d31, 716e085, 264d48f
+     - 79dddfb, 4933d31, 716e085, 264d48f, 5bf96ff
      - both
-     - make signoff from an empty build, first part: partition to sign-off PASS, top to its clock tree
-     - +6.5 (partition)
-     - 0
-     - +7.1 at FF (partition)
-     - \-
+     - make signoff from an empty build, in parts: partition to sign-off PASS, top routed (global route 0 overflow, detailed route 0 markers in 9 passes)
+     - +6.5 (partition); top -88.6 routed, before its ECO
      - 0 (partition)
+     - +7.1 at FF (partition); top +6.6 at FF routed
+     - 0 (top)
+     - 0 (partition, top router)
      - partition 22,649 logic cells; three flow faults found and fixed

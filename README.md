@@ -38,9 +38,9 @@ Still open, each in `signoff/pending` with its figure and cause:
   trunk wire off its layers (top 1,599.4 um off M6-M7; partition 219.4 um
   off M5-M6, three attempts).
 - `make signoff` from a clean checkout has not run to its end. It runs in
-  parts, since it takes longer than a session; its first part built the
-  partition to SIGNOFF PASS and the top to its clock tree (see Open
-  below). Release 1.0 waits for it.
+  parts, since it takes longer than a session; its parts so far built the
+  partition to SIGNOFF PASS and routed the top (see Open below). Release
+  1.0 waits for it.
 
 The RTL is frozen at commit c76a5ba.
 
@@ -188,9 +188,12 @@ Open:
   line as a fail, and the own clock slew check took its status from its
   last corner only, so the partition's check passed with 13 pins over
   60 ps at SS. It built the partition to SIGNOFF PASS (29 groups, setup
-  +6.5 ps at SS, hold +7.1 ps at FF) and the top to its clock tree. The
-  top's global route (about 2 h 15 min), detailed route (about 80 min) and
-  ECO stage (about 3 h) come next, then `make signoff`.
+  +6.5 ps at SS, hold +7.1 ps at FF) and the top to its clock tree. Its
+  second part, `make top-route` at commit 5bf96ff, routed the top in 4
+  hours: global route with 0 overflow (setup -37.9 ps in the flow's
+  two-corner session), detailed route from 40,004 markers to none in 9
+  passes. The ECO stage (about 3 h 30 min, with the branch rounds of
+  commit 9baef53) comes next, then `make signoff`.
 
 Known weaknesses:
 - Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
@@ -244,9 +247,10 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,086 s on four cores at commit 11f7b6e, from a fresh clone with an
-empty home folder; the later commits change only the run record, the
-integration notes and this README.
+It took 1,605 s on four cores at commit 70ff0e0, from a fresh clone with an
+empty home folder and the lock compared, beside a detailed route of the
+top; the later commits change only the top's ECO scripts, which the test
+does not run, the run records and this README.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
