@@ -247,10 +247,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,605 s on four cores at commit 70ff0e0, from a fresh clone with an
-empty home folder and the lock compared, beside a detailed route of the
-top; the later commits change only the top's ECO scripts, which the test
-does not run, the run records and this README.
+It took 1,293 s on four cores at commit 618d5b1, from a fresh clone with an
+empty home folder and the lock compared; the later commit changes only
+this README.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
