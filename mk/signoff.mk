@@ -4,6 +4,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_RESULTS = $(SIGNOFF_OUT)/results
 OWN_SIGNOFF = $(SIGNOFF_OUT)/own
 OWN_THREADS ?= 2
+SIGNOFF_RUN_FLAGS ?=
 
 # One line a check in summary.txt, in this order. A check that leaves no
 # result, because its build or the check itself stopped, counts as failed.
@@ -36,6 +37,9 @@ signoff:
 signoff-levels: bank-final bank-views top-final top-views
 
 # Sign-off command
+# SIGNOFF_RUN_FLAGS=--release makes each level's run a release run, which
+# judges the release bars as well (nothing may be open), so that a release
+# from a clean checkout is one make signoff.
 # OPEN and PARTIAL exit 0, but only SIGNOFF PASS signs a level off. The
 # verdict line reads "SIGNOFF PASS <level>: ..."; the first clean run of
 # make signoff compared the text before the colon with "SIGNOFF PASS" and
@@ -44,7 +48,7 @@ define signoff_level
 .PHONY: signoff-check-$(1)
 signoff-check-$(1): $(2)
 	mkdir -p $(SIGNOFF_OUT)
-	status=0; signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(NUM_CORES) > $(SIGNOFF_OUT)/$(1).log 2>&1 || status=1; \
+	status=0; signoff run signoff/$(1).toml $(SIGNOFF_RUN_FLAGS) --out $(SIGNOFF_OUT)/$(1) -j $(NUM_CORES) > $(SIGNOFF_OUT)/$(1).log 2>&1 || status=1; \
 	  line=$$$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL) ' $(SIGNOFF_OUT)/$(1).log | tail -1); \
 	  case "$$$$line" in "SIGNOFF PASS $(1): "*) ;; *) status=1;; esac; \
 	  $$(call result,$(1),$$$$status,$$$${line:-no verdict})
