@@ -32,6 +32,7 @@ TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.
 TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_netlist.tcl scripts/flat_timing.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
   flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/ferrite_glu/eco_guides.tcl \
   flow/common/route_layers.tcl $(TOP_SDC)
+TOP_CROSSING_INPUTS = flow/ferrite_glu/eco_crossing.tcl flow/ferrite_glu/eco_crossing_edits.tcl
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
@@ -57,6 +58,9 @@ $(TOP_OUT)/grt.sha: FORCE
 
 $(TOP_OUT)/eco.sha: FORCE
 	$(call content_hash,$(TOP_ECO_INPUTS))
+
+$(TOP_OUT)/crossing.sha: FORCE
+	$(call content_hash,$(TOP_CROSSING_INPUTS))
 
 $(TOP_OUT)/final.sha: FORCE
 	$(call content_hash,$(TOP_FINAL_INPUTS))
@@ -223,9 +227,9 @@ TOP_ECO_EDITS_2 = $(TOP_ECO_EDITS)
 TOP_ECO_EDITS_3 = guard_fast_func.tcl skew_slow_func.tcl $(wordlist 2,8,$(TOP_ECO_EDITS))
 TOP_ECO_ROUND_3 = ECO_BRANCH_LOADS=0
 
-# $(call top_eco_pass,ROUND,PASS,CORNER,MODE,EARLIER EDITS)
+# $(call top_eco_pass,ROUND,PASS,CORNER,MODE,EARLIER EDITS[,SCRIPT])
 define top_eco_pass
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_$(2)_$(3)_$(4) \
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/$(or $(6),eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)_$(2)_$(3)_$(4) \
 	  ECO_IN_ODB=$(TOP_ECO_IN_$(1)) ECO_OUT=$(TOP_ECO_OUT)/round$(1) ECO_PASS=$(2) ECO_ROLE=$(3) ECO_MODE=$(4) \
 	  'ECO_LIBS=$(TOP_LIBS_$(3))' 'ECO_EDITS=$(5)' \
 	  LEVEL_SDC=$(TOP_SDC) BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_TARGETS) $(TOP_ECO_ROUND_$(1)) \
@@ -337,7 +341,7 @@ top-eco: $(TOP_OUT)/eco.done
 # it must fail on each (tests/cases/eco_clock_fault.py).
 ECO_CLOCK_FAULT_OUT ?= $(TOP_OUT)/eco_clock_fault
 .PHONY: eco-clock-fault
-eco-clock-fault: $(TOP_OUT)/eco.done
+eco-clock-fault: $(TOP_OUT)/crossing.done
 	rm -rf $(ECO_CLOCK_FAULT_OUT) && mkdir -p $(ECO_CLOCK_FAULT_OUT)
 	@for case in gate_load live_buffer branch_load; do \
 	  openroad -python -exit -no_init tests/cases/eco_clock_fault.py $(TOP_RESULTS)/5_route.odb \
@@ -352,6 +356,45 @@ eco-clock-fault: $(TOP_OUT)/eco.done
 	done
 	@echo "eco-clock-fault: the clock-net comparison failed on all three bad inputs, as it must"
 
+# Chains across the partition row, turned round after the ECO
+# A repeater chain that crosses the row up a channel has one wire of the
+# row's height that no buffer can cut, since the channels have no rows; on
+# the clean build's route 55 chains crossed that way, with up to 483 ps of
+# slew at SS. This stage moves each such chain's repeaters onto a path past
+# an end of the row (eco_crossing.tcl), on the three rounds' database, then
+# runs the setup and hold passes and checks every corner and mode as a
+# round does, and routes the nets it touched. The same pass gives a failing
+# path that runs out and comes back to within 30 um of where it left, over
+# 200 um or more of path, a copy of its far driver at the near end. A copy of the rounds' database is its input, made
+# whenever the ECO stage is built again, so that the stage can run again
+# alone.
+TOP_ECO_ROUND_4 = ECO_LOOP_UM=30 ECO_LOOP_SKIP_UM=200
+TOP_ECO_IN_4 = $(TOP_RESULTS)/5_4_eco_round3.odb
+TOP_ECO_OUT_4 = $(TOP_RESULTS)/5_route.odb
+TOP_ECO_EDITS_4 = crossing_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
+
+$(TOP_ECO_IN_4): $(TOP_OUT)/eco.done
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_OUT)/crossing.done: $(TOP_ECO_IN_4) $(TOP_OUT)/crossing.sha
+	rm -f $(TOP_RESULTS)/6_*
+	rm -rf $(TOP_ECO_OUT)/round4 && mkdir -p $(TOP_ECO_OUT)/round4
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco4_extract \
+	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_4) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round4/original.spef > /dev/null
+	$(call top_eco_pass,4,crossing,slow,func,,eco_crossing.tcl)
+	$(call top_eco_pass,4,setup,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS_4)))
+	$(call top_eco_pass,4,hold,fast,func,$(wordlist 1,2,$(TOP_ECO_EDITS_4)))
+	$(call top_eco_pass,4,hold,fast,shift,$(wordlist 1,3,$(TOP_ECO_EDITS_4)))
+	$(call top_eco_pass,4,hold,slow,func,$(wordlist 1,4,$(TOP_ECO_EDITS_4)))
+	$(call top_eco_pass,4,hold,slow,shift,$(wordlist 1,5,$(TOP_ECO_EDITS_4)))
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,4,check,$(corner),$(mode),$(TOP_ECO_EDITS_4))))
+	$(call top_eco_route,4)
+	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+.PHONY: top-crossing
+top-crossing: $(TOP_OUT)/crossing.done
+
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.
 TOP_SPEF = $(TOP_RESULTS)/6_final.spef
@@ -363,7 +406,7 @@ define top_final_timing
 
 endef
 
-$(TOP_OUT)/final.done: $(TOP_OUT)/eco.done $(TOP_OUT)/final.sha
+$(TOP_OUT)/final.done: $(TOP_OUT)/crossing.done $(TOP_OUT)/final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/ferrite_glu_final.odb
