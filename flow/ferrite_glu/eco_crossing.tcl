@@ -375,7 +375,7 @@ foreach entry [endpoints_below max $::env(ECO_SETUP_TARGET_PS)] {
   write_edit crossing_model_nets {*}$models
   puts [format "eco: loop at %s %.1f ps: %s, a copy of %s at (%s, %s) fed from %s, drives %s, skips %.0f um of path, %d buffers taken out; now %.1f ps" \
     [get_full_name $endpoint] [lindex $entry 1] $name $driver_name {*}$site $source_name $load_pin $best_skip $gone \
-    [sta::time_sta_ui [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]]]
+    [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]]
   incr looped
   incr removed $gone
 }
