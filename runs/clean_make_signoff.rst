@@ -193,9 +193,166 @@ and 14 drivers stronger and cut 7 wires. These are the passes' own
 estimates on the old wires; the round's route and the rounds after it
 decide.
 
+ECO stage
+---------
+
+``make top-eco`` at commit 3adac0b (the stages before it held as built;
+the later commits changed none of their inputs, checked by recomputing
+each stage's content hash), 8 threads, started at 08:28 UTC. It remade
+the first round's passes from the start. Each round's passes time one
+corner and mode a session on the round's own extraction; the figures are
+the passes' estimates on the round's input wires, then after its edits.
+
+=====  ======================================  ======================================  ==============================
+round  routed input, SS func / FF func         after the passes, SS func / FF func     route
+=====  ======================================  ======================================  ==============================
+1      setup -88.6 ps (77); hold +6.6 ps       setup +2.8 ps; hold +5.0 ps             80 cells, 194 nets; markers
+                                                                                       8,724 to 0 in 7 passes, 47 min,
+                                                                                       peak 38.7 GB
+2      setup -32.9 ps (24); hold -4.3 ps (9)   setup -10.7 ps (1); hold +5.1 ps        47 cells, 143 nets; markers
+                                                                                       2,036 to 0 in 4 passes, 48 min
+3      setup -10.8 ps (1); hold +1.5 ps        setup -10.8 ps (1); hold +5.1 ps        73 cells, 193 nets; markers
+                                                                                       341 to 0 in 4 passes, 39 min,
+                                                                                       peak 38.4 GB
+=====  ======================================  ======================================  ==============================
+
+Round one split 34 trunk nets, as read ahead above, and routed 67
+touched trunk nets on M6-M7; round two split 9 more (the lane crossbar's
+lookup and waiting trunks at 56 to 66 ps, ``clknet_trunk_root`` at
+74.1 ps, ``clknet_balance_998`` at 86.7 ps with one load), gave two
+register files' buffers a stronger size, and left two trunk nets with
+one load and no row for a buffer (``net81168`` at 83.6 ps, up the
+channel between ``u_bank1`` and ``u_bank2`` on M7, and
+``clknet_1_0__leaf_u_output_sequencer.gated_clk`` at 61.3 ps). The skew
+round gave 6 registers leaves of their own and made 9 clock gates later
+(its own flat timing at SS had read setup -10.8 ps and hold -14.2 ps on
+one endpoint each before its edits), and its hold pass at FF added 57
+hold buffers. The stage's clock-net comparison passed::
+
+  eco_clock: 61 clock nets added by leaf splits, trunk branches and the skew pass, 0 removed with the branches that clocked nothing
+  eco_clock: 66 of 3546 clock nets rerouted, 46 of them trunk nets, 4015.9 um of their wire before and 2965.8 um after
+
+``make top-eco`` ended at 13:26 UTC, 4 hours 58 minutes after it
+started (each round about 1 h 40 min, its detailed route 39 to 48
+minutes of it; every detailed route reads the whole top).
+
+``make top-final`` then ran on the three rounds' layout at the same
+commit (before the crossing stage was added), one corner and mode a
+session on the final extraction:
+
+=============  ======================  ======================  =================
+corner, mode   setup WNS (violators)   hold WNS                data slew pins
+                                                               over 100 ps
+=============  ======================  ======================  =================
+SS func        -10.8 ps (1)            +12.4 ps                60
+SS shift       +1,081.2 ps             +28.3 ps                60
+TT func        +204.6 ps               +11.7 ps                50
+TT shift       +1,138.6 ps             +17.6 ps                50
+FF func        +272.8 ps               +3.9 ps                 49
+FF shift       +1,165.7 ps             +7.0 ps                 49
+=============  ======================  ======================  =================
+
+At SS, 49 of the 60 pins are the far ends of the chains below (up to
+364.8 ps); the other 11 came with the third round's route: eight outputs
+of the ECO's own split buffers (``eco_split*``, 101.1 to 159.1 ps) and
+three write data pins of ``u_lane_store.g_lane[4]`` (102.3 to 125.8 ps).
+The crossing stage's setup pass reads them on its own extraction of this
+layout. This final layout is not a sign-off candidate, and the stage's
+final is built again after the crossing stage.
+
+Two misses stayed through all three rounds:
+
+1. **Data slew up the channels** (49 pins over 100 ps at SS after round
+   two, 183 to 365 ps; 89 on the routed input, up to 483 ps). Each is
+   the far end of a repeater chain that crosses the partition row up a
+   channel, a single wire of the row's height (168 to 174 um) that the
+   route put on M3 and the first round's lift on M5. The channels have
+   no rows, so the slew pass found no site on the wire, and no driver is
+   strong enough for it::
+
+     eco: slew wire101029/A at 365.1 ps left to its new guides, no row near the wire's midpoint or corners from wire101030
+
+   A count of signal wires that run through the row from one strip to
+   the other gives 55 nets on the first round's database (51 on M5, 4
+   on M3; 52 up the channel between ``u_bank0`` and ``u_bank1``, 2
+   between ``u_bank2`` and ``u_bank3``, 1 between ``u_bank1`` and
+   ``u_bank2``) and 3 on the seventh route's final database. 51 of the
+   55 carry a bit of a drain strip's word (``g_strip[*].u_drain_strip.g_word[*]``,
+   its data, slot and element registers); of the chains read one by one,
+   they run from the south strip at x 195 to 218 um to the lane
+   crossbar's inputs at x 76 to 93 um in the north-west. The placement's repeater paths
+   (``flow/ferrite_glu/repeater_paths.tcl``) take the shortest path
+   whose vertical run goes up a channel or past an end of the row, and
+   for these chains the path up the channel is as long as the one past
+   the west end, where rows would have taken repeaters. The repairs after
+   the global route then stacked more buffers at each mouth (six to eight
+   a mouth in all), which cannot cut the wire. This build's
+   placement moved 807 repeaters of 225 chains out of the row, the
+   seventh route's 336 of 25. The cause is therefore in the placement
+   stage; changing it would start this build again from placement, so
+   the fix for this build is a stage after the ECO (below), and the
+   placement's tie stays open.
+2. **Setup at SS on one reset path**, -10.8 ps at
+   ``g_strip[0].u_lookup_strip.g_port[1].u_gate.u_icg/ENA``. The path
+   leaves ``u_reset_control.g_bank[0].stages[0]`` at (40, 65) in the west
+   region, runs north and east along the north strip to the inverter
+   ``_50309_`` at (312, 217), whose other loads lie at x 313 to 388 um,
+   and returns west along the north strip and south through the west
+   region to the gate at (120, 34): 28 cells, all SLVT, 982 ps of data
+   path against a gate clock 178 ps earlier than the launch. No flavour
+   or drive step was left to take (``0 of 24 drive steps kept``), and the
+   relocate pass moves registers only. The fix is a driver of its own for
+   the west branch beside the chain's start; it is not written yet.
+
+Crossing stage
+--------------
+
+``flow/ferrite_glu/eco_crossing.tcl`` (commit 46750c8) runs after
+the three rounds as a stage of its own (``make top-crossing``), so that the
+ECO stage's rounds do not run again. Its pass finds every data net over
+the slew limit at SS whose driver and load stand on opposite sides of the
+row within its span, takes the chain from the last cell before the
+channel's mouth (the buffers stacked at the mouth belong to the chain) to
+the first load past the far mouth that is no single-load repeater in the
+strip, and spreads the chain's repeaters evenly along the shortest path
+whose vertical run lies outside the row, at least 8 um from it, each in
+the nearest row clear of the partitions and register files. The netlist
+stays as it is. Each chain net gets a wire model from its new places
+(``eco_crossing_edits.tcl``), since a moved net would otherwise keep its
+extracted wire in the timing sessions; the setup and hold passes and the
+six checks follow, and the route, as in a round.
+
+The pass was tried twice on the second round's output with the third
+round's extraction (the third round's input; its own input, the third
+round's output, is extracted by the stage). The first try, without the
+wire models and the loop step, turned 48 chains, 657 repeaters, 47 of
+them past the west end (paths of 261 to 277 um) and one past the east
+end (459 um), and left one chain whose far end fans out to seven loads
+(``wire101003/A``); the pass now ends such a chain at its last
+repeater. The second try, with both, at commit 46750c8::
+
+  eco: crossing wire101003/A at 113.0 ps, 4 repeaters from wire101006 to wire81551/A turned round past x = 86.0, a path of 397 um, worst slew on its wire models 46.3 ps
+  eco: crossing slow func, 49 chains turned round past an end of the row, 661 repeaters moved: setup WNS -10.8 ps (2), hold WNS 7.4 ps (0), slew pins 0
+  eco: loop at g_strip[0].u_lookup_strip.g_port[1].u_gate.u_icg/ENA -10.8 ps: eco_loop1, a copy of _50309_ at (40.56, 63.72) fed from _01252_, drives wire77050/A, skips 976 um of path, 1 buffers taken out
+  eco: loop at g_strip[3].u_lookup_strip.g_port[0].u_gate.u_icg/ENA -5.8 ps: eco_loop2, a copy of _50309_ at (209.62, 212.49) fed from net101184, drives wire101006/A, skips 241 um of path, 1 buffers taken out
+  eco: crossing slow func, 2 paths given a driver of their own, 2 buffers taken out: setup WNS 7.1 ps (0), hold WNS 7.4 ps (0), slew pins 0
+
+(the slack after each loop edit printed in the wrong unit there; commit
+3f44475 prints it as the pass reads it). On the wire models no data pin is
+over the limit, the second new miss at SS is the path that the turned
+``wire101003`` chain lengthened, and both reset paths end with a copy of
+the inverter ``_50309_`` beside their own end: setup +7.1 ps at SS in the
+pass's own estimate. The setup and hold passes, the checks and the route
+of the stage have not run; the route and the final timing decide.
+
 Next part
 ---------
 
-``make top-eco`` (three rounds; from commit 9baef53 on, the first two
-split slow trunk nets), then ``make signoff``, which signs both levels off
-again, runs every own check and writes the hand-off views.
+``git pull`` and ``make top-crossing`` on this build (its copy of the
+rounds' database is made first; then the extraction, the crossing pass of
+about 20 minutes, the setup, hold and check passes and a route of about
+45 minutes), then ``make top-final`` again, ``signoff run --record`` on
+the top, since this build's figures lie more than 2% from the signed-off
+seventh route's (routed wire 1,336,820 um against 1,244,328 um, cell area
+13,672 um2 before the ECO against 13,389 um2), and ``make signoff
+SIGNOFF_RUN_FLAGS=--release``.

@@ -39,8 +39,11 @@ Still open, each in `signoff/pending` with its figure and cause:
   off M5-M6, three attempts).
 - `make signoff` from a clean checkout has not run to its end. It runs in
   parts, since it takes longer than a session; its parts so far built the
-  partition to SIGNOFF PASS and routed the top (see Open below). Release
-  1.0 waits for it.
+  partition to SIGNOFF PASS and took the top through its ECO stage, which
+  left 49 data pins over the 100 ps slew limit at SS (repeater chains up
+  the channels between the partitions) and one reset path 10.8 ps short
+  of setup at SS (see Open below). A stage after the ECO for both is
+  written and waits for its run. Release 1.0 waits for it.
 
 The RTL is frozen at commit c76a5ba.
 
@@ -180,20 +183,43 @@ Open:
   --release` at both levels. The whole build takes longer than a session,
   so it runs in parts with make's own targets, and `make signoff` at the
   end signs both levels off and runs every own check on the stages it
-  finds built (`runs/clean_make_signoff.rst`). Its first part, from an
-  empty `build/` at commit 79dddfb, found three faults of the flow that runs on
-  copied databases had not met, each fixed (commits 4933d31, 264d48f and
-  db5d29d): the partition's second ECO route attempt lost a pin name to
-  make's expansion of `$_`, `make signoff` read a level's SIGNOFF PASS
-  line as a fail, and the own clock slew check took its status from its
-  last corner only, so the partition's check passed with 13 pins over
-  60 ps at SS. It built the partition to SIGNOFF PASS (29 groups, setup
-  +6.5 ps at SS, hold +7.1 ps at FF) and the top to its clock tree. Its
-  second part, `make top-route` at commit 5bf96ff, routed the top in 4
-  hours: global route with 0 overflow (setup -37.9 ps in the flow's
-  two-corner session), detailed route from 40,004 markers to none in 9
-  passes. The ECO stage (about 3 h 30 min, with the branch rounds of
-  commit 9baef53) comes next, then `make signoff`.
+  finds built (`runs/clean_make_signoff.rst`). `make signoff
+  SIGNOFF_RUN_FLAGS=--release` makes each level's sign-off run a release
+  run (commit 0f77d7e). Its first part, from an empty `build/` at commit
+  79dddfb, found three faults of the flow that runs on copied databases
+  had not met, each fixed (commits 4933d31, 264d48f and db5d29d), and
+  built the partition to SIGNOFF PASS (29 groups, setup +6.5 ps at SS,
+  hold +7.1 ps at FF). `signoff run --release` on that partition ends
+  SIGNOFF PASS with 29 groups (at commit 3adac0b, 10 minutes). The top
+  was routed at commit 5bf96ff (global route 0 overflow, detailed route
+  40,004 markers to none in 9 passes) and went through the ECO stage's
+  three rounds at commit 3adac0b (routes of 47, 48 and 39 minutes,
+  each to 0 markers; 4 h 58 min in all).
+  The last round's passes read setup -10.8 ps at SS (one endpoint), hold
+  +5.1 ps at FF and 49 data pins over 100 ps at SS on its input wires.
+  Two misses stayed through the rounds, and both have their cause in
+  the placement, not in the ECO:
+  - 49 data pins over 100 ps at SS (183 to 365 ps after round two), each
+    at the far end of a repeater chain that crosses the partition row up
+    a channel: one wire of the row's height, where the channels have no
+    row for a buffer. The placement's repeater paths take a channel when
+    it is as short as the way past an end of the row; on this build 55
+    chains crossed the row (51 of them drain-strip word bits bound for
+    the lane crossbar in the north-west), against 3 on the seventh route.
+  - Setup -10.8 ps at SS on a reset path to a lookup strip's clock gate
+    that runs from the west region to an inverter at x 312 um in the
+    north strip and back (28 cells, all SLVT already).
+  The crossing stage (`make top-crossing`, commit 46750c8) runs after the
+  ECO rounds: it spreads each crossing chain's repeaters along a path past
+  an end of the row, gives a path that comes back within 30 um a copy of
+  its far driver at the near end, and then runs the setup, hold and check
+  passes and the route as a round does. Its pass was tried on the second
+  round's output: 49 chains turned (661 repeaters moved), no data pin
+  over the limit on its wire models, and the reset path and one more
+  given a copy of their far inverter at the near end, for setup +7.1 ps
+  at SS in the pass's own estimate. The stage has not been run or routed
+  yet. Changing the placement's repeater paths
+  instead would start this build again from placement.
 
 Known weaknesses:
 - Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
@@ -223,6 +249,14 @@ Known weaknesses:
   In a timing session, Elmore delays set on a net that kept its extracted
   network did not change its loads' arrivals; the cause was not traced
   (`runs/top_trunk_branches.rst`).
+- The placement's repeater paths still send a chain up a channel where
+  that is as short as the way past an end of the row, and the channels
+  have no rows, so such a chain has one unbuffered wire of the row's
+  height; the crossing stage turns these chains round after the route
+  instead of the placement avoiding them. Its pass reads the slew misses
+  with the same twelve lines as the ECO's setup pass, since sharing them
+  would change a file of the ECO stage's inputs and start its rounds
+  again.
 - The flow's repair sessions load both corners at once and read the top's
   setup better than sign-off does (-53.0 ps against -89.4 ps at the sixth
   route's global route), so the repair stops early. The ECO stage times one
@@ -247,16 +281,19 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,293 s on four cores at commit 618d5b1, from a fresh clone with an
-empty home folder and the lock compared; the later commit changes only
-this README.
+It took 1,653 s on four cores at commit 46750c8, from a fresh clone with an
+empty home folder and the lock compared, beside the top's final stage
+and a timing session;
+the later commits change one message of the crossing pass and the
+documents.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
 `make drain-loop` (the drain credit loop bench), `make handoff` (the
 hand-off views of both levels with their manifest and clock trunk reports),
 `make top-views`, `make four-state`, `make scan-shift-bank`, `make bank-place`,
-`make top-place`, `make top-eco` (the top's ECO stage), and `make signoff` (every level to GDS, sign-off and every
+`make top-place`, `make top-eco` (the top's ECO stage), `make top-crossing`
+(chains across the partition row, after the ECO stage), and `make signoff` (every level to GDS, sign-off and every
 own check; not yet run from a clean checkout to its end). The own checks'
 planted faults run with `make signoff-own-faults`, `make clock-trunk-fault`,
 `make grade-setup-fault`, `make handoff-fault`, `make formal-drain-fault` and
