@@ -97,6 +97,13 @@ clock slew at TT 25.4 ps), electrical 13 of 13, routing 6 of 6, drc 3 of
 3, lvs 7 of 7, ir (VDD 0.21%, VSS 0.21%, estimates). The partition's own
 checks run with ``make signoff`` at the end.
 
+The release run of the partition, ``signoff run signoff/merge_bank.toml
+--release`` at commit 3adac0b on the same build, in a folder of its own
+(8 minutes, 6.4 GB at most), with the lock compared and the record within
+2% of ``runs/signoff.csv``::
+
+  SIGNOFF PASS merge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Top
 ---
 

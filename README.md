@@ -190,7 +190,7 @@ Open:
   had not met, each fixed (commits 4933d31, 264d48f and db5d29d), and
   built the partition to SIGNOFF PASS (29 groups, setup +6.5 ps at SS,
   hold +7.1 ps at FF). `signoff run --release` on that partition ends
-  SIGNOFF PASS with 29 groups (at commit 3adac0b, 10 minutes). The top
+  SIGNOFF PASS with 29 groups (at commit 3adac0b, 8 minutes). The top
   was routed at commit 5bf96ff (global route 0 overflow, detailed route
   40,004 markers to none in 9 passes) and went through the ECO stage's
   three rounds at commit 3adac0b (routes of 47, 48 and 39 minutes,
