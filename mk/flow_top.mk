@@ -33,6 +33,7 @@ TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_netlist.tcl scrip
   flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/ferrite_glu/eco_guides.tcl \
   flow/common/route_layers.tcl $(TOP_SDC)
 TOP_CROSSING_INPUTS = flow/ferrite_glu/eco_crossing.tcl flow/ferrite_glu/eco_crossing_edits.tcl
+TOP_FEED_INPUTS = flow/ferrite_glu/eco_feed.tcl
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
@@ -61,6 +62,9 @@ $(TOP_OUT)/eco.sha: FORCE
 
 $(TOP_OUT)/crossing.sha: FORCE
 	$(call content_hash,$(TOP_CROSSING_INPUTS))
+
+$(TOP_OUT)/feed.sha: FORCE
+	$(call content_hash,$(TOP_FEED_INPUTS))
 
 $(TOP_OUT)/final.sha: FORCE
 	$(call content_hash,$(TOP_FINAL_INPUTS))
@@ -341,7 +345,7 @@ top-eco: $(TOP_OUT)/eco.done
 # it must fail on each (tests/cases/eco_clock_fault.py).
 ECO_CLOCK_FAULT_OUT ?= $(TOP_OUT)/eco_clock_fault
 .PHONY: eco-clock-fault
-eco-clock-fault: $(TOP_OUT)/crossing.done
+eco-clock-fault: $(TOP_OUT)/feed.done
 	rm -rf $(ECO_CLOCK_FAULT_OUT) && mkdir -p $(ECO_CLOCK_FAULT_OUT)
 	@for case in gate_load live_buffer branch_load; do \
 	  openroad -python -exit -no_init tests/cases/eco_clock_fault.py $(TOP_RESULTS)/5_route.odb \
@@ -395,6 +399,42 @@ $(TOP_OUT)/crossing.done: $(TOP_ECO_IN_4) $(TOP_OUT)/crossing.sha
 .PHONY: top-crossing
 top-crossing: $(TOP_OUT)/crossing.done
 
+# Loads off a register's output, after the crossing stage
+# The crossing stage's loop step fed its copy of a far driver from the
+# nearest point of the same signal, which on the clean build was a reset
+# register's output (an SDFHx1); the copy's load cost the register's other
+# paths 33.6 ps, and the routed top missed setup at SS by 25.6 ps on six
+# of them. This stage moves such a load to the output of the path's first
+# buffer (eco_feed.tcl), on the crossing stage's routed database, then runs
+# the setup and hold passes, checks every corner and mode and routes the
+# nets it touched, as a round does. A copy of the crossing stage's output
+# is its input, so that the stage can run again alone.
+TOP_ECO_IN_5 = $(TOP_RESULTS)/5_4_eco_round4.odb
+TOP_ECO_OUT_5 = $(TOP_RESULTS)/5_route.odb
+TOP_ECO_EDITS_5 = feed_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
+
+$(TOP_ECO_IN_5): $(TOP_OUT)/crossing.done
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_OUT)/feed.done: $(TOP_ECO_IN_5) $(TOP_OUT)/feed.sha
+	rm -f $(TOP_RESULTS)/6_*
+	rm -rf $(TOP_ECO_OUT)/round5 && mkdir -p $(TOP_ECO_OUT)/round5
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco5_extract \
+	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_5) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round5/original.spef > /dev/null
+	$(call top_eco_pass,5,feed,slow,func,,eco_feed.tcl)
+	$(call top_eco_pass,5,setup,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS_5)))
+	$(call top_eco_pass,5,hold,fast,func,$(wordlist 1,2,$(TOP_ECO_EDITS_5)))
+	$(call top_eco_pass,5,hold,fast,shift,$(wordlist 1,3,$(TOP_ECO_EDITS_5)))
+	$(call top_eco_pass,5,hold,slow,func,$(wordlist 1,4,$(TOP_ECO_EDITS_5)))
+	$(call top_eco_pass,5,hold,slow,shift,$(wordlist 1,5,$(TOP_ECO_EDITS_5)))
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,5,check,$(corner),$(mode),$(TOP_ECO_EDITS_5))))
+	$(call top_eco_route,5)
+	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+.PHONY: top-feed
+top-feed: $(TOP_OUT)/feed.done
+
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.
 TOP_SPEF = $(TOP_RESULTS)/6_final.spef
@@ -406,7 +446,7 @@ define top_final_timing
 
 endef
 
-$(TOP_OUT)/final.done: $(TOP_OUT)/crossing.done $(TOP_OUT)/final.sha
+$(TOP_OUT)/final.done: $(TOP_OUT)/feed.done $(TOP_OUT)/final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/ferrite_glu_final.odb
