@@ -337,11 +337,14 @@ $(1)-check-clock-trunk: $(3)
 	mkdir -p $$($(8))
 	openroad -python -exit -no_init scripts/check_clock_trunk.py $(2) $$($(4)) $$($(8))/clock_trunk.txt
 
+# The verdict line names the corner and mode with the worst pin. It named
+# the first failing log by file name before, so on the clean build the
+# top's line read 3 pins at FF where SS had 10.
 $(1)-check-clock-slew: $(3)
 	mkdir -p $$($(8))
 	status=0; $$(foreach corner,slow typical fast,$$(foreach mode,func shift,$$(call level_clock_slew,$$(corner),$$(mode),$$($(7)_$$(corner)),$$($(4)),$(5),$(6),$$($(8)),$(9)))) \
 	  if [ $$$$status = 0 ]; then echo "PASS clock slew: every corner and mode"; \
-	  else echo "FAIL clock slew: $$$$(grep -h '^FAIL clock slew' $$($(8))/clock_slew_*_*.log | head -1 | sed 's/^FAIL clock slew: //')"; fi; \
+	  else echo "FAIL clock slew: $$$$(grep -h '^FAIL clock slew' $$($(8))/clock_slew_*_*.log | awk '$$$$(NF-1) + 0 > worst { worst = $$$$(NF-1) + 0; line = $$$$0 } END { print line }' | sed 's/^FAIL clock slew: //')"; fi; \
 	  exit $$$$status
 
 $(1)-check-vt-share: $(3)
