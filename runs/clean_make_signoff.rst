@@ -352,14 +352,238 @@ the inverter ``_50309_`` beside their own end: setup +7.1 ps at SS in the
 pass's own estimate. The setup and hold passes, the checks and the route
 of the stage have not run; the route and the final timing decide.
 
+Crossing stage run
+------------------
+
+``make top-crossing`` ran at commit df8d6e4 from 14:25 to 16:10 UTC
+(1 h 45 min). No stage before it was due. The copy of the rounds'
+database and its extraction took a minute, the crossing pass 14 minutes::
+
+  eco: crossing slow func, 49 chains turned round past an end of the row, 661 repeaters moved: setup WNS -10.8 ps (2), hold WNS 12.4 ps (0), slew pins 11
+  eco: loop at g_strip[0].u_lookup_strip.g_port[1].u_gate.u_icg/ENA -10.8 ps: eco_loop1, a copy of _50309_ at (40.56, 63.72) fed from _01252_, drives wire77050/A, skips 976 um of path, 1 buffers taken out; now 731.2 ps
+  eco: loop at g_strip[3].u_lookup_strip.g_port[0].u_gate.u_icg/ENA -5.9 ps: eco_loop2, a copy of _50309_ at (209.62, 212.49) fed from net101184, drives wire101006/A, skips 241 um of path, 1 buffers taken out; now 130.0 ps
+  eco: crossing slow func, 2 paths given a driver of their own, 2 buffers taken out: setup WNS 7.1 ps (0), hold WNS 12.4 ps (0), slew pins 11
+
+The 11 pins left were the eight split buffers' outputs and three that the
+turned chains had loaded; the setup pass gave the eight split buffers a
+stronger size (``8 drivers stronger``, slew pins 0), and the hold pass at
+FF added 12 hold buffers (hold +3.9 to +5.1 ps). The six checks read, on
+the wire models, setup +7.1 ps at SS, hold +5.1 ps at FF and no data pin
+over the limit at any corner.
+
+The route (757 nets, 683 cells placed) stopped in its third iteration
+with DRT-1231 on ``u_lane_xbar.older[173]$_DFF_P_/SI``, a pin of a net the
+stage had not touched (3,833 and 408 markers before it, 34 minutes); the
+second attempt, with that net's wires taken out too (``reroute.txt``),
+routed to 0 markers in 8 iterations (3,833, 414, 262, 22, 6, 1, 1, 0) in
+38 minutes, at a peak of 38.3 GB. The clock-net comparison passed::
+
+  eco_clock: 70 of 3546 clock nets rerouted, 46 of them trunk nets, 4087.5 um of their wire before and 3037.7 um after
+
+``make top-final`` on that layout (16:11 to 16:34):
+
+=============  ======================  ======================  =================
+corner, mode   setup WNS (violators)   hold WNS                data slew pins
+                                                               over 100 ps
+=============  ======================  ======================  =================
+SS func        -25.6 ps (6)            +12.4 ps                2
+SS shift       +1,081.2 ps             +27.8 ps                2
+TT func        +204.6 ps               +11.7 ps                0
+TT shift       +1,138.6 ps             +17.6 ps                0
+FF func        +272.7 ps               +5.0 ps                 0
+FF shift       +1,165.7 ps             +7.0 ps                 0
+=============  ======================  ======================  =================
+
+The crossing chains are mended: at SS two data pins are over the limit,
+by 0.6 and 0.03 ps (``place70284/A`` 100.60 ps, ``_69062_/B1``
+100.03 ps), against 60 before the stage. The six setup misses all start
+at the reset register ``u_reset_control.g_bank[0].stages[0]`` and run
+through the far inverter ``_50309_`` to seven clock gates of the address
+lanes and the output sequencer and one credit register. The same path to
+``u_addr_gen.g_lane[6].u_lane.u_gate_b.u_icg/ENA``, timed at SS on the
+rounds' routed database and on the final one, differs at its start::
+
+  u_reset_control.g_bank[0].stages[0]$_DFF_P_/QN  before: fanout 2, 1.9 fF, slew 31.7 ps, delay 56.5 ps
+                                                  after:  fanout 3, 6.6 fF, slew 77.7 ps, delay 81.6 ps
+
+The loop step had fed its copy ``eco_loop1``, an INVx8, from the
+register's own output, an SDFHx1, since that is the nearest point of the
+path that carries the signal; the register's other paths lost 33.6 ps by
+the first buffer after it (``place74006``), and 4.0 ps of slack became
+-25.6 ps. The crossing pass's wire model of that net read the load as
+smaller than the route made it. The fix is the feed stage below; the
+crossing stage's loop step itself still feeds its copy from the nearest
+point and is listed in the README.
+
+Feed stage
+----------
+
+``flow/ferrite_glu/eco_feed.tcl`` (commit e3e2cf2, ``make top-feed``)
+runs on the crossing stage's routed database as a stage of its own. For
+each endpoint below the setup target at SS, where the worst path leaves a
+register's output into a buffer, it moves every other load of that output
+that the ECO added to the buffer's output, which carries the same signal,
+and gives both nets wire models; the setup, hold and check passes and the
+route follow, as in a round. Its pass::
+
+  eco: feed at u_addr_gen.g_lane[6].u_lane.u_gate_b.u_icg/ENA -25.6 ps: eco_loop1/A moved from _01252_ (SDFHx1_ASAP7_75t_SL) to net74005 (place74006); now 10.7 ps
+  eco: feed slow func, 1 loads moved off a register's output: setup WNS 6.0 ps (0), hold WNS 12.4 ps (0), slew pins 2
+
+The setup pass then gave the two drivers of the pins just over the limit
+a stronger size (``place70285`` BUFx3 to BUFx4, ``place59324`` BUFx5 to
+BUFx8), and the hold pass at FF added 5 hold buffers. The six checks read
+setup +6.0 ps at SS, hold +5.2 ps at FF, no data pin over the limit, and
+a worst clock sink slew of 64.2 ps at SS, 55.8 ps at TT and 51.8 ps at FF.
+The passes took 18 minutes (16:40 to 16:58 UTC). The route (16 nets, 7
+cells placed) reached 0 markers in 4 iterations (148, 16, 10, 0) in 30
+minutes, and the clock-net comparison passed as after the crossing stage
+(70 of 3,546 clock nets rerouted). ``make top-feed`` took 49 minutes.
+
+``make top-final`` and ``make top-views`` on that layout (17:29 to 17:50):
+
+=============  ======================  ======================  =================
+corner, mode   setup WNS (violators)   hold WNS                data slew pins
+                                                               over 100 ps
+=============  ======================  ======================  =================
+SS func        +5.3 ps (0)             +12.4 ps                0
+SS shift       +1,081.2 ps             +27.8 ps                0
+TT func        +204.6 ps               +11.7 ps                0
+TT shift       +1,138.6 ps             +17.6 ps                0
+FF func        +272.7 ps               +5.2 ps                 0
+FF shift       +1,165.7 ps             +7.0 ps                 0
+=============  ======================  ======================  =================
+
+The worst setup path at SS is the reset path of the crossing stage's
+table, now at +5.3 ps; the next is ``u_addr_gen.beat_number[1]`` to the
+clock gate of lane-store slot 7 at +6.3 ps. The worst hold path at FF
+runs from ``u_rsp_strip.west_data[124]`` to a request strip's arbiter
+register (+5.2 ps). The partitions' ``clk_core`` pins lie 3.1 to 17.4 ps
+from the top registers' mean at FF (``partition_skew_ps``).
+
+The layouts of this build's final databases: the top
+(``runs/clean_make_signoff_final.png``), with the four partitions in one
+row and the crossing chains' repeaters now in the west region's rows
+beside the first partition instead of in the channel between the first
+two, and the partition (``runs/clean_make_signoff_merge_bank.png``), its
+SRAM and register files at the east and west edges and logic between
+them.
+
+Record run
+----------
+
+``signoff run signoff/ferrite_glu.toml --record --only
+placement,routing,power,slack,constrained,exceptions,size -j 13`` on that
+layout at commit e3e2cf2 (17:50 to 18:07 UTC), since this build's routed
+wire and cell area lay more than 2% from the figures recorded for the
+seventh route. Each check it ran passed (7 of 7, SIGNOFF PARTIAL because
+of ``--only``), and it wrote the top's figures to ``runs/signoff.csv``::
+
+  figures: synth_cells=55415 die_area_um2=1.1497e+05 core_area_um2=1.1342e+05 cell_area_um2=13696 wire_length_um=1.3353e+06 power_mw=161.09 period_ns=1.25 setup_slack_ns=0.005341 hold_slack_ns=0.005199 timed_endpoints=65512 exceptions=11 excepted_endpoints=336 max_delays_ns=1.25
+
+Commit b21d9b5 holds that file.
+
+Release run
+-----------
+
+``make signoff -j2 NUM_CORES=12 OWN_THREADS=2 SIGNOFF_RUN_FLAGS=--release
+TOP_HANDOFF_RUN="release 1.0" BANK_HANDOFF_RUN="release 1.0"`` at commit
+b21d9b5, from 18:07 UTC. It computed every stage's hash again and rebuilt
+none, so it judged the databases built above: the partition's stages from
+commits 79dddfb (synthesis to route) and 716e085 (ECO stage to views), the
+top's from 264d48f (synthesis to the tree), 5bf96ff (route), 3adac0b (the
+ECO rounds), df8d6e4 (crossing stage) and e3e2cf2 (feed stage, final stage
+and views). Its results (``build/signoff/results``)::
+
+  merge_bank       PASS  SIGNOFF PASS merge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  ferrite_glu      FAIL  SIGNOFF FAIL ferrite_glu (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+  flat_timing      FAIL  setup WNS 5.3 ps, hold WNS -4.7 ps over 4 sessions
+  hierarchy_skew   PASS  worst 92.7 ps over 6680 register pairs, limit 100 ps
+  combined_ir_drop PASS  worst 0.81% of 0.7 V, limit 2% per rail
+  check_clock_trunk FAIL  FAIL clock trunk: 224.0 um of trunk wire on other layers, away from pins
+  check_clock_slew FAIL  FAIL clock slew: 13 clock pins over 60 ps at slow func, worst 64.3 ps
+  vt_share         PASS  PASS vt share: SLVT is 10.9% of 34487 cells, limit 32%
+  top_clock_trunk  FAIL  FAIL clock trunk: 1627.7 um of trunk wire on other layers, away from pins
+  top_clock_slew   FAIL  FAIL clock slew: 3 clock pins over 60 ps at fast func, worst 80.1 ps
+  top_vt_share     PASS  PASS vt share: SLVT is 10.2% of 98900 cells, limit 32%
+  four_state       PASS  FOUR-STATE PASS: 20 control outputs known in 400 clk_core cycles, 2 in 50 pclk cycles
+  scan_shift_bank  PASS  SCAN-SHIFT PASS: 16 of 16 chains shift 3909 flops, 128 or more bits compared per chain
+  scan_shift_top   PASS  SCAN-SHIFT PASS: 112 of 112 chains shift 29953 flops, 128 or more bits compared per chain
+  HANDOFF_LINE
+
+The partition's release run passes. The top's release run fails on one
+item of the clocks group, and release 1.0 is therefore not made. Every
+other group of the top passes with the release bars, the lock compared
+and the record within 2% (record 20 of 20): slack 36 of 36 (setup
++5.3 ps at SS, hold +5.2 ps at FF), electrical 13 of 13, routing 6 of 6,
+drc 3 of 3 (0 violations), lvs 7 of 7, ir (1.22%, estimate), power
+161.1 mW, clock slew at TT 43.9 ps over 14,327 pins::
+
+  FAIL  clocks       15 of 16 items passed, 1136 s
+          fail port_skew/func/SS/clk_core: 0.069095 ns (at most 0.0625), u_rsp_input.line_valid[1]$_SDFF_PN0_/CLK at 0.4408, mean 0.5099; 126 of 2272 port registers over
+
+**Port skew at SS.** The port registers must lie within 62.5 ps of their
+mean clock arrival. At TT and FF they do (41.9 and 31.2 ps, the latest
+being ``u_output_sequencer.flight_beat[1]``), at SS 126 of 2,272 lie
+more than 62.5 ps before the mean of 509.9 ps, down to 440.8 ps. Of the
+registers that arrive that early at SS, 126 belong to ``u_rsp_input``
+(the router's response port), whose 523 registers arrive at 440.8 to
+498.2 ps. The ECO rounds moved them there: the first round's branch step
+split both trunk nets of ``u_rsp_input.gated_clk`` (69.7 and 79.9 ps of
+slew at SS) and its leaves pass split one leaf, which took its 25 leaves
+18.1 to 44.1 ps earlier at SS, and the second round took all of them
+another 8.6 ps earlier::
+
+  eco: trunk clknet_1_1__leaf_u_rsp_input.gated_clk, 79.9 ps at SS over 15 loads: 6 stay on its BUFx12f_ASAP7_75t_L, buffers for 6 at (463.62, 216.95), 3 at (468.64, 174.64)
+  eco: clock arrival moved at 22 sinks of clknet_leaf_2_u_rsp_input.gated_clk, -44.1 to -44.1 ps
+  eco: clock arrival moved at 22 sinks of clknet_leaf_2_u_rsp_input.gated_clk, -8.6 to -8.6 ps
+
+A faster clock edge gives an earlier arrival, and no pass of the ECO
+judges port skew: the skew round judges register pairs across the
+partition boundary only. The seventh route's tree, signed off with the
+same rounds but without the branch step, passed at SS. The fix is a pass
+that delays the leaves of port registers that lie more than the limit
+less a margin from the mean, at SS, as the skew round delays a clock
+gate; it is not written yet.
+
+**Flat timing.** Flat timing across both levels reads hold -4.7 ps at FF
+on five paths from the input ``vc_vec_ready`` to the read address pins of
+three lane-store register files (``u_lane_store.g_lane[4]``, ``[1]`` and
+``[0]``), where the top's own final timing reads +5.2 ps at worst. The
+paths are the top's own. Timed alone at FF, the worst of them meets by
++10.2 ps; the two sessions differ in the input delay's reference only.
+The constraints count the budgets from the register nearest the mean
+clock arrival of the registers that the session sees: timed alone, the
+top sees its own registers and picks
+``u_drain_xbar.g_bank[0].g_word[0].u_fifo.g_place[1].word[60]`` (284.1 ps
+at FF); flat, it sees the partitions' registers too and picks
+``u_addr_gen.g_lane[7].u_lane.word[0]`` (269.2 ps), so the input's
+launch comes 14.9 ps earlier and hold loses as much. In the seventh
+route's flat timing hold was +0.6 ps. A hold margin of 15 ps on the
+input paths into the lane store, or a reference that is the same in
+both sessions, would close it; neither is made yet.
+
+**Clock slew over every pin of the top's tree.** 10 pins over 60 ps at SS
+(89.0 ps), 3 at TT (80.5 ps) and 3 at FF (80.1 ps), against 121, 57 and
+49 on the seventh route: the first two rounds' branch step split the slow
+trunk nets. Left at SS: the output net of the clock gate clone
+``clkgate_clone_0`` (89.0 ps at ``clkbuf_0_clknet_gate_clone_0/A``), the
+new leaf ``eco_leaf101353`` (84.1 ps), ``wire81168`` (83.6 ps, the one-load
+trunk net up the channel between ``u_bank1`` and ``u_bank2``, which has no
+row for a buffer), the root's branch ``eco_branch101351`` (69.0 ps), the
+clock pins of lane-store register file 1 (64.2 and 63.3 ps) and three
+leaf buffer inputs of the lane crossbar's waiting lists (60.1 to
+60.8 ps). The check's verdict line named the first failing log by file
+name (FF) rather than the worst corner (SS); the make recipe now names the
+worst.
+
+The top's trunk wire off M6-M7 is 1,627.7 um (1,599.4 um on the seventh
+route); the partition's own checks read as on its first part (224.0 um
+off M5-M6; 13 pins over 60 ps at SS, 64.3 ps).
+
 Next part
 ---------
 
-``git pull`` and ``make top-crossing`` on this build (its copy of the
-rounds' database is made first; then the extraction, the crossing pass of
-about 20 minutes, the setup, hold and check passes and a route of about
-45 minutes), then ``make top-final`` again, ``signoff run --record`` on
-the top, since this build's figures lie more than 2% from the signed-off
-seventh route's (routed wire 1,336,820 um against 1,244,328 um, cell area
-13,672 um2 before the ECO against 13,389 um2), and ``make signoff
-SIGNOFF_RUN_FLAGS=--release``.
+A port-skew pass at SS and hold margin at FF on the input paths into the
+lane store, as a stage after the feed stage on this build's routed
+database, then ``make top-final`` and ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` again.

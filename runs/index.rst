@@ -309,12 +309,12 @@ the stage was not reached.
      - 0 (ECO route, 6 passes)
      - clock slew over 60 ps at SS 25 pins (121 before), trunk off M6-M7 1,556.1 um, hierarchy skew 8 pairs (116.8 ps)
    * - :doc:`clean_make_signoff`
-     - 79dddfb, 4933d31, 716e085, 264d48f, 5bf96ff, 3adac0b
+     - 79dddfb, 4933d31, 716e085, 264d48f, 5bf96ff, 3adac0b, df8d6e4, e3e2cf2, b21d9b5
      - both
-     - make signoff from an empty build, in parts: partition to sign-off PASS (and its release run), top routed (global route 0 overflow, detailed route 0 markers in 9 passes) and through the ECO stage's three rounds
-     - +6.5 (partition); top -88.6 routed, -10.8 (1) after the rounds, pass estimate
-     - 0 (partition)
-     - +7.1 at FF (partition); top +6.6 at FF routed, +5.1 at FF after the rounds, pass estimate
+     - make signoff from an empty build, in parts: partition to sign-off PASS, top through the ECO rounds, the crossing and feed stages to its final layout; make signoff with release runs at b21d9b5: partition SIGNOFF PASS, top SIGNOFF FAIL on port skew at SS (69.1 ps against 62.5)
+     - +6.5 (partition); top +5.3 (crossing stage -25.6 before the feed stage)
+     - 0
+     - +7.1 at FF (partition); top +5.2 at FF; flat timing -4.7 at FF
      - 0 (top)
-     - 0 (partition, top router and ECO routes)
-     - partition 22,649 logic cells; three flow faults found and fixed; top: 49 data pins over 100 ps at SS up the channels, left for the crossing stage
+     - 0 (all routes); sign-off drc 0 at both levels
+     - partition 22,649 logic cells; three flow faults found and fixed; top data pins over 100 ps at SS 60 to 0 through the crossing and feed stages; top clock slew 10 pins over 60 ps at SS, trunk 1,627.7 um off M6-M7

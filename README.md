@@ -9,41 +9,42 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu routed](runs/top_skew_wire_models.png)
+![ferrite_glu, clean build](runs/clean_make_signoff_final.png)
 
-The picture is the routed top (run record `runs/top_skew_wire_models.rst`):
-the four partitions in one row across the middle with empty channels
-between them, the lane store at the north-west, the eight drain FIFOs in a
-column west of the first partition, flops in red, clock gates yellow,
-buffers green, other cells blue, filler light grey.
+The picture is the top of the clean build after its last stage (run
+record `runs/clean_make_signoff.rst`): the four partitions in one row
+across the middle with empty channels between them, the lane store's
+register files in a column at the north-west, the eight drain FIFOs and
+the repeater chains turned round past the row's west end in the west
+region, flops in red, clock gates yellow, buffers green, other cells
+blue, filler light grey.
 
-**Both levels pass `signoff run` (SIGNOFF PASS), but two of the
-design's own targets still miss at both levels (below), so it does not yet
-meet every target, and it is not released.** The partition `merge_bank` passes on its fifth route (commit
-b93b4b0, `runs/merge_bank_fifth_route.rst`, 28 groups, +6.1 ps of setup at
-SS and +7.9 ps of hold at FF). The top `ferrite_glu` passes on the seventh
-route with the ECO stage in three rounds (rounds one and two at commit
-cb022a5, the skew round at 716e085, `runs/top_skew_wire_models.rst`):
-`signoff run --record` ends SIGNOFF PASS with 29 groups passed, setup
-+6.1 ps at SS, hold +2.3 ps at FF, clock slew at TT 53.9 ps against 60.
-Flat timing across both levels, skew through the hierarchy (93.5 ps at
-worst), combined IR drop, the SLVT share and scan shift through all 112
-chains pass.
+**Release 1.0 is not made, and the top is not signed off from a clean
+build.** `make signoff SIGNOFF_RUN_FLAGS=--release` at commit b21d9b5
+judged the clean build, which was made from an empty `build/` in parts
+(`runs/clean_make_signoff.rst`):
+- `merge_bank`: the release run ends SIGNOFF PASS (29 groups), setup
+  +6.5 ps at SS, hold +7.1 ps at FF.
+- `ferrite_glu`: the release run ends SIGNOFF FAIL on one item of 16 in
+  the clocks group: port skew at SS is 69.1 ps against 62.5 ps, with 126
+  registers of the router's response port (`u_rsp_input`) early: the
+  ECO's first two rounds made their clock 27 to 53 ps earlier (the first
+  round's branch step split both of their trunk nets), and no pass judges
+  port skew. Every other
+  group passes with the release bars: setup +5.3 ps at SS, hold +5.2 ps
+  at FF, no data pin over 100 ps, routing, drc and lvs.
+- Own checks: skew through the hierarchy (92.7 ps), combined IR drop
+  (0.81%), the SLVT share, scan shift through every chain of both levels
+  and four-state simulation pass. Flat timing fails (hold -4.7 ps at FF on
+  five paths from the input `vc_vec_ready` into the lane store), and the
+  clock slew and clock trunk checks of both levels fail (see Open below).
 
-Still open, each in `signoff/pending` with its figure and cause:
-- Own checks that fail: the clock slew over every pin of each level's tree
-  (top 121 pins at SS, 99.3 ps; partition 13 pins, 64.6 ps), which the
-  ECO stage's new branch step took to 25 pins at the top in one trial
-  round (`runs/top_trunk_branches.rst`, not signed off); the clock
-  trunk wire off its layers (top 1,599.4 um off M6-M7; partition 219.4 um
-  off M5-M6, three attempts).
-- `make signoff` from a clean checkout has not run to its end. It runs in
-  parts, since it takes longer than a session; its parts so far built the
-  partition to SIGNOFF PASS and took the top through its ECO stage, which
-  left 49 data pins over the 100 ps slew limit at SS (repeater chains up
-  the channels between the partitions) and one reset path 10.8 ps short
-  of setup at SS (see Open below). A stage after the ECO for both is
-  written and waits for its run. Release 1.0 waits for it.
+The last top that `signoff run` passed is the seventh route with the ECO
+stage in three rounds (commits cb022a5 and 716e085,
+`runs/top_skew_wire_models.rst`, SIGNOFF PASS with `--record`, not a
+release run), with the partition's fifth route (commit b93b4b0,
+`runs/merge_bank_fifth_route.rst`); its hand-off views are those of
+manifest commit 8319c97.
 
 The RTL is frozen at commit c76a5ba.
 
@@ -61,27 +62,39 @@ typical-only timing views are estimates.
 | Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
 | Top setup at SS aged, placed, channels without rows | WNS at least -62 ps | -3.7 ps (two endpoints), hold +13.6 ps | 2fe24f8, placement of `runs/top_fourth_route.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +7.9 ps at FF, every corner and mode met | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Partition setup and hold, clean build | slack 0 | setup +6.5 ps at SS, hold +7.1 ps at FF; `signoff run --release` PASS (29 groups) | stages of 79dddfb and 716e085; b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Partition data transition | 100 ps at SS | 0 pins over at every corner | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
+| Top global-route overflow, clean build | 0 | 0 | 5bf96ff, `runs/clean_make_signoff.rst` |
 | Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Top routing and DRC, clean build | 0 | router 0 after 9 passes; the ECO rounds', crossing and feed stages' routes 0; sign-off routing 6 of 6, drc 3 of 3 (0 violations), lvs 7 of 7 | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Top setup and hold, clean build | slack 0 | setup +5.3 ps at SS, hold +5.2 ps at FF, every corner and mode (sign-off slack 36 of 36); flat timing setup +5.3 ps, hold -4.7 ps at FF on five input paths into the lane store, miss; estimates | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Top data transition, clean build | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 716e085, `runs/top_skew_wire_models.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Port skew, clean build | port registers within 62.5 ps of their mean | top 69.1 ps at SS, 126 of 2,272 port registers over, miss (41.9 ps at TT, 31.2 ps at FF); partition passes | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
 | SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst` |
+| SLVT share per level, clean build | at most 32% of cells | partition 10.9%, top 10.2% | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
 | Channels between partitions | at most 12 um | 10 um | `runs/top_placement.rst` |
 | Partition scan chains | at most 400 flops | 16 chains of 244 and 245 | CI `check_floorplan.py` at 17a0050 |
 | Top scan chains | at most 400 flops | 47 chains of about 302 `clk_core` flops and one of 83 `pclk` flops | commit c4141b3 |
 | Scan shift through every chain | all chains | top 112 of 112 (29,953 flops, with the partition's fifth-route netlist); partition 16 of 16 on its fifth route | 22ea4be, `runs/top_seventh_route.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst` |
+| Scan shift through every chain, clean build | all chains | top 112 of 112 (29,953 flops), partition 16 of 16 (3,909 flops) | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
 | Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 121 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss. One more ECO round with the branch step on that database: 25 at SS (97.5 ps), 7 at TT, 7 at FF, with setup and hold misses for later rounds | b93b4b0, `runs/clock_slew_check.rst`; 716e085, `runs/top_skew_wire_models.rst`; 9baef53, `runs/top_trunk_branches.rst` |
+| Clock transition, clean build | 60 ps at every pin of the tree, every corner | sign-off clocks group at TT 43.9 ps over 14,327 pins; own check over every tree pin: top 10 pins over at SS (89.0 ps), 3 at TT (80.5 ps), 3 at FF (80.1 ps); partition 13 at SS (64.3 ps); miss | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,599.4 um of trunk on other layers away from pins (1,556.1 um after the branch round); miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst`; 9baef53, `runs/top_trunk_branches.rst` |
+| Clock trunks on their layers, clean build | partition M5-M6, top M6-M7 | partition 224.0 um, top 1,627.7 um on other layers away from pins; miss | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Clock skew through the hierarchy | at most 100 ps | 93.5 ps at worst over 6,680 register pairs at SS (flat timing) | 716e085, `runs/top_skew_wire_models.rst`, `make signoff-check-hierarchy_skew` |
+| Clock skew through the hierarchy, clean build | at most 100 ps | 92.7 ps at worst over 6,680 register pairs at SS | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.21% VDD, passes; top VDD 1.02%, VSS 1.21%, passes; combined worst 0.81%, passes; estimates | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
+| Static IR drop, clean build | 2% per rail (0.5% partition, 1.5% top) | partition 0.21%, top 1.22% (sign-off ir), combined worst 0.81%; estimates | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Layers | partition M1-M6, top M1-M7, M8-M9 power only | as set in both flows | CI `check_floorplan.py` |
 | Die outline | 2:1, long axis east-west | 479.52 x 239.76 um (114,970 um2) | `runs/top_placement.rst`, outline unchanged since (`runs/top_second_route.rst`) |
 
@@ -116,6 +129,13 @@ Closed:
   `runs/merge_bank_fifth_route.rst`), with its ECO stage that judges each
   edit one corner and mode a session, as sign-off does, and routes only the
   nets it touches.
+- The clean build (`runs/clean_make_signoff.rst`): both levels from an
+  empty `build/` to GDS with make's own targets, the top through its ECO
+  rounds and two stages after them: the crossing stage, which turned the
+  49 repeater chains that crossed the partition row up a channel round
+  past its west end (data pins over 100 ps at SS from 60 to 2), and the
+  feed stage (setup at SS from -25.6 to +5.3 ps). The partition's release
+  run passes there.
 - The top to GDS with the signed-off partition merged, through its ECO
   stage in three rounds (`runs/top_eco_skew_round.rst`, and the third round
   again at commit 716e085 in `runs/top_skew_wire_models.rst`): `signoff
@@ -158,68 +178,41 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The top's clock slew over every pin of the tree (121 pins over 60 ps at
-  SS, 99.3 ps at the west trunk's first buffer, on 30 nets, nearly all
-  clock buffer inputs on trunk nets whose wire sets the slew). The ECO
-  stage now splits such nets by place in its first two rounds (commit
-  9baef53). Tried as one more round on the signed-off database, it took
-  the pins over 60 ps to 25 at SS and 7 at TT and FF, and left setup
-  -17.1 ps at SS, hold -14.0 ps at FF and hierarchy skew 116.8 ps for the
-  rounds after it (`runs/top_trunk_branches.rst`); the clean build's ECO
-  stage, with its later rounds, decides the row.
-- The top's trunk wire off M6-M7 (1,599.4 um; 1,556.1 um after that
-  round) is mostly short hops that the clock-tree stage's route put on M3
-  to M5, so it needs a new tree and route. The cause of the hierarchy skew
-  that the skew round mends also lies in a tree: the partition's port
-  input gates stand at the root of their gated subtrees, 113 to 136 ps
-  before the partition's registers.
-- The partition's trunk wire off M5-M6 (219.4 um, three attempts) and its
-  clock slew over every tree pin (13 leaf buffer pins at SS, 64.6 ps,
-  where one BUFx12f drives 16 leaf buffers).
-- The tree and global route rebuilt with the partition's fifth-route views
-  (same placement) read setup -146.6 ps at SS at global route and put
-  `u_bank3` 54.8 ps after the top's mean, so they were not routed.
-- Release 1.0: a `make signoff` from a clean checkout and `signoff run
-  --release` at both levels. The whole build takes longer than a session,
-  so it runs in parts with make's own targets, and `make signoff` at the
-  end signs both levels off and runs every own check on the stages it
-  finds built (`runs/clean_make_signoff.rst`). `make signoff
-  SIGNOFF_RUN_FLAGS=--release` makes each level's sign-off run a release
-  run (commit 0f77d7e). Its first part, from an empty `build/` at commit
-  79dddfb, found three faults of the flow that runs on copied databases
-  had not met, each fixed (commits 4933d31, 264d48f and db5d29d), and
-  built the partition to SIGNOFF PASS (29 groups, setup +6.5 ps at SS,
-  hold +7.1 ps at FF). `signoff run --release` on that partition ends
-  SIGNOFF PASS with 29 groups (at commit 3adac0b, 8 minutes). The top
-  was routed at commit 5bf96ff (global route 0 overflow, detailed route
-  40,004 markers to none in 9 passes) and went through the ECO stage's
-  three rounds at commit 3adac0b (routes of 47, 48 and 39 minutes,
-  each to 0 markers; 4 h 58 min in all).
-  The last round's passes read setup -10.8 ps at SS (one endpoint), hold
-  +5.1 ps at FF and 49 data pins over 100 ps at SS on its input wires.
-  Two misses stayed through the rounds, and both have their cause in
-  the placement, not in the ECO:
-  - 49 data pins over 100 ps at SS (183 to 365 ps after round two), each
-    at the far end of a repeater chain that crosses the partition row up
-    a channel: one wire of the row's height, where the channels have no
-    row for a buffer. The placement's repeater paths take a channel when
-    it is as short as the way past an end of the row; on this build 55
-    chains crossed the row (51 of them drain-strip word bits bound for
-    the lane crossbar in the north-west), against 3 on the seventh route.
-  - Setup -10.8 ps at SS on a reset path to a lookup strip's clock gate
-    that runs from the west region to an inverter at x 312 um in the
-    north strip and back (28 cells, all SLVT already).
-  The crossing stage (`make top-crossing`, commit 46750c8) runs after the
-  ECO rounds: it spreads each crossing chain's repeaters along a path past
-  an end of the row, gives a path that comes back within 30 um a copy of
-  its far driver at the near end, and then runs the setup, hold and check
-  passes and the route as a round does. Its pass was tried on the second
-  round's output: 49 chains turned (661 repeaters moved), no data pin
-  over the limit on its wire models, and the reset path and one more
-  given a copy of their far inverter at the near end, for setup +7.1 ps
-  at SS in the pass's own estimate. The stage has not been run or routed
-  yet. Changing the placement's repeater paths
-  instead would start this build again from placement.
+- Port skew at SS on the clean build: 126 of the router response port's
+  registers lie up to 69.1 ps before the port registers' mean (limit
+  62.5 ps); the top's release run fails on this item alone. Their clock
+  came 27 to 53 ps earlier through the ECO's first two rounds, whose
+  branch step split both of `u_rsp_input`'s trunk nets for slew; no pass
+  of the ECO judges port skew. The fix is a pass at SS that delays the
+  leaves of port registers lying further than the limit less a margin
+  from the mean, as the skew round delays a clock gate, in a stage after
+  the feed stage. It is not written yet.
+- Flat timing on the clean build: hold -4.7 ps at FF on five paths from
+  the input `vc_vec_ready` to the read address pins of three lane-store
+  register files, which meet by +10.2 ps when the top is timed alone.
+  The input delay counts from the register nearest the mean clock
+  arrival of the registers the session sees; flat, that includes the
+  partitions' registers and lies 14.9 ps earlier at FF.
+- The top's clock slew over every pin of the tree: on the clean build 10
+  pins over 60 ps at SS (89.0 ps at the clock gate clone
+  `clkgate_clone_0`'s output net), 3 at TT and 3 at FF, against 121, 57
+  and 49 on the seventh route, since the first two ECO rounds split the
+  slow trunk nets. Left: that gate clone's net, a new leaf, the one-load
+  trunk net `wire81168` up the channel between `u_bank1` and `u_bank2`
+  (no row for a buffer), the root's branch, one lane-store register
+  file's clock pins and three leaf buffer inputs of the lane crossbar.
+- The top's trunk wire off M6-M7 (1,627.7 um on the clean build, 1,599.4
+  um on the seventh route) is mostly short hops that the clock-tree
+  stage's route put on M3 to M5, so it needs a new tree and route. The
+  partition's port input gates stand at the root of their gated
+  subtrees, 113 to 136 ps before the partition's registers, which the
+  skew round mends at the top.
+- The partition's trunk wire off M5-M6 (224.0 um on the clean build,
+  219.4 um on the fifth route, three attempts) and its clock slew over
+  every tree pin (13 leaf buffer pins at SS, 64.3 ps, where one BUFx12f
+  drives 16 leaf buffers).
+- Release 1.0 waits for the port-skew pass and a `make signoff
+  SIGNOFF_RUN_FLAGS=--release` that passes at both levels.
 
 Known weaknesses:
 - Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
@@ -257,6 +250,16 @@ Known weaknesses:
   with the same twelve lines as the ECO's setup pass, since sharing them
   would change a file of the ECO stage's inputs and start its rounds
   again.
+- The crossing stage's loop step feeds its copy of a far driver from the
+  nearest point of the path that carries the signal, which on the clean
+  build was a reset register's output: the copy's load cost the
+  register's other paths 33.6 ps, and its wire model had read the load
+  as smaller than the route made it (+7.1 ps in the pass, -25.6 ps
+  routed). The feed stage after it moves such a load to the path's
+  first buffer (+5.3 ps routed); the loop step itself is unchanged,
+  since changing it would run the crossing stage again.
+- Setup at SS (+5.3 ps) and hold at FF (+5.2 ps) meet with little margin
+  on the clean build.
 - The flow's repair sessions load both corners at once and read the top's
   setup better than sign-off does (-53.0 ps against -89.4 ps at the sixth
   route's global route), so the repair stops early. The ECO stage times one
@@ -281,11 +284,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,653 s on four cores at commit 46750c8, from a fresh clone with an
-empty home folder and the lock compared, beside the top's final stage
-and a timing session;
-the later commits change one message of the crossing pass and the
-documents.
+It took 975 s on four cores at commit e3e2cf2, from a fresh clone with an
+empty home folder and the lock compared, beside the top's final stage;
+the later commits change the recorded figures and the documents.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
@@ -293,8 +294,10 @@ that judge the tie rule and measure waiter write occupancy), `make model`,
 hand-off views of both levels with their manifest and clock trunk reports),
 `make top-views`, `make four-state`, `make scan-shift-bank`, `make bank-place`,
 `make top-place`, `make top-eco` (the top's ECO stage), `make top-crossing`
-(chains across the partition row, after the ECO stage), and `make signoff` (every level to GDS, sign-off and every
-own check; not yet run from a clean checkout to its end). The own checks'
+(chains across the partition row, after the ECO stage), `make top-feed` (loads
+that the ECO hung on a register's output, after the crossing stage), and
+`make signoff` (every level to GDS, sign-off and every own check;
+`SIGNOFF_RUN_FLAGS=--release` makes its sign-off runs release runs). The own checks'
 planted faults run with `make signoff-own-faults`, `make clock-trunk-fault`,
 `make grade-setup-fault`, `make handoff-fault`, `make formal-drain-fault` and
 `make drain-loop-fault`.
