@@ -508,7 +508,7 @@ and views). Its results (``build/signoff/results``)::
   four_state       PASS  FOUR-STATE PASS: 20 control outputs known in 400 clk_core cycles, 2 in 50 pclk cycles
   scan_shift_bank  PASS  SCAN-SHIFT PASS: 16 of 16 chains shift 3909 flops, 128 or more bits compared per chain
   scan_shift_top   PASS  SCAN-SHIFT PASS: 112 of 112 chains shift 29953 flops, 128 or more bits compared per chain
-  HANDOFF_LINE
+  handoff          PASS  handoff: 30 files of 2 levels in /work/clean/build/handoff/manifest.csv
 
 The partition's release run passes. The top's release run fails on one
 item of the clocks group, and release 1.0 is therefore not made. Every
@@ -576,9 +576,37 @@ leaf buffer inputs of the lane crossbar's waiting lists (60.1 to
 name (FF) rather than the worst corner (SS); the make recipe now names the
 worst.
 
-The top's trunk wire off M6-M7 is 1,627.7 um (1,599.4 um on the seventh
-route); the partition's own checks read as on its first part (224.0 um
-off M5-M6; 13 pins over 60 ps at SS, 64.3 ps).
+The clock trunk reports that ``make handoff`` writes with the views
+(``build/handoff/<level>/clock_trunk.txt``), totals::
+
+  level ferrite_glu, trunk layers M6 M7, 2078 trunk nets
+  on M6 and M7: 13462.0 of 16468.8 um (81.7%), pin access 1379.1 um (8.4%), outside 1627.7 um (9.9%)
+  level merge_bank, trunk layers M5 M6, 261 trunk nets
+  on M5 and M6: 2806.9 of 3273.7 um (85.7%), pin access 242.8 um (7.4%), outside 224.0 um (6.8%)
+
+The top's trunk wire off M6-M7 is 1,627.7 um over 1,027 nets, the
+longest 31.4 um (``clknet_balance_998``, on M4), against 1,599.4 um on the
+seventh route; the partition's reads as on its first part (224.0 um off
+M5-M6 over 169 nets), and its clock slew check too (13 pins over 60 ps at
+SS, 64.3 ps).
+
+``make signoff`` ended at 18:46 UTC, 38 minutes after it started (the
+partition's sign-off run first, then the top's at 12 cores with the own
+checks beside it). Its
+hand-off step gathered 30 views of both levels with the run label given
+on the command line, "release 1.0"; since the top was not signed off,
+``make handoff`` was run again on the same databases with the label
+"clean build, make signoff" (6 minutes, 30 files, manifest commit
+b21d9b5). The views are built, not committed.
+
+For the next part, the router response port's registers were read at
+the final layout: the worst setup path from them at SS meets by 64.9 ps
+(to their own clock gate's enable, whose clock would move with them),
+the next by 85.2 ps (to ``rt_rsp_ready``), and the worst hold path into
+them at FF by 15.3 ps (from ``rt_rsp_data[75]``). One balance buffer
+ahead of the ``u_rsp_input`` clock gate, about 20 ps at SS, would bring
+their port registers inside the window with room, and the hold pass
+would take the inputs' hold back above its target.
 
 Next part
 ---------
