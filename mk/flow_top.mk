@@ -380,20 +380,28 @@ TOP_ECO_EDITS_4 = crossing_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl 
 $(TOP_ECO_IN_4): $(TOP_OUT)/eco.done
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_OUT)/crossing.done: $(TOP_ECO_IN_4) $(TOP_OUT)/crossing.sha
+# A stage after the rounds: extraction of its input database, its own
+# pass (PASS, in SCRIPT), the setup and hold passes, the checks of every
+# corner and mode, the route and the clock-net comparison.
+# $(call top_late_stage,ROUND,PASS,SCRIPT)
+define top_late_stage
 	rm -f $(TOP_RESULTS)/6_*
-	rm -rf $(TOP_ECO_OUT)/round4 && mkdir -p $(TOP_ECO_OUT)/round4
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco4_extract \
-	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_4) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round4/original.spef > /dev/null
-	$(call top_eco_pass,4,crossing,slow,func,,eco_crossing.tcl)
-	$(call top_eco_pass,4,setup,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS_4)))
-	$(call top_eco_pass,4,hold,fast,func,$(wordlist 1,2,$(TOP_ECO_EDITS_4)))
-	$(call top_eco_pass,4,hold,fast,shift,$(wordlist 1,3,$(TOP_ECO_EDITS_4)))
-	$(call top_eco_pass,4,hold,slow,func,$(wordlist 1,4,$(TOP_ECO_EDITS_4)))
-	$(call top_eco_pass,4,hold,slow,shift,$(wordlist 1,5,$(TOP_ECO_EDITS_4)))
-	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,4,check,$(corner),$(mode),$(TOP_ECO_EDITS_4))))
-	$(call top_eco_route,4)
+	rm -rf $(TOP_ECO_OUT)/round$(1) && mkdir -p $(TOP_ECO_OUT)/round$(1)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco$(1)_extract \
+	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_$(1)) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round$(1)/original.spef > /dev/null
+	$(call top_eco_pass,$(1),$(2),slow,func,,$(3))
+	$(call top_eco_pass,$(1),setup,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,fast,func,$(wordlist 1,2,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,fast,shift,$(wordlist 1,3,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,slow,func,$(wordlist 1,4,$(TOP_ECO_EDITS_$(1))))
+	$(call top_eco_pass,$(1),hold,slow,shift,$(wordlist 1,5,$(TOP_ECO_EDITS_$(1))))
+	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,$(1),check,$(corner),$(mode),$(TOP_ECO_EDITS_$(1)))))
+	$(call top_eco_route,$(1))
 	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+endef
+
+$(TOP_OUT)/crossing.done: $(TOP_ECO_IN_4) $(TOP_OUT)/crossing.sha
+	$(call top_late_stage,4,crossing,eco_crossing.tcl)
 	touch $@
 
 .PHONY: top-crossing
@@ -417,19 +425,7 @@ $(TOP_ECO_IN_5): $(TOP_OUT)/crossing.done
 	cp $(TOP_RESULTS)/5_route.odb $@
 
 $(TOP_OUT)/feed.done: $(TOP_ECO_IN_5) $(TOP_OUT)/feed.sha
-	rm -f $(TOP_RESULTS)/6_*
-	rm -rf $(TOP_ECO_OUT)/round5 && mkdir -p $(TOP_ECO_OUT)/round5
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco5_extract \
-	  ECO_EXTRACT_ODB=$(TOP_ECO_IN_5) ECO_EXTRACT_SPEF=$(TOP_ECO_OUT)/round5/original.spef > /dev/null
-	$(call top_eco_pass,5,feed,slow,func,,eco_feed.tcl)
-	$(call top_eco_pass,5,setup,slow,func,$(wordlist 1,1,$(TOP_ECO_EDITS_5)))
-	$(call top_eco_pass,5,hold,fast,func,$(wordlist 1,2,$(TOP_ECO_EDITS_5)))
-	$(call top_eco_pass,5,hold,fast,shift,$(wordlist 1,3,$(TOP_ECO_EDITS_5)))
-	$(call top_eco_pass,5,hold,slow,func,$(wordlist 1,4,$(TOP_ECO_EDITS_5)))
-	$(call top_eco_pass,5,hold,slow,shift,$(wordlist 1,5,$(TOP_ECO_EDITS_5)))
-	$(foreach corner,slow typical fast,$(foreach mode,func shift,$(call top_eco_pass,5,check,$(corner),$(mode),$(TOP_ECO_EDITS_5))))
-	$(call top_eco_route,5)
-	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(call top_late_stage,5,feed,eco_feed.tcl)
 	touch $@
 
 .PHONY: top-feed
