@@ -250,6 +250,9 @@ Known weaknesses:
   with the same twelve lines as the ECO's setup pass, since sharing them
   would change a file of the ECO stage's inputs and start its rounds
   again.
+  The feed stage's pass (`eco_feed.tcl`) opens with the same seven
+  lines as the crossing pass, since sharing them would change the
+  crossing stage's inputs and run that stage again.
 - The crossing stage's loop step feeds its copy of a far driver from the
   nearest point of the path that carries the signal, which on the clean
   build was a reset register's output: the copy's load cost the
