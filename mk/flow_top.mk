@@ -34,6 +34,7 @@ TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_netlist.tcl scrip
   flow/common/route_layers.tcl $(TOP_SDC)
 TOP_CROSSING_INPUTS = flow/ferrite_glu/eco_crossing.tcl flow/ferrite_glu/eco_crossing_edits.tcl
 TOP_FEED_INPUTS = flow/ferrite_glu/eco_feed.tcl
+TOP_PORT_INPUTS = flow/ferrite_glu/eco_port.tcl
 TOP_FINAL_INPUTS = flow/ferrite_glu/pre_final_report.tcl flow/ferrite_glu/check_gds.py flow/common/final_timing.tcl \
   flow/ferrite_glu/bumps.py signoff/ferrite_glu_bumps.toml
 TOP_VIEW_INPUTS = flow/common/write_views.tcl $(TOP_SDC)
@@ -65,6 +66,9 @@ $(TOP_OUT)/crossing.sha: FORCE
 
 $(TOP_OUT)/feed.sha: FORCE
 	$(call content_hash,$(TOP_FEED_INPUTS))
+
+$(TOP_OUT)/port.sha: FORCE
+	$(call content_hash,$(TOP_PORT_INPUTS))
 
 $(TOP_OUT)/final.sha: FORCE
 	$(call content_hash,$(TOP_FINAL_INPUTS))
@@ -345,7 +349,7 @@ top-eco: $(TOP_OUT)/eco.done
 # it must fail on each (tests/cases/eco_clock_fault.py).
 ECO_CLOCK_FAULT_OUT ?= $(TOP_OUT)/eco_clock_fault
 .PHONY: eco-clock-fault
-eco-clock-fault: $(TOP_OUT)/feed.done
+eco-clock-fault: $(TOP_OUT)/port.done
 	rm -rf $(ECO_CLOCK_FAULT_OUT) && mkdir -p $(ECO_CLOCK_FAULT_OUT)
 	@for case in gate_load live_buffer branch_load; do \
 	  openroad -python -exit -no_init tests/cases/eco_clock_fault.py $(TOP_RESULTS)/5_route.odb \
@@ -431,6 +435,30 @@ $(TOP_OUT)/feed.done: $(TOP_ECO_IN_5) $(TOP_OUT)/feed.sha
 .PHONY: top-feed
 top-feed: $(TOP_OUT)/feed.done
 
+# Port registers inside the port skew window, after the feed stage
+# Sign-off wants the block's port registers within 62.5 ps of their mean
+# clock arrival. On the clean build the top missed it at SS alone (69.1 ps):
+# the ECO's branch step had made the clock of the router response port's
+# registers 27 to 53 ps earlier, and no pass judged port skew. This stage
+# delays the clock gate above any port register that lies outside the
+# window at SS until it lies 12 ps inside (eco_port.tcl), on the feed
+# stage's routed database, then runs the setup and hold passes, checks
+# every corner and mode and routes the nets it touched, as a round does.
+TOP_ECO_ROUND_6 = ECO_PORT_SKEW_PS=62.5 ECO_PORT_MARGIN_PS=12
+TOP_ECO_IN_6 = $(TOP_RESULTS)/5_4_eco_round5.odb
+TOP_ECO_OUT_6 = $(TOP_RESULTS)/5_route.odb
+TOP_ECO_EDITS_6 = port_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
+
+$(TOP_ECO_IN_6): $(TOP_OUT)/feed.done
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_OUT)/port.done: $(TOP_ECO_IN_6) $(TOP_OUT)/port.sha
+	$(call top_late_stage,6,port,eco_port.tcl)
+	touch $@
+
+.PHONY: top-port
+top-port: $(TOP_OUT)/port.done
+
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.
 TOP_SPEF = $(TOP_RESULTS)/6_final.spef
@@ -442,7 +470,7 @@ define top_final_timing
 
 endef
 
-$(TOP_OUT)/final.done: $(TOP_OUT)/feed.done $(TOP_OUT)/final.sha
+$(TOP_OUT)/final.done: $(TOP_OUT)/port.done $(TOP_OUT)/final.sha
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/ferrite_glu_final.odb
