@@ -608,10 +608,46 @@ ahead of the ``u_rsp_input`` clock gate, about 20 ps at SS, would bring
 their port registers inside the window with room, and the hold pass
 would take the inputs' hold back above its target.
 
+Port stage, its pass tried
+--------------------------
+
+``flow/ferrite_glu/eco_port.tcl`` (commit fc3f8c5, ``make top-port``, a
+stage after the feed stage and before the final stage) reads the port
+registers at SS: the registers that a timing path from a data input port
+reaches and those from which one reaches a data output port, scan and
+reset ports left out, by clock. It delays the clock gate above any core
+clock port register that lies further than 62.5 ps before their mean,
+and then the leaf buffer above any still early or under no gate, by
+balance buffers (BUFx2) ahead of its clock pin, until its port registers
+lie 12 ps inside the window and its latest stays inside the window's
+other side. Its pass alone, on the feed stage's routed database and its
+extraction (not through make, the stage's route not run)::
+
+  eco: port clk_core: 2178 port registers, mean clock arrival 548.1 ps, 54 over 62.5 ps from it, worst 70.8 ps
+  eco: port registers below u_rsp_input.u_gate.u_icg: 518 of them, 1 BUFx2_ASAP7_75t_L ahead of u_rsp_input.u_gate.u_icg/CLK, earliest now 502.6 ps, latest 564.7 ps (window 497.6 to 598.6 ps)
+  eco: port registers below clkbuf_balance_1: 3 of them, 2 BUFx2_ASAP7_75t_L ahead of clkbuf_balance_1/A, earliest now 517.3 ps, latest 517.6 ps (window 502.4 to 603.4 ps)
+  eco: port register u_output_sequencer.flight_beat[1]$_SDFF_PN0_/CLK left at 619.0 ps
+  eco: port register u_output_sequencer.flight_beat[0]$_SDFF_PN0_/CLK left at 619.0 ps
+  eco: port clk_core after the edits, mean clock arrival 552.9 ps, 2 over 62.5 ps from it, worst 66.0 ps
+  eco: port slow func, 2 clock gates and leaves later for port skew: setup WNS 5.3 ps (0), hold WNS 12.4 ps (0), slew pins 0
+
+The pass times late rise arrivals, so its mean (548.1 ps) lies later than
+sign-off's (509.9 ps) and its set (2,178 registers) differs from
+sign-off's (2,272); in its terms the two ``flight_beat`` registers of
+the output sequencer lie 66 ps after the mean, where sign-off read no
+late register over at SS (its worst at TT and FF is the same register,
+41.9 and 31.2 ps). The pass delays only, so it leaves them; the stage's
+route and sign-off decide. The line_valid registers of ``u_rsp_input``,
+sign-off's earliest, hang on the leaf ``clkbuf_balance_1`` under no gate
+(479.6 ps in the pass's terms, 440.8 ps in sign-off's).
+
 Next part
 ---------
 
-A port-skew pass at SS and hold margin at FF on the input paths into the
-lane store, as a stage after the feed stage on this build's routed
-database, then ``make top-final`` and ``make signoff
-SIGNOFF_RUN_FLAGS=--release`` again.
+``make top-port`` on this build (the copy of the feed stage's output, the
+pass, the setup and hold passes with the hold margin at FF, the checks and
+a route), ``make top-final``, and ``make signoff
+SIGNOFF_RUN_FLAGS=--release`` again. The flat-timing hold miss at FF on
+the input paths into the lane store (the input delay's reference differs
+between the two sessions by 14.9 ps) needs its own fix: a hold margin on
+those paths, or one reference for both sessions.

@@ -183,10 +183,13 @@ Open:
   62.5 ps); the top's release run fails on this item alone. Their clock
   came 27 to 53 ps earlier through the ECO's first two rounds, whose
   branch step split both of `u_rsp_input`'s trunk nets for slew; no pass
-  of the ECO judges port skew. The fix is a pass at SS that delays the
-  leaves of port registers lying further than the limit less a margin
-  from the mean, as the skew round delays a clock gate, in a stage after
-  the feed stage. It is not written yet.
+  of the ECO judges port skew. The port stage (`make top-port`, commit
+  fc3f8c5), after the feed stage, delays the clock gate or leaf buffer
+  above early port registers at SS. Its pass alone, on the feed stage's
+  database, put one BUFx2 ahead of the `u_rsp_input` gate and two ahead
+  of one leaf and took the port registers over the limit from 54 to 2 in
+  its own arrivals (two late registers it does not move); the stage's
+  route and sign-off have not run.
 - Flat timing on the clean build: hold -4.7 ps at FF on five paths from
   the input `vc_vec_ready` to the read address pins of three lane-store
   register files, which meet by +10.2 ps when the top is timed alone.
@@ -211,7 +214,7 @@ Open:
   219.4 um on the fifth route, three attempts) and its clock slew over
   every tree pin (13 leaf buffer pins at SS, 64.3 ps, where one BUFx12f
   drives 16 leaf buffers).
-- Release 1.0 waits for the port-skew pass and a `make signoff
+- Release 1.0 waits for the port stage's run and a `make signoff
   SIGNOFF_RUN_FLAGS=--release` that passes at both levels.
 
 Known weaknesses:
@@ -298,7 +301,9 @@ hand-off views of both levels with their manifest and clock trunk reports),
 `make top-views`, `make four-state`, `make scan-shift-bank`, `make bank-place`,
 `make top-place`, `make top-eco` (the top's ECO stage), `make top-crossing`
 (chains across the partition row, after the ECO stage), `make top-feed` (loads
-that the ECO hung on a register's output, after the crossing stage), and
+that the ECO hung on a register's output, after the crossing stage),
+`make top-port` (port registers into the port skew window at SS, after the
+feed stage), and
 `make signoff` (every level to GDS, sign-off and every own check;
 `SIGNOFF_RUN_FLAGS=--release` makes its sign-off runs release runs). The own checks'
 planted faults run with `make signoff-own-faults`, `make clock-trunk-fault`,
