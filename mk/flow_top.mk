@@ -377,13 +377,6 @@ eco-clock-fault: $(TOP_OUT)/port.done
 # whenever the ECO stage is built again, so that the stage can run again
 # alone.
 TOP_ECO_ROUND_4 = ECO_LOOP_UM=30 ECO_LOOP_SKIP_UM=200
-TOP_ECO_IN_4 = $(TOP_RESULTS)/5_4_eco_round3.odb
-TOP_ECO_OUT_4 = $(TOP_RESULTS)/5_route.odb
-TOP_ECO_EDITS_4 = crossing_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
-
-$(TOP_ECO_IN_4): $(TOP_OUT)/eco.done
-	cp $(TOP_RESULTS)/5_route.odb $@
-
 # A stage after the rounds: extraction of its input database, its own
 # pass (PASS, in SCRIPT), the setup and hold passes, the checks of every
 # corner and mode, the route and the clock-net comparison.
@@ -404,12 +397,28 @@ define top_late_stage
 	openroad -python -exit -no_init flow/ferrite_glu/eco_clock.py $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 endef
 
-$(TOP_OUT)/crossing.done: $(TOP_ECO_IN_4) $(TOP_OUT)/crossing.sha
-	$(call top_late_stage,4,crossing,eco_crossing.tcl)
-	touch $@
+# The rules of such a stage. Its input is a copy of the routed database
+# that the stage before it left, made whenever that stage is built again,
+# so that the stage can run again alone; its pass's script is
+# flow/ferrite_glu/eco_PASS.tcl, and its edits those of its pass and of
+# the setup and hold passes.
+# $(call top_late_rules,ROUND,PASS,STAGE BEFORE)
+define top_late_rules
+TOP_ECO_IN_$(1) = $$(TOP_RESULTS)/5_4_eco_round$(shell expr $(1) - 1).odb
+TOP_ECO_OUT_$(1) = $$(TOP_RESULTS)/5_route.odb
+TOP_ECO_EDITS_$(1) = $(2)_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
 
-.PHONY: top-crossing
-top-crossing: $(TOP_OUT)/crossing.done
+$$(TOP_ECO_IN_$(1)): $$(TOP_OUT)/$(3).done
+	cp $$(TOP_RESULTS)/5_route.odb $$@
+
+$$(TOP_OUT)/$(2).done: $$(TOP_ECO_IN_$(1)) $$(TOP_OUT)/$(2).sha
+	$$(call top_late_stage,$(1),$(2),eco_$(2).tcl)
+	touch $$@
+
+.PHONY: top-$(2)
+top-$(2): $$(TOP_OUT)/$(2).done
+endef
+$(eval $(call top_late_rules,4,crossing,eco))
 
 # Loads off a register's output, after the crossing stage
 # The crossing stage's loop step fed its copy of a far driver from the
@@ -421,19 +430,7 @@ top-crossing: $(TOP_OUT)/crossing.done
 # the setup and hold passes, checks every corner and mode and routes the
 # nets it touched, as a round does. A copy of the crossing stage's output
 # is its input, so that the stage can run again alone.
-TOP_ECO_IN_5 = $(TOP_RESULTS)/5_4_eco_round4.odb
-TOP_ECO_OUT_5 = $(TOP_RESULTS)/5_route.odb
-TOP_ECO_EDITS_5 = feed_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
-
-$(TOP_ECO_IN_5): $(TOP_OUT)/crossing.done
-	cp $(TOP_RESULTS)/5_route.odb $@
-
-$(TOP_OUT)/feed.done: $(TOP_ECO_IN_5) $(TOP_OUT)/feed.sha
-	$(call top_late_stage,5,feed,eco_feed.tcl)
-	touch $@
-
-.PHONY: top-feed
-top-feed: $(TOP_OUT)/feed.done
+$(eval $(call top_late_rules,5,feed,crossing))
 
 # Port registers inside the port skew window, after the feed stage
 # Sign-off wants the block's port registers within 62.5 ps of their mean
@@ -445,19 +442,7 @@ top-feed: $(TOP_OUT)/feed.done
 # stage's routed database, then runs the setup and hold passes, checks
 # every corner and mode and routes the nets it touched, as a round does.
 TOP_ECO_ROUND_6 = ECO_PORT_SKEW_PS=62.5 ECO_PORT_MARGIN_PS=12
-TOP_ECO_IN_6 = $(TOP_RESULTS)/5_4_eco_round5.odb
-TOP_ECO_OUT_6 = $(TOP_RESULTS)/5_route.odb
-TOP_ECO_EDITS_6 = port_slow_func.tcl setup_slow_func.tcl hold_fast_func.tcl hold_fast_shift.tcl hold_slow_func.tcl hold_slow_shift.tcl
-
-$(TOP_ECO_IN_6): $(TOP_OUT)/feed.done
-	cp $(TOP_RESULTS)/5_route.odb $@
-
-$(TOP_OUT)/port.done: $(TOP_ECO_IN_6) $(TOP_OUT)/port.sha
-	$(call top_late_stage,6,port,eco_port.tcl)
-	touch $@
-
-.PHONY: top-port
-top-port: $(TOP_OUT)/port.done
+$(eval $(call top_late_rules,6,port,feed))
 
 # Final database, GDS with the partitions' layout, and timing
 # One session for each corner and mode, as sign-off times them.

@@ -127,11 +127,17 @@ proc delay_group {label pin names} {
   return $count
 }
 
+# The window that the edits aim at, from the port registers' mean now
+proc port_window {} {
+  lassign [port_spread $::clock] ::mean
+  set ::low [expr {$::mean - $::limit + $::margin}]
+  set ::high [expr {$::mean + $::limit - $::margin}]
+}
+
 # The early port registers by the clock gate above them first, so that a
 # gated subtree moves as one; then those still early, or under no gate,
 # by their leaf buffer.
-set low [expr {$mean - $limit + $margin}]
-set high [expr {$mean + $limit - $margin}]
+port_window
 set gates [dict create]
 dict for {name port_clock} $port_clocks {
   if {$port_clock ne $clock} continue
@@ -151,9 +157,7 @@ dict for {gate names} $gates {
 }
 # The gates' registers moved the mean; the leaves are judged against the
 # new one.
-lassign [port_spread $clock] mean over worst count
-set low [expr {$mean - $limit + $margin}]
-set high [expr {$mean + $limit - $margin}]
+port_window
 set leaves [dict create]
 dict for {name port_clock} $port_clocks {
   if {$port_clock ne $clock} continue
