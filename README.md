@@ -290,9 +290,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 975 s on four cores at commit e3e2cf2, from a fresh clone with an
-empty home folder and the lock compared, beside the top's final stage;
-the later commits change the recorded figures and the documents.
+It took 977 s on four cores at commit 6475def, from a fresh clone with an
+empty home folder and the lock compared; the later commits change the
+documents.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
