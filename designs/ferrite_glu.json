@@ -87,6 +87,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=window_rewrite",
+      "+test=apb_read_core_reset",
       "+test=reset_random +seed=3"
     ]
   },

@@ -1,7 +1,7 @@
 // Address generation for the eight lanes of a beat, in two stages.
-// Stage A selects the beat's window and registers the fields that stage B
-// still needs, so both stages use one active set even when the window is
-// rewritten in between. Bounds errors leave from stage B to the lane store.
+// The beat brings the window set that it took at its handshake. Stage A
+// registers the fields of that set that stage B still needs, and bounds
+// errors leave from stage B to the lane store.
 module addr_gen (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,15 +10,13 @@ module addr_gen (
   input  logic             issue_valid,
   input  logic [7:0][31:0] issue_index,
   input  logic [3:0]       issue_slot,
-  input  logic [2:0]       issue_window,
   input  logic [1:0]       issue_beat,
-
-  input  logic [7:0]       window_enable,
-  input  logic [7:0][25:0] window_base_line,
-  input  logic [7:0][31:0] window_limit,
-  input  logic [7:0][7:0]  window_node_base,
-  input  logic [7:0][3:0]  window_node_log2,
-  input  logic [7:0][4:0]  window_block_log2,
+  input  logic             issue_enable,
+  input  logic [25:0]      issue_base_line,
+  input  logic [31:0]      issue_limit,
+  input  logic [7:0]       issue_node_base,
+  input  logic [3:0]       issue_node_log2,
+  input  logic [4:0]       issue_block_log2,
 
   output logic             beat_valid,
   output logic [3:0]       beat_slot,
@@ -33,15 +31,6 @@ module addr_gen (
   output logic [1:0]       error_beat,
   output logic [7:0]       error_mask
 );
-
-  // window select
-  logic [31:0] limit;
-  logic [4:0]  block_log2;
-  logic [3:0]  node_log2;
-
-  assign limit = window_limit[issue_window];
-  assign block_log2 = window_block_log2[issue_window];
-  assign node_log2 = window_node_log2[issue_window];
 
   // stage A beat fields
   logic        valid_a;
@@ -70,9 +59,9 @@ module addr_gen (
   always_ff @(posedge clk_a) begin
     slot_a <= issue_slot;
     beat_a <= issue_beat;
-    enable_a <= window_enable[issue_window];
-    base_line_a <= window_base_line[issue_window];
-    node_base_a <= window_node_base[issue_window];
+    enable_a <= issue_enable;
+    base_line_a <= issue_base_line;
+    node_base_a <= issue_node_base;
   end
 
   // lanes
@@ -84,9 +73,9 @@ module addr_gen (
       .load_a        (issue_valid),
       .load_b        (valid_a),
       .index         (issue_index[lane]),
-      .limit         (limit),
-      .block_log2    (block_log2),
-      .node_log2     (node_log2),
+      .limit         (issue_limit),
+      .block_log2    (issue_block_log2),
+      .node_log2     (issue_node_log2),
       .window_enable (enable_a),
       .base_line     (base_line_a),
       .node_base     (node_base_a),

@@ -3,7 +3,9 @@
 // performs it once on a rising request and answers with an acknowledge level,
 // and the pclk side completes when the acknowledge arrives and drops the
 // request. Both levels cross through sync_2ff, and the held fields and the
-// read data are sampled only under the synchronized levels.
+// read data are sampled only under the synchronized levels. None of the
+// registers that cross is loaded during a reset, because the other side may
+// still be sampling them.
 module apb_bridge (
   input  logic        pclk,
   input  logic        apb_rst_n,
@@ -48,10 +50,11 @@ module apb_bridge (
     end
   end
 
-  // The access fields follow the pins while idle and freeze for the request.
+  // The access fields follow the pins while idle and out of reset, and freeze
+  // for the request.
   clock_gate u_hold_gate (
     .clk         (pclk),
-    .enable      (!busy || !apb_rst_n),
+    .enable      (!busy && apb_rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -166,7 +169,7 @@ module apb_bridge (
 
   clock_gate u_access_gate (
     .clk         (clk_core),
-    .enable      (capture || !core_rst_n),
+    .enable      (capture && core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
@@ -179,7 +182,7 @@ module apb_bridge (
 
   clock_gate u_result_gate (
     .clk         (clk_core),
-    .enable      (access_valid || !core_rst_n),
+    .enable      (access_valid && core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

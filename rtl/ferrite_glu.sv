@@ -128,8 +128,13 @@ module ferrite_glu (
   logic                   issue_valid;
   logic [7:0][31:0]       issue_index;
   logic [3:0]             issue_slot;
-  logic [2:0]             issue_window;
   logic [1:0]             issue_beat;
+  logic                   issue_enable;
+  logic [25:0]            issue_base_line;
+  logic [31:0]            issue_limit;
+  logic [7:0]             issue_node_base;
+  logic [3:0]             issue_node_log2;
+  logic [4:0]             issue_block_log2;
   logic                   beat_valid;
   logic [3:0]             beat_slot;
   logic [1:0]             beat_number;
@@ -143,25 +148,36 @@ module ferrite_glu (
   logic [7:0]             error_mask;
 
   input_stage u_input_stage (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .rst_core_n      (rst_core_n),
-    .core_ready      (core_ready),
-    .vc_idx_valid    (vc_idx_valid),
-    .vc_idx_ready    (vc_idx_ready),
-    .vc_idx_data     (vc_idx_data),
-    .vc_idx_slot     (vc_idx_slot),
-    .vc_idx_window   (vc_idx_window),
-    .vc_idx_beat     (vc_idx_beat),
-    .slot_free_valid (slot_free_valid),
-    .slot_free_id    (slot_free_id),
-    .place_free      (place_free),
-    .issue_valid     (issue_valid),
-    .issue_index     (issue_index),
-    .issue_slot      (issue_slot),
-    .issue_window    (issue_window),
-    .issue_beat      (issue_beat)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .rst_core_n        (rst_core_n),
+    .core_ready        (core_ready),
+    .vc_idx_valid      (vc_idx_valid),
+    .vc_idx_ready      (vc_idx_ready),
+    .vc_idx_data       (vc_idx_data),
+    .vc_idx_slot       (vc_idx_slot),
+    .vc_idx_window     (vc_idx_window),
+    .vc_idx_beat       (vc_idx_beat),
+    .window_enable     (window_enable),
+    .window_base_line  (window_base_line),
+    .window_limit      (window_limit),
+    .window_node_base  (window_node_base),
+    .window_node_log2  (window_node_log2),
+    .window_block_log2 (window_block_log2),
+    .slot_free_valid   (slot_free_valid),
+    .slot_free_id      (slot_free_id),
+    .place_free        (place_free),
+    .issue_valid       (issue_valid),
+    .issue_index       (issue_index),
+    .issue_slot        (issue_slot),
+    .issue_beat        (issue_beat),
+    .issue_enable      (issue_enable),
+    .issue_base_line   (issue_base_line),
+    .issue_limit       (issue_limit),
+    .issue_node_base   (issue_node_base),
+    .issue_node_log2   (issue_node_log2),
+    .issue_block_log2  (issue_block_log2)
   );
 
   addr_gen u_addr_gen (
@@ -171,14 +187,13 @@ module ferrite_glu (
     .issue_valid       (issue_valid),
     .issue_index       (issue_index),
     .issue_slot        (issue_slot),
-    .issue_window      (issue_window),
     .issue_beat        (issue_beat),
-    .window_enable     (window_enable),
-    .window_base_line  (window_base_line),
-    .window_limit      (window_limit),
-    .window_node_base  (window_node_base),
-    .window_node_log2  (window_node_log2),
-    .window_block_log2 (window_block_log2),
+    .issue_enable      (issue_enable),
+    .issue_base_line   (issue_base_line),
+    .issue_limit       (issue_limit),
+    .issue_node_base   (issue_node_base),
+    .issue_node_log2   (issue_node_log2),
+    .issue_block_log2  (issue_block_log2),
     .beat_valid        (beat_valid),
     .beat_slot         (beat_slot),
     .beat_number       (beat_number),

@@ -2,7 +2,9 @@
 // A beat is issued to the address stages only when a crossbar place is free
 // and its slot has room, and it then never stalls downstream. Each slot counts
 // the beats it has issued and is closed after four until the output sequencer
-// frees it, so a fifth beat waits here and holds the link with it.
+// frees it, so a fifth beat waits here and holds the link with it. A beat can
+// wait here without bound, so it carries its window's active set from its
+// handshake on, and a later rewrite of the window does not reach it.
 module input_stage #(
   parameter int PLACES = 4
 ) (
@@ -19,6 +21,13 @@ module input_stage #(
   input  logic [2:0]       vc_idx_window,
   input  logic [1:0]       vc_idx_beat,
 
+  input  logic [7:0]       window_enable,
+  input  logic [7:0][25:0] window_base_line,
+  input  logic [7:0][31:0] window_limit,
+  input  logic [7:0][7:0]  window_node_base,
+  input  logic [7:0][3:0]  window_node_log2,
+  input  logic [7:0][4:0]  window_block_log2,
+
   input  logic             slot_free_valid,
   input  logic [3:0]       slot_free_id,
   input  logic [1:0]       place_free,
@@ -26,11 +35,17 @@ module input_stage #(
   output logic             issue_valid,
   output logic [7:0][31:0] issue_index,
   output logic [3:0]       issue_slot,
-  output logic [2:0]       issue_window,
-  output logic [1:0]       issue_beat
+  output logic [1:0]       issue_beat,
+  output logic             issue_enable,
+  output logic [25:0]      issue_base_line,
+  output logic [31:0]      issue_limit,
+  output logic [7:0]       issue_node_base,
+  output logic [3:0]       issue_node_log2,
+  output logic [4:0]       issue_block_log2
 );
 
-  localparam int BEAT_BITS = 256 + 4 + 3 + 2;
+  localparam int SET_BITS = 1 + 26 + 32 + 8 + 4 + 5;
+  localparam int BEAT_BITS = 256 + 4 + 2 + SET_BITS;
   localparam int CREDIT_BITS = $clog2(PLACES + 1);
 
   // handshake
@@ -42,8 +57,15 @@ module input_stage #(
   logic [BEAT_BITS-1:0] head_beat;
   logic [BEAT_BITS-1:0] skid_beat;
 
+  // window set in force at the handshake
+  logic [SET_BITS-1:0]  pin_set;
+
+  assign pin_set = {window_enable[vc_idx_window], window_base_line[vc_idx_window],
+                    window_limit[vc_idx_window], window_node_base[vc_idx_window],
+                    window_node_log2[vc_idx_window], window_block_log2[vc_idx_window]};
+
   assign accept = vc_idx_valid && ready_reg;
-  assign pin_beat = {vc_idx_data, vc_idx_slot, vc_idx_window, vc_idx_beat};
+  assign pin_beat = {vc_idx_data, vc_idx_slot, vc_idx_beat, pin_set};
   assign vc_idx_ready = ready_reg && rst_core_n;
 
   // place credits and slot state
@@ -104,7 +126,8 @@ module input_stage #(
     skid_beat <= pin_beat;
   end
 
-  assign {issue_index, issue_slot, issue_window, issue_beat} = head_beat;
+  assign {issue_index, issue_slot, issue_beat, issue_enable, issue_base_line, issue_limit,
+          issue_node_base, issue_node_log2, issue_block_log2} = head_beat;
 
   // A place freed in the crossbar is usable in the cycle its pulse arrives.
   always_ff @(posedge clk) begin

@@ -74,4 +74,4 @@ reason = "the request and acknowledge levels of the APB bridge's four-phase hand
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_write", "u_apb_bridge.held_address", "u_apb_bridge.held_write_data", "u_apb_bridge.core_read_data", "u_apb_bridge.core_error"]
-reason = "held for the whole handshake and loaded on the other side only after the synchronized request or acknowledge has changed"
+reason = "held for the whole handshake, loaded on the other side only after the synchronized request or acknowledge has changed, and never loaded during a reset"

@@ -105,8 +105,8 @@ module apb_driver
   endtask
 
   function automatic void check_length(logic [11:0] address);
-    if (last_wait_states + 2 > ACCESS_CYCLES) begin
-      bench_error($sformatf("apb: access to %03h took %0d cycles from its setup phase", address, last_wait_states + 2));
+    if (last_wait_states + 1 > ACCESS_CYCLES) begin
+      bench_error($sformatf("apb: access to %03h had apb_pready %0d cycles after its setup cycle", address, last_wait_states + 1));
     end
   endfunction
 

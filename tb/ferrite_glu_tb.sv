@@ -1718,6 +1718,264 @@ module ferrite_glu_tb;
     $display("window rewrite: %0d vector beats checked", u_scoreboard.vectors_checked);
   endtask
 
+  // Beats that wait ahead of the address stages across a window rewrite. Each beat of the
+  // list is judged by its requests against the old and the new set. A beat accepted before
+  // the WIN_CTRL write's setup phase must ask for the old set's lines, and one accepted
+  // after its apb_pready for the new set's. No two beats of these runs share a line under
+  // either set, so a request for a line of the other set shows the wrong set.
+  task automatic check_window_sets(string run, beat_t sent [$], window_t old_set, window_t new_set, longint setup, longint ready);
+    bit wanted [logic [33:0]];
+    bit use_old;
+    int judged = 0;
+    int right = 0;
+    int wrong_lanes;
+    int missing_lanes;
+    int first_lane;
+    logic [31:0] index;
+    target_t expected;
+    target_t other;
+    string moment;
+    string expected_name;
+    string other_name;
+
+    foreach (sent[position]) begin
+      if (sent[position].handshake_cycle <= setup || sent[position].handshake_cycle > ready) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          expected = map_index((sent[position].handshake_cycle <= setup) ? old_set : new_set, sent[position].indices[32 * lane +: 32]);
+          wanted[line_key(expected.node, expected.line)] = 1'b1;
+        end
+      end
+    end
+
+    foreach (sent[position]) begin
+      if (sent[position].handshake_cycle <= setup) begin
+        use_old = 1'b1;
+        moment = $sformatf("%0d cycles before the WIN_CTRL write's setup phase", setup - sent[position].handshake_cycle);
+      end else if (sent[position].handshake_cycle > ready) begin
+        use_old = 1'b0;
+        moment = $sformatf("%0d cycles after the WIN_CTRL write's apb_pready", sent[position].handshake_cycle - ready);
+      end else begin
+        continue;
+      end
+      expected_name = use_old ? "old set" : "new set";
+      other_name = use_old ? "new set" : "old set";
+
+      judged++;
+      wrong_lanes = 0;
+      missing_lanes = 0;
+      first_lane = -1;
+      for (int lane = 0; lane < 8; lane++) begin
+        index = sent[position].indices[32 * lane +: 32];
+        expected = map_index(use_old ? old_set : new_set, index);
+        other = map_index(use_old ? new_set : old_set, index);
+        if (!other.error && u_scoreboard.requests_for(line_key(other.node, other.line)) > 0 && !wanted.exists(line_key(other.node, other.line))) begin
+          wrong_lanes++;
+          if (first_lane < 0) begin
+            first_lane = lane;
+          end
+        end else if (!expected.error && u_scoreboard.requests_for(line_key(expected.node, expected.line)) == 0) begin
+          missing_lanes++;
+        end
+      end
+
+      if (wrong_lanes > 0) begin
+        index = sent[position].indices[32 * first_lane +: 32];
+        expected = map_index(use_old ? old_set : new_set, index);
+        other = map_index(use_old ? new_set : old_set, index);
+        bench_error($sformatf("%s: slot %0d beat %0d (window %0d, accepted in cycle %0d, %s) used the %s in %0d of 8 lanes: lane %0d index %08h asked for node %02h line %07h (%s), expected node %02h line %07h (%s)", run, sent[position].slot, sent[position].beat, sent[position].window, sent[position].handshake_cycle, moment, other_name, wrong_lanes, first_lane, index, other.node, other.line, other_name, expected.node, expected.line, expected_name));
+      end else if (missing_lanes > 0) begin
+        bench_error($sformatf("%s: slot %0d beat %0d (accepted in cycle %0d, %s): %0d lanes caused no request for their line of the %s", run, sent[position].slot, sent[position].beat, sent[position].handshake_cycle, moment, missing_lanes, expected_name));
+      end else begin
+        right++;
+      end
+    end
+    $display("%s: %0d of %0d beats judged against the WIN_CTRL write (setup phase after cycle %0d, apb_pready in cycle %0d) asked for the lines of the right set", run, right, judged, setup, ready);
+  endtask
+
+  // Handshake cycle of each sent beat, from the core's handshake number first on
+  task automatic take_handshakes(string run, int first, ref beat_t sent [$]);
+    if (u_core.handshake_cycles.size() != first + sent.size()) begin
+      bench_error($sformatf("%s: %0d of %0d beats accepted", run, u_core.handshake_cycles.size() - first, sent.size()));
+      return;
+    end
+    foreach (sent[position]) begin
+      sent[position].handshake_cycle = u_core.handshake_cycles[first + position];
+    end
+  endtask
+
+  // Window 0 rewritten while beats accepted long before wait for a free place in the lane
+  // crossbar. Every index is on a line of its own in bank 0 and the router holds every
+  // response, so the bank runs out of entries, its lookup queues fill and the link stops.
+  // Index 32n + word maps to line 0x10000 + 4n under the old set.
+  task automatic test_window_stall();
+    window_t old_set = unit_window(26'h001_0000, 8'h00);
+    window_t new_set = unit_window(26'h200_0000, 8'h00);
+    beat_t sent [$];
+    beat_t entry;
+    int first;
+    int number;
+    int accepted;
+    longint setup;
+    longint ready;
+
+    program_window(0, old_set);
+    drain_requests();
+    u_scoreboard.clear_logs();
+    u_router.hold_responses = 1'b1;
+
+    first = u_core.handshake_cycles.size();
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        entry.slot = 4'(slot);
+        entry.window = 3'd0;
+        entry.beat = 2'(beat);
+        for (int lane = 0; lane < 8; lane++) begin
+          number = 8 * (4 * slot + beat) + lane;
+          entry.indices[32 * lane +: 32] = 32'(32 * number + (number + 5) % 8);
+        end
+        sent.push_back(entry);
+        u_core.push_beat(entry.slot, entry.window, entry.beat, entry.indices);
+      end
+    end
+
+    core_cycles(300);
+    accepted = u_core.handshake_cycles.size() - first;
+    $display("window stall: link stopped after %0d beats, the last in cycle %0d, with %0d requests held", accepted, u_core.last_handshake_cycle, u_scoreboard.request_log.size());
+    if (accepted == 0 || accepted == sent.size()) begin
+      bench_error($sformatf("window stall: %0d of %0d beats accepted with every response held, so no beat waited across the rewrite", accepted, sent.size()));
+    end
+
+    program_window(0, new_set);
+    setup = u_scoreboard.versions[0][$].setup;
+    ready = u_scoreboard.versions[0][$].finish;
+    core_cycles(20);
+    u_router.hold_responses = 1'b0;
+    drain("window stall", 6000);
+
+    take_handshakes("window stall", first, sent);
+    check_window_sets("window stall", sent, old_set, new_set, setup, ready);
+  endtask
+
+  // The beat taken in the cycle after a held beat waits behind it. Slot 0's vector is
+  // complete and the core does not take it, slot 0's next gather is held, and slot 1's
+  // first beat comes right after it on the link.
+  task automatic test_window_skid();
+    window_t old_set = unit_window(26'h000_1000, 8'h00);
+    window_t new_set = unit_window(26'h020_0000, 8'h00);
+    logic [1023:0] indices;
+    beat_t sent [$];
+    beat_t entry;
+    int first;
+    int accepted;
+    longint setup;
+    longint ready;
+
+    program_window(0, old_set);
+    u_scoreboard.clear_logs();
+    u_core.ready_percent = 0;
+    for (int element = 0; element < 32; element++) begin
+      indices[32 * element +: 32] = 32'(element);
+    end
+    u_core.push_gather(4'd0, 3'd0, indices);
+    for (int count = 0; count < 1000 && !vc_vec_valid; count++) begin
+      @(posedge clk_core);
+    end
+    if (!vc_vec_valid) begin
+      bench_error("window skid: slot 0 did not complete");
+    end
+    core_cycles(10);
+
+    // Beat 0 of slot 0 and of slot 1 first, then the rest of both gathers
+    first = u_core.handshake_cycles.size();
+    entry.window = 3'd0;
+    for (int beat = 0; beat < 4; beat++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        entry.slot = 4'(slot);
+        entry.beat = 2'(beat);
+        for (int lane = 0; lane < 8; lane++) begin
+          entry.indices[32 * lane +: 32] = 32'(64 * (slot + 1) + 8 * beat + lane);
+        end
+        sent.push_back(entry);
+        u_core.push_beat(entry.slot, entry.window, entry.beat, entry.indices);
+      end
+    end
+
+    core_cycles(50);
+    accepted = u_core.handshake_cycles.size() - first;
+    $display("window skid: %0d beats taken while slot 0 was busy, in cycles %0d and %0d", accepted, (accepted > 0) ? u_core.handshake_cycles[first] : -1, (accepted > 1) ? u_core.handshake_cycles[first + 1] : -1);
+    if (accepted != 2 || u_core.handshake_cycles[first + 1] != u_core.handshake_cycles[first] + 1) begin
+      bench_error($sformatf("window skid: %0d beats taken while slot 0 was busy, expected its held beat and the next one in the following cycle", accepted));
+    end
+
+    program_window(0, new_set);
+    setup = u_scoreboard.versions[0][$].setup;
+    ready = u_scoreboard.versions[0][$].finish;
+    core_cycles(20);
+    u_core.ready_percent = 100;
+    drain("window skid", 2000);
+
+    take_handshakes("window skid", first, sent);
+    check_window_sets("window skid", sent, old_set, new_set, setup, ready);
+  endtask
+
+  // An APB read of a window register with rst_core_n asserted at each offset from the
+  // setup phase. It must end with pslverr, or normally with the value that the register
+  // held. The outcome of every offset is printed as E (pslverr), V (value) or X (other).
+  task automatic test_apb_read_core_reset();
+    logic [11:0] addresses [2] = '{12'h104, 12'h10C};
+    logic [31:0] values [2] = '{32'hA5A5_A5A5, 32'h0000_0001};
+    string outcomes;
+    string failed;
+    int errors;
+    int normal;
+    int wrong;
+
+    foreach (addresses[which]) begin
+      outcomes = "";
+      failed = "";
+      errors = 0;
+      normal = 0;
+      wrong = 0;
+      for (int offset = 20; offset <= 50; offset++) begin
+        u_apb.write_ok(window_address(0, 1), values[0]);
+        u_apb.write_ok(window_address(0, 3), values[1]);
+        fork
+          u_apb.read(addresses[which]);
+          begin
+            @(posedge apb_psel);
+            core_cycles(offset);
+            #(core_period * 0.4);
+            rst_core_n = 1'b0;
+            core_cycles(CORE_RESET_CYCLES);
+            release_core_reset();
+          end
+        join
+
+        if (!u_apb.last_completed) begin
+          outcomes = {outcomes, "-"};
+          bench_error($sformatf("read of %03h with rst_core_n %0d cycles after its setup phase did not complete", addresses[which], offset));
+        end else if (u_apb.last_error) begin
+          outcomes = {outcomes, "E"};
+          errors++;
+        end else if (u_apb.last_data == values[which]) begin
+          outcomes = {outcomes, "V"};
+          normal++;
+        end else begin
+          outcomes = {outcomes, "X"};
+          if (failed == "") begin
+            failed = " at offsets";
+          end
+          failed = {failed, $sformatf(" %0d", offset)};
+          wrong++;
+          bench_error($sformatf("read of %03h with rst_core_n asserted %0d clk_core cycles after its setup phase ended with pslverr 0 and data %08h, expected pslverr 1 or the value %08h", addresses[which], offset, u_apb.last_data, values[which]));
+        end
+        settle_after_core_reset();
+      end
+      $display("read of %03h, rst_core_n 20 to 50 cycles after the setup phase: %s", addresses[which], outcomes);
+      $display("read of %03h: %0d ended with pslverr, %0d with the value, %0d with other data%s", addresses[which], errors, normal, wrong, failed);
+    end
+  endtask
+
   // Resets at their minimum length, alone and together, from the state random traffic leaves
   bit apb_traffic = 1'b0;
 
@@ -1827,7 +2085,14 @@ module ferrite_glu_tb;
       "entries": test_entries();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
-      "window_rewrite": test_window_rewrite();
+      "window_rewrite": begin
+        test_window_stall();
+        test_window_skid();
+        test_window_rewrite();
+      end
+      "window_stall": test_window_stall();
+      "window_skid": test_window_skid();
+      "apb_read_core_reset": test_apb_read_core_reset();
       "reset_random": test_reset_random();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase

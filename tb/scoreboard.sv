@@ -43,6 +43,7 @@ module scoreboard
 
   typedef struct packed {
     window_t fields;
+    longint  setup;
     longint  start;
     longint  finish;
     logic    maybe;
@@ -59,14 +60,19 @@ module scoreboard
   longint core_reset_first = -1;
   bit core_in_reset = 1'b0;
 
-  // Window fields are kept as versions, one for each control write, because a beat may use
-  // any version that was in force while it passed address generation.
+  // Window fields are kept as versions, one for each control write. A beat accepted before
+  // a control write's setup phase must use an older version, one accepted after its
+  // apb_pready this version or a newer one, and one accepted in between either. Held beats
+  // get no more room than others.
   version_t versions [8][$];
   window_t shadow [8];
   bit shadow_known [8];
 
   // Gathers in flight, per slot in arrival order
   beat_t slot_beats [16][$];
+
+  // Whether each of those beats came while its slot still held a whole earlier gather
+  bit slot_held [16][$];
 
   // Requests at the router
   int outstanding [logic [33:0]];
@@ -129,9 +135,13 @@ module scoreboard
   logic [31:0] apb_open_data;
   longint apb_open_start;
 
+  // Core cycle at the last pclk edge, where the setup phase of the next access begins
+  longint pclk_edge_cycle = 0;
+
   function automatic void reset_windows();
     version_t version;
     version.fields = '0;
+    version.setup = cycle;
     version.start = cycle;
     version.finish = cycle;
     version.maybe = 1'b0;
@@ -171,8 +181,8 @@ module scoreboard
     strays_seen = '0;
   endfunction
 
-  // Versions of a window that a beat may have used
-  function automatic void candidate_versions(input int window, input longint handshake, input longint latest, output version_t list [$]);
+  // Versions of a window that a beat accepted in cycle handshake may have used
+  function automatic void candidate_versions(input int window, input longint handshake, output version_t list [$]);
     longint superseded;
     list.delete();
     for (int position = 0; position < versions[window].size(); position++) begin
@@ -182,7 +192,7 @@ module scoreboard
           superseded = versions[window][later].finish;
         end
       end
-      if (versions[window][position].start <= latest && (superseded < 0 || superseded > handshake)) begin
+      if (versions[window][position].setup < handshake && (superseded < 0 || superseded > handshake)) begin
         list.push_back(versions[window][position]);
       end
     end
@@ -198,7 +208,7 @@ module scoreboard
     for (int slot = 0; slot < 16; slot++) begin
       for (int position = 0; position < slot_beats[slot].size(); position++) begin
         entry = slot_beats[slot][position];
-        candidate_versions(int'(entry.window), entry.handshake_cycle, cycle, list);
+        candidate_versions(int'(entry.window), entry.handshake_cycle, list);
         for (int lane = 0; lane < 8; lane++) begin
           needs = 1'b0;
           foreach (list[choice]) begin
@@ -214,6 +224,37 @@ module scoreboard
       end
     end
     return count;
+  endfunction
+
+  // For a line that no live index needs: a live index that would need it with a version
+  // of its window that it must not use, and the line that it should ask for instead
+  function automatic string misused_version(logic [33:0] key);
+    version_t list [$];
+    beat_t entry;
+    target_t target;
+    target_t expected;
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int position = 0; position < slot_beats[slot].size(); position++) begin
+        entry = slot_beats[slot][position];
+        candidate_versions(int'(entry.window), entry.handshake_cycle, list);
+        for (int lane = 0; lane < 8; lane++) begin
+          foreach (versions[entry.window][version]) begin
+            target = map_index(versions[entry.window][version].fields, entry.indices[32 * lane +: 32]);
+            if (!target.error && line_key(target.node, target.line) == key) begin
+              if (list.size() == 0) begin
+                return $sformatf(": index %08h of slot %0d beat %0d (window %0d, accepted in cycle %0d, %s) gets it from the set whose WIN_CTRL write began after cycle %0d, and no set is allowed for it", entry.indices[32 * lane +: 32], slot, entry.beat, entry.window, entry.handshake_cycle, held_note(slot_held[slot][position]), versions[entry.window][version].setup);
+              end
+              expected = map_index(list[0].fields, entry.indices[32 * lane +: 32]);
+              if (expected.error) begin
+                return $sformatf(": index %08h of slot %0d beat %0d (window %0d, accepted in cycle %0d, %s) gets it from the set whose WIN_CTRL write began after cycle %0d, but is a bounds error in the set in force from cycle %0d", entry.indices[32 * lane +: 32], slot, entry.beat, entry.window, entry.handshake_cycle, held_note(slot_held[slot][position]), versions[entry.window][version].setup, list[0].setup);
+              end
+              return $sformatf(": index %08h of slot %0d beat %0d (window %0d, accepted in cycle %0d, %s) gets it from the set whose WIN_CTRL write began after cycle %0d, but must use the set in force from cycle %0d, node %02h line %07h", entry.indices[32 * lane +: 32], slot, entry.beat, entry.window, entry.handshake_cycle, held_note(slot_held[slot][position]), versions[entry.window][version].setup, list[0].setup, expected.node, expected.line);
+            end
+          end
+        end
+      end
+    end
+    return "";
   endfunction
 
   function automatic void open_slot(int slot);
@@ -242,7 +283,7 @@ module scoreboard
     end
     for (int position = 0; position < 4; position++) begin
       entry = slot_beats[slot][position];
-      candidate_versions(int'(entry.window), entry.handshake_cycle, cycle, list);
+      candidate_versions(int'(entry.window), entry.handshake_cycle, list);
       have_mask = 1'b0;
       first_mask = '0;
       foreach (list[choice]) begin
@@ -381,6 +422,7 @@ module scoreboard
   function automatic void flush_core_state();
     for (int slot = 0; slot < 16; slot++) begin
       slot_beats[slot].delete();
+      slot_held[slot].delete();
     end
     outstanding.delete();
     for (int tag = 0; tag < 256; tag++) begin
@@ -396,15 +438,29 @@ module scoreboard
     cycles_out_of_reset = 0;
   endfunction
 
+  function automatic string held_note(bit held);
+    if (held) begin
+      return "held";
+    end
+    return "not held";
+  endfunction
+
   // Index beat
   function automatic void record_beat();
     beat_t entry;
+    bit held = 1'b0;
+    foreach (slot_beats[vc_idx_slot][position]) begin
+      if (slot_beats[vc_idx_slot][position].beat == 2'd3) begin
+        held = 1'b1;
+      end
+    end
     entry.handshake_cycle = cycle;
     entry.slot = vc_idx_slot;
     entry.window = vc_idx_window;
     entry.beat = vc_idx_beat;
     entry.indices = vc_idx_data;
     slot_beats[vc_idx_slot].push_back(entry);
+    slot_held[vc_idx_slot].push_back(held);
     beats_recorded++;
     void'(try_complete(int'(vc_idx_slot)));
   endfunction
@@ -428,7 +484,7 @@ module scoreboard
     demand = live_demand(key);
     already = outstanding.exists(key) ? outstanding[key] : 0;
     if (demand == 0) begin
-      bench_error($sformatf("request for node %02h line %07h, which no index in flight needs", rt_req_node, rt_req_line));
+      bench_error($sformatf("request for node %02h line %07h, which no index in flight needs%s", rt_req_node, rt_req_line, misused_version(key)));
     end else if (demand < FULL_WAITERS * already + 1) begin
       bench_error($sformatf("node %02h line %07h requested again (tag %02h) while %0d request(s) for it are outstanding and only %0d indices need it", rt_req_node, rt_req_line, rt_req_tag, already, demand));
     end
@@ -505,7 +561,7 @@ module scoreboard
     output_slot = vc_vec_slot;
     output_next_beat = vc_vec_beat + 2'd1;
 
-    candidate_versions(int'(entry.window), entry.handshake_cycle, cycle, list);
+    candidate_versions(int'(entry.window), entry.handshake_cycle, list);
     matched = 1'b0;
     unknown = 1'b0;
     detail = "";
@@ -529,10 +585,11 @@ module scoreboard
       unknown_versions_used++;
       bench_error($sformatf("slot %0d beat %0d may have used window %0d while the bench did not know its fields", vc_vec_slot, vc_vec_beat, entry.window));
     end else if (!matched) begin
-      bench_error($sformatf("slot %0d beat %0d (window %0d, accepted in cycle %0d, %0d window version(s) possible):%s", vc_vec_slot, vc_vec_beat, entry.window, entry.handshake_cycle, list.size(), detail));
+      bench_error($sformatf("slot %0d beat %0d (window %0d, accepted in cycle %0d, %s, %0d window version(s) possible):%s", vc_vec_slot, vc_vec_beat, entry.window, entry.handshake_cycle, held_note(slot_held[vc_vec_slot][0]), list.size(), detail));
     end
 
     void'(slot_beats[vc_vec_slot].pop_front());
+    void'(slot_held[vc_vec_slot].pop_front());
     if (vc_vec_beat == 2'd3) begin
       open_slot(int'(vc_vec_slot));
     end
@@ -616,12 +673,14 @@ module scoreboard
   endfunction
 
   // A control write may take effect at any time while it is under way, so its version is
-  // a candidate from its setup cycle on, and holds for certain only once it completes.
+  // a candidate for beats accepted from its setup phase on, and holds for certain only
+  // once it completes.
   function automatic void open_control_write(logic [11:0] address, logic [31:0] data);
     int window = int'(address[6:4]);
     version_t version;
     version.fields = shadow[window];
     version.fields.enable = data[0];
+    version.setup = pclk_edge_cycle;
     version.start = cycle;
     version.finish = cycle;
     version.maybe = 1'b1;
@@ -745,6 +804,7 @@ module scoreboard
     end else begin
       apb_reset_edges = 0;
     end
+    pclk_edge_cycle = cycle;
   end
 
   initial begin
