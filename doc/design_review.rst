@@ -13,7 +13,10 @@ FIFO, and the partition's response register that loads every cycle. That
 review read the requirements, the specification, the interface and the RTL
 of both changes, and found no fault that a port can observe in legal
 operation. Its checks of the grant, head and credit logic are listed in D1.
-It did not simulate, so the rows that need a run say so.
+It did not simulate, so the rows that need a run say so. Rows F1 and F2 are
+faults of the frozen top that showed at its ports with legal input, with the
+repair of each. The repair was then reviewed by reading in the same way, and
+rows F3 and F4 are what that review found.
 
 A bench run named by its test (test=workload, for example) is one of the
 runs of ``signoff run signoff/ferrite_glu.toml --only design,bench`` at
@@ -113,7 +116,8 @@ items, which add test=entries.
        fields from before and after a write.
      - serious
      - Shadow fields, loaded together by a ``WIN_CTRL`` write. The active
-       fields travel with the beat from the first address stage.
+       fields travel with the beat from its handshake on ``vc_idx`` (see
+       F1).
      - Bench test=window_rewrite, each beat checked against the old or the
        new window (passed)
    * - R9
@@ -215,7 +219,9 @@ items, which add test=entries.
      - A clock-gate enable without the reset leaves gated registers at their
        power-up state, and the drain may start on a random FILLED entry.
      - minor
-     - Every clock-gate enable includes the synchronous reset.
+     - Every clock-gate enable includes the synchronous reset, except those
+       of the APB bridge's registers that cross between the clocks, which
+       hold only data and are never loaded during a reset (see F2).
      - ``make four-state`` at commit 54c8a1b: 20 control outputs known in
        400 ``clk_core`` cycles and 2 in 50 ``pclk`` cycles after release
        (passed). Gate-level simulation from random starts (pending)
@@ -333,3 +339,48 @@ items, which add test=entries.
      - minor
      - None. Every instance sets ``DEPTH`` = 8.
      - Bench runs (passed)
+   * - F1
+     - A beat accepted long before a ``WIN_CTRL`` write and not held, which
+       then waits in the input register behind a stalled pipeline or a held
+       beat, is translated with the new set, so its gather reads wrong lines.
+     - serious
+     - The input register's head and skid places hold, with each beat, the
+       active set of its window from the cycle of its handshake, and stage A
+       uses that set. No stage is added.
+     - Bench tests window_stall (stalled pipeline) and window_skid (the
+       beat behind a held beat), which run first in test=window_rewrite at
+       commit e321efe. Both failed before the repair, since beats
+       accepted 472 and 240 cycles before the write's setup phase asked for
+       lines of the new set, and pass after it. test=window_rewrite now
+       checks every beat against this rule and failed before the repair too
+   * - F2
+     - A read pending when ``rst_core_n`` is asserted, after the core side
+       has performed it, ends with ``apb_pslverr`` = 0 and read data 0.
+     - minor
+     - No register that crosses between the clocks is loaded during a reset.
+       The core side's access fields load only when a request is captured,
+       its read data and error only when the access is performed, and the
+       ``pclk`` side's held fields only while the bridge is idle and out of
+       the APB reset.
+     - Bench test=apb_read_core_reset at commit e321efe, a read of 0x104 and of 0x10C with
+       ``rst_core_n`` asserted 20 to 50 ``clk_core`` cycles after the setup
+       phase. Before the repair 15 offsets of each (29 to 43) ended with
+       ``apb_pslverr`` = 0 and data 0; after it each ends with
+       ``apb_pslverr`` = 1 or the value held (passed)
+   * - F3
+     - A request captured in the cycle before the core reset's first edge
+       loaded the bridge's access fields, and then its read data and error,
+       while ``core_rst_n`` was already low. Nothing showed at a port, since
+       the reset clears the acknowledge, but the crossing rule was broken.
+     - minor
+     - Both core-side enables also need ``core_rst_n`` high.
+     - Bench test=apb_read_core_reset and test=core_reset (passed)
+   * - F4
+     - ``vc_idx_window`` now selects a 76-bit set in front of the input
+       register, within the 650 ps that the west input delay leaves. Timed
+       on a placed copy of the input stage and the window registers alone,
+       the path had +80.7 ps at SS.
+     - minor
+     - The budget is derived in *Ferrite-GLU specification*, section Port
+       budgets.
+     - Placed top timing at SS (pending)

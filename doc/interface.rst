@@ -113,9 +113,10 @@ at any time after beat 3 of the previous one.
 
 A slot is busy from its first accepted beat until the handshake of the fourth
 beat of its vector on ``vc_vec``. A beat for a slot that has already received
-its four beats and is still busy is held, and because the link is in order the
-whole link waits behind it (``vc_idx_ready`` stays low for the following
-beats). The held beat goes on once the old vector has left. The unit never
+its four beats and is still busy is held, and so is such a beat accepted in
+the cycle of that handshake. The link is in order, so it takes at most one
+more beat, which waits behind the held beat, and ``vc_idx_ready`` then stays
+low until the old vector has left and the held beat goes on. The unit never
 overwrites a vector that has not left, and a gather that reuses a slot at once
 only costs time. Note that the core must keep taking vectors while it waits
 on ``vc_idx_ready``, otherwise a held beat can wait for ever.
@@ -286,22 +287,26 @@ Here w = 0 to 7 is the window number. The rules of access are these:
   active set together with the written ``ENABLE``, also when ``ENABLE`` is
   written as 0. A read returns the active ``ENABLE``.
 * ``NODE_LOG2`` reads back as written. Values from 9 to 15 act as 8.
-* ``STATUS`` bits are sticky. Writing 1 to a bit clears it, and writing 0
-  leaves it. When a stray response arrives in the cycle in which a clear takes
-  effect, the bit stays set.
+* ``STATUS`` bits are sticky. A stray response sets its bank's bit within 6
+  ``clk_core`` cycles of its delivery. Writing 1 to a bit clears it, and
+  writing 0 leaves it. When a stray response arrives in the cycle in which a
+  clear takes effect, the bit stays set.
 * Every other address, including 0x008, 0x180 and above, and any address whose
   bits 1:0 are not zero, is unmapped. An access to an unmapped address, or a
   write to ``ID``, completes with ``apb_pslverr`` = 1, read data 0 and no
   effect.
 
 A window can be reprogrammed while gathers use it. Each beat is translated
-entirely with the fields of one active set, the old one or the new one, and
-never with a mix. A beat takes the active set in force when it enters the
-first address stage. For checking, a beat accepted after the ``WIN_CTRL``
-write has completed (``apb_pready``) uses the new set, and a beat accepted
-before that write's setup phase, and not held, uses the old set. Any other
-beat may use either. The shadow registers let software change several fields
-of a window without any beat seeing a partly written window.
+entirely with the active set of its window that is in force in the cycle of
+its handshake on ``vc_idx``, and never with a mix. This holds however long the
+beat waits before the address stages, so a held beat and the beat behind it
+also use the set of their own handshakes. A ``WIN_CTRL`` write changes the
+active set in one ``clk_core`` cycle between the write's setup phase and
+``apb_pready``. For checking, a beat accepted before that write's setup phase
+uses the old set, a beat accepted after the write has completed
+(``apb_pready``) uses the new set, and a beat accepted in between may use
+either. The shadow registers let software change several fields of a window
+without any beat seeing a partly written window.
 
 APB bridge
 ----------
@@ -316,16 +321,17 @@ cycle. Outside that cycle the three outputs have no meaning.
 ================================  =====================================================
 situation                         outcome
 ================================  =====================================================
-mapped access, core running       performed once, ``apb_pslverr`` = 0, complete within
-                                  12 ``pclk`` cycles of the setup phase
+mapped access, core running       performed once, ``apb_pslverr`` = 0, ``apb_pready``
+                                  high at most 12 ``pclk`` cycles after the setup cycle
 write                             takes effect in ``clk_core`` before ``apb_pready``
 read                              returns the value at one instant between the setup
                                   phase and ``apb_pready``
 unmapped address, write to ID     ``apb_pslverr`` = 1, no effect, read data 0
 core domain in reset              ``apb_pslverr`` = 1, no effect, read data 0
 core reset during an access       ``apb_pslverr`` = 1 and no effect, or a normal end
-                                  if it was performed first. Either way the reset clears
-                                  the registers
+                                  if it was performed first, a read then returning the
+                                  value that the register held. Either way the reset
+                                  clears the registers
 APB reset during an access        the access is dropped, performed once or not at all
 ================================  =====================================================
 
@@ -357,10 +363,15 @@ no free entry in the bank                         the lookup waits, and no index
 two drain words for one lane bank                 written one after the other, order free, no visible effect
 several slots complete in one cycle               lowest slot leaves first
 slot reused before its vector left                new beat held until the old vector's fourth beat has left
-window rewritten in use                           each beat uses the old or the new active set, never a mix
+window rewritten in use                           each beat uses the active set in force at its handshake,
+                                                  never a mix
 stray or out-of-range response                    accepted, dropped, STATUS bit of its bank set
 APB access to an unmapped address                 ``apb_pslverr`` = 1, no effect
 ================================================  ===========================================================
+
+A response fills its entry 2 cycles after its delivery in banks 2 and 3, and
+3 cycles after it in banks 0 and 1. On an idle unit an index is looked up 7
+cycles after its beat's handshake.
 
 An entry becomes FULL as soon as it holds 2W waiters, and two hits in one
 cycle then still fit (2W - 1 + 2 = 2W + 1). So an entry ends with 2W or 2W + 1
@@ -402,17 +413,20 @@ A core reset alone has these effects:
   in a cycle in which ``rst_core_n`` is asserted is not a transfer on any
   link, and the router drops the responses to requests it accepted before the
   reset.
-* APB accesses that start while the core domain is in reset end with
-  ``apb_pslverr`` = 1 and no effect. An access already pending when the reset
-  is asserted ends the same way, or ends normally if the core performed it
-  just before the reset. The reset clears the registers in either case.
-* ``vc_idx_ready`` and ``rt_rsp_ready`` rise at most 16 ``clk_core`` cycles
-  after the release, once every stage of the unit is out of reset. A beat
-  offered in the first cycle after the release waits and is then taken
-  normally.
-* An APB access whose setup phase comes 8 or more ``pclk`` cycles after the
-  release is performed normally. One that starts earlier is either performed
-  or ends with ``apb_pslverr`` = 1 and no effect.
+* An APB access ends with ``apb_pslverr`` = 1 and no effect if
+  ``rst_core_n`` is still asserted at the end of its setup phase. An access
+  already pending when the reset is asserted ends the same way, or ends
+  normally if the core performed it just before the reset, and a read then
+  returns the value that the register held. The reset clears the registers in
+  either case.
+* ``vc_idx_ready`` and ``rt_rsp_ready`` are high by the 16th rising
+  ``clk_core`` edge after the release, once every stage of the unit is out of
+  reset. A beat offered in the first cycle after the release waits and is
+  then taken normally.
+* An APB access whose setup phase ends after the release and less than 8
+  ``pclk`` cycles after it is either performed or ends with
+  ``apb_pslverr`` = 1 and no effect. One whose setup phase ends 8 or more
+  ``pclk`` cycles after the release is performed normally.
 
 An APB reset alone drops a pending access. The access has then been performed
 once or not at all, and never with damaged fields. The registers keep their

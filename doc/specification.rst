@@ -40,23 +40,24 @@ and 24 to 64 are allowed.
 Data flow
 ---------
 
-A beat enters at the west edge, goes through two address stages and the lane
-crossbar, crosses the south strip to its bank, and is looked up there. Misses
-leave as requests through the north strip and the east edge. Responses come
-back the same way to the bank's line buffer, and the drain engine sends each
-waiter's word across the south strip to the lane store at the west edge,
-from which the finished vector leaves.
+A beat enters at the west edge together with its window's active set, goes
+through two address stages and the lane crossbar, crosses the south strip to
+its bank, and is looked up there. Misses leave as requests through the north
+strip and the east edge. Responses come back the same way to the bank's line
+buffer, and the drain engine sends each waiter's word across the south strip
+to the lane store at the west edge, from which the finished vector leaves.
 
 ==========================  ===================  =============================================
 unit                        place                function
 ==========================  ===================  =============================================
-input stage                 top, west            registers each beat at the pins, counts beats
-                                                 per slot, holds a beat of a busy slot
+input stage                 top, west            registers each beat at the pins with the
+                                                 active set of its window, counts beats per
+                                                 slot, holds a beat of a busy slot
 window registers, bridge    top, south-west      eight windows with shadow fields and
                                                  ``STATUS`` in ``clk_core``, APB side in
                                                  ``pclk``
-address generation          top, west            eight lanes, two stages, the window's active
-                                                 fields travel with the beat
+address generation          top, west            eight lanes, two stages, using the window set
+                                                 that travels with the beat
 lane crossbar               top, west            two beat registers, up to two lookups per
                                                  bank per cycle, oldest beat first
 south strip                 top, south           one register stage each way for lookups and
@@ -94,6 +95,20 @@ carries and derives line, word and bank. Errors go straight to the lane
 store, where the element counts as done with data zero and its error bit
 set.
 
+A beat is translated with the active set of its window that is in force in
+the cycle of its handshake on ``vc_idx``. In that cycle the input stage takes
+the set (``ENABLE``, ``BASE_LINE``, ``LIMIT``, ``NODE_BASE``, ``NODE_LOG2``
+after its clamp to 8, and ``BLOCK_LOG2``, 76 bits in all) from the window
+registers, and its head and skid places hold it with the beat. Stage A uses
+the carried set and registers ``ENABLE``, ``BASE_LINE`` and ``NODE_BASE`` for
+stage B. Nothing reads the window registers later, so every beat, held or
+not, is translated with the set of its own handshake cycle however long it
+waits in the input register. We take the set at the handshake and not when
+the beat issues into stage A, because a beat waits in the input register
+without bound while the lane crossbar has no free place or its slot is
+closed, and a ``WIN_CTRL`` write cannot wait for it. The set needs no stage of
+its own.
+
 The lane crossbar keeps beats in a queue of about four places, whose two
 oldest places are the two beat registers it picks lookups from. On an idle
 unit a beat goes from stage B straight into a beat register. The input stage
@@ -108,6 +123,63 @@ A lookup carries the 32-bit key {node, line[25:2]} and a 12-bit waiter
 the key holds only the rest. Lookups wait in a credited FIFO per port, which
 is bypassed when empty.
 
+``merge_bank`` is hardened once and can be reused alone, so its ports are
+given here in full. In the table *p* is a lookup port and *l* a drain word
+lane, each 0 or 1.
+
+=================  ===  ====  ====================================================
+port               dir  bits  meaning
+=================  ===  ====  ====================================================
+``clk_core``       in   1     core clock
+``rst_n``          in   1     reset, active low, synchronous to ``clk_core``
+``scan_en``        in   1     scan shift enable, also the clock gates' test enable
+``scan_mode``      in   1     scan test mode, read by no logic of the partition
+``scan_in``        in   16    chain inputs
+``scan_out``       out  16    chain outputs
+``lookup_valid``   in   2     bit *p*: a lookup on port *p*
+``lookup_tag``     in   64    key {node[7:0], line[25:2]} of port *p* in bits
+                              32p+31:32p
+``lookup_waiter``  in   24    waiter {slot[3:0], element[4:0], word[2:0]} of port
+                              *p* in bits 12p+11:12p
+``lookup_credit``  out  2     bit *p*: one lookup credit of port *p* returned
+``drain_valid``    out  2     bit *l*: a word on lane *l*, lane 1 only with lane 0
+``drain_data``     out  128   the word of lane *l* in bits 64l+63:64l
+``drain_slot``     out  8     its slot in bits 4l+3:4l
+``drain_element``  out  10    its element in bits 5l+4:5l
+``drain_credit``   in   1     one drain-pair credit returned
+``req_valid``      out  1     a request
+``req_node``       out  8     node of the requested line
+``req_line``       out  24    line[25:2] of the requested line
+``req_entry``      out  6     entry that the response must name
+``req_credit``     in   1     one request credit returned
+``rsp_valid``      in   1     a response
+``rsp_entry``      in   6     entry named by the response
+``rsp_data``       in   512   word *j* of the line in bits 64j+63:64j
+``rsp_stray``      out  1     a response was dropped as stray (one-cycle pulse)
+=================  ===  ====  ====================================================
+
+Three links are credited. The sender of lookups starts with 12 credits for
+each port, spends one for each lookup and gets one back with each
+``lookup_credit[p]`` pulse. The bank starts with 6 request credits and 8
+drain-pair credits. It spends one in each cycle with ``req_valid`` high and in
+each cycle with ``drain_valid[0]`` high, and gets one back with each
+``req_credit`` or ``drain_credit`` pulse. Responses need no credit, because
+every entry has its own line buffer row.
+
+At the pins, a lookup presented in cycle *c* is looked up in *c* + 2 when its
+port's FIFO is empty, and the first request of a lookup cycle *L* shows on
+``req_valid`` in *L* + 1 when the request queue is empty and a credit is
+left. A response presented in cycle *r* fills its entry in *r* + 1, the fill
+cycle F below, and a stray response pulses ``rsp_stray`` in *r* + 2.
+
+``rst_n`` is taken into a register at the pin, and a single cycle of the
+bank's own reset sets every register that has a reset, since every clock-gate
+enable includes it. So ``rst_n`` must be low for at least one ``clk_core``
+cycle. The outputs are low from the second cycle after ``rst_n`` falls, and
+the ports take transfers from the second cycle with ``rst_n`` high. Credits in
+flight are lost in a reset, so the sender and receiver on every link must be
+reset together with the bank.
+
 The lookup array holds ``ENTRIES`` keys in flops, each FREE, PENDING, FULL or
 FILLED. In one cycle both ports compare their key with every PENDING entry
 and with each other's key. The compare uses only the state registered at the
@@ -116,9 +188,10 @@ update. The array is written at the end of the cycle, so the next cycle's
 lookups see this cycle's allocation. The outcomes are these:
 
 * A hit joins the entry.
-* A miss takes the lowest free entry (port 1 the second lowest, both taken
-  from the free vector registered at the start of the cycle) and queues one
-  request.
+* A miss takes a free entry and queues one request. Port 0 takes the lowest
+  free entry. Port 1 takes the second lowest when port 0 also allocates, and
+  the lowest otherwise. Both are taken from the free vector registered at the
+  start of the cycle.
 * When both ports miss on one key, port 0 allocates and port 1 joins.
 
 The ports stall exactly as follows, and in no other case. Both ports stall
@@ -248,8 +321,8 @@ Cycles count from the handshake of a beat in cycle 0.
 cycle  stage                                                      place
 =====  =========================================================  ======================
 0      beat handshake on ``vc_idx``                               west pins
-1      input register                                             west edge
-2      address stage A: window select, bounds compare, split      west
+1      input register with the beat's window set                  west edge
+2      address stage A: bounds compare, split                     west
 3      address stage B: node, line, word, bank                    west
 4      lane crossbar register, lookup credits counted             west
 5      south strip register                                       south strip
@@ -367,7 +440,11 @@ is longer than about 220 um, which fits in 813 ps with repeaters.
 The top's own ports have the budgets of *Ferrite-GLU integration*, section
 Port timing (west 560 ps, east 625 ps, APB 5 ns). The west and east ports are
 registered at the pin, which leaves 1,250 - 560 - 40 = 650 ps and
-1,250 - 625 - 40 = 585 ps for the pin wire and the first register.
+1,250 - 625 - 40 = 585 ps for the pin wire and the first register. The
+longest such path starts at ``vc_idx_window``, which selects the window set
+that the input register takes with the beat. Its 650 ps hold the pin wire,
+a buffer tree to the 76 eight-to-one selects, the select itself and the
+head place's choice between skid and pins.
 
 Partition
 ~~~~~~~~~
@@ -602,16 +679,17 @@ Resets and crossings
 --------------------
 
 Each reset is asserted asynchronously at its pin. A plain two-flop
-synchronizer (``sync_2ff``) brings both its assertion and its release into
-the reset's own clock, and every register uses that synchronous reset,
-because ASAP7's scan flops have no asynchronous one. Every clock-gate enable
-includes the reset, so gated registers are reset too. The raw ``rst_core_n`` is
-used only to force the core-side handshake outputs inactive at once
-(``vc_idx_ready``, ``vc_vec_valid``, ``rt_req_valid`` and ``rt_rsp_ready``).
-The raw ``presetn`` drives nothing but its synchronizer. The APB master is
-reset by the same pin, so it needs no forced output, and a path from the raw
-reset to ``apb_pready`` could never meet the 5 ns output budget within the
-1.25 ns bound on asynchronous inputs.
+synchronizer (``sync_2ff``) brings both its assertion and its release into the
+reset's own clock, and every register uses that synchronous reset, because
+ASAP7's scan flops have no asynchronous one. Every clock-gate enable includes
+the reset, so gated registers are reset too. The exception is the APB bridge's
+registers that cross between the clocks, which are never loaded during a reset
+(see below). The raw ``rst_core_n`` is used only to force the core-side
+handshake outputs inactive at once (``vc_idx_ready``, ``vc_vec_valid``,
+``rt_req_valid`` and ``rt_rsp_ready``). The raw ``presetn`` drives nothing but
+its synchronizer. The APB master is reset by the same pin, so it needs no
+forced output, and a path from the raw reset to ``apb_pready`` could never
+meet the 5 ns output budget within the 1.25 ns bound on asynchronous inputs.
 
 We synchronize the assertion as well as the release because a raw reset that
 acts through the D inputs of synchronous-reset flops reaches them at
@@ -656,7 +734,14 @@ Both clocks must run during either reset.
 
 Every crossing between ``pclk`` and ``clk_core`` is either a two-flop
 synchronizer or a bus held stable by the handshake around it, and each is
-bounded by one core period (1.25 ns) as a maximum delay.
+bounded by one core period (1.25 ns) as a maximum delay. A register on such a
+bus is never loaded during a reset, because a reset of one side does not stop
+the other side from sampling it. The core side loads its access fields only
+when it captures a request, and its read data and error only in the cycle in
+which it performs the access. The ``pclk`` side loads its held fields only
+while the bridge is idle and out of the APB reset. So a read pending when the
+core reset is asserted ends with ``apb_pslverr`` = 1, or normally with the
+value that the register held.
 
 Scan and clock gating
 ---------------------
@@ -716,3 +801,27 @@ The run prints ``FIGURE waiter_write_occupancy`` for the busiest partition
 and ``FIGURE waiter_write_occupancy_mean``. Both are 0.500 (``make sim`` at
 commit 4e6f1aa), the half word per cycle derived in `Merge bank`_. No limit
 is set on them besides the port's one word per cycle.
+
+The mutant check of ``signoff run`` draws 30 mutants over all modules of a
+level and 20 more in its control logic, and runs the top-level bench on each.
+At commit 495e9ab the bench catches 28 of 30 and 19 of 20 at ``merge_bank``,
+and 29 of 30 and 20 of 20 at ``ferrite_glu``, which it catches again at
+commit e321efe with the same survivor. The four survivors change
+nothing that a port can observe:
+
+===============  ======  =======  ==============================  ========================================
+level            mutant  draw     change                          why no port sees it
+===============  ======  =======  ==============================  ========================================
+``merge_bank``   11      all      the waiter list's read enable   the drain uses the read data only in the
+                                  stuck at 1, so the list is      cycle after a step that reads a pair,
+                                  read in every cycle             and that read is made anyway
+``merge_bank``   19      all      drain word lane 0's element     it is read only with ``drain_valid[0]``,
+                                  register loses its reset        which keeps its reset, and it loads with
+                                                                  every word that the lane sends
+``merge_bank``   90      control  the step that sends the         that step takes the waiter from the
+                                  unpaired waiter also reads the  entry's flops and does not use the read
+                                  waiter list                     data
+``ferrite_glu``  14      all      the clock gate of bank 0's      the arbiter reads those registers only
+                                  request strip registers stays   with the strip's valid bit, which is
+                                  enabled out of reset            unchanged, so only clock power is lost
+===============  ======  =======  ==============================  ========================================

@@ -114,7 +114,8 @@ Closed:
 - RTL of both levels at full size, `ENTRIES` = 28, frozen at commit c76a5ba.
   A later RTL change needs a reason from a report, a review row or a
   failing test.
-- The self-checking testbench: eleven runs pass at both levels, with the
+- The self-checking testbench: twelve runs pass at the top and eleven at
+  the partition, with the
   tie rule judged and waiter write occupancy measured (0.500). Mutants: the
   top catches 29 of 30, merge_bank 28 of 30.
 - Constraints by mode at both levels and the grade setup from the kit,
@@ -218,9 +219,16 @@ Open:
   SIGNOFF_RUN_FLAGS=--release` that passes at both levels.
 
 Known weaknesses:
-- Four mutants survive that no port can observe (merge_bank 11, 19 and 90,
-  ferrite_glu 14). Each was read again against the bench of commit 4e6f1aa,
-  and the reasons are in `doc/specification.rst`, section Verification.
+- Four mutants survive that no port can observe in the mutant runs at
+  commit 495e9ab: merge_bank 11 and 19 of the 30 drawn over all modules and
+  90 of the 20 drawn in control logic (28 of 30 and 19 of 20 caught), and
+  ferrite_glu 14 of its 30 (29 of 30 and 20 of 20 caught, again at commit
+  e321efe). The reason for each is in *Ferrite-GLU specification*, section
+  Verification.
+- The scoreboard does not judge an APB read that a core reset overlaps, so
+  test=core_reset, test=apb_reset and test=reset_random do not see a read
+  that ends with wrong data across a reset. Only test=apb_read_core_reset
+  judges such reads, at fixed offsets.
 - The tie rule of slots that complete in one cycle is judged in full only
   by `make sim`, whose taps on the SRAM write pins see each slot's last
   word. The sign-off bench may not reach inside the design, so it judges
@@ -228,7 +236,8 @@ Known weaknesses:
   write occupancy is measured at 0.500 per partition in test=workload
   (`FIGURE waiter_write_occupancy`); the specification sets no limit.
 - An in-range stray response to a PENDING or FULL entry cannot be told from a
-  real fill. The router must never send one (see `doc/integration.rst`).
+  real fill. The router must never send one (*Ferrite-GLU integration*,
+  section Router).
 - The ECO's third round (the skew round) ran outside `make`, as a script of
   the commands that `make -n top-eco` gives for it, on the database of the
   first two rounds, which `make` had built at commit cb022a5 before the
