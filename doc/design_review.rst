@@ -344,9 +344,9 @@ items, which add test=entries.
        then waits in the input register behind a stalled pipeline or a held
        beat, is translated with the new set, so its gather reads wrong lines.
      - serious
-     - The input register's head and skid places hold, with each beat, the
-       active set of its window from the cycle of its handshake, and stage A
-       uses that set. No stage is added.
+     - The input stage writes the active set of the beat's window in the
+       cycle of its handshake into one of two set registers, used in turn,
+       and stage A uses that set when the beat issues. No stage is added.
      - Bench tests window_stall (stalled pipeline) and window_skid (the
        beat behind a held beat), which run first in test=window_rewrite at
        commit e321efe. Both failed before the repair, since beats
@@ -379,6 +379,7 @@ items, which add test=entries.
      - ``vc_idx_window`` now selects a 76-bit set in front of the input
        register, within the 650 ps that the west input delay leaves. Timed
        on a placed copy of the input stage and the window registers alone,
+       in the first form of the repair with one more select level after it,
        the path had +80.7 ps at SS.
      - minor
      - The budget is derived in *Ferrite-GLU specification*, section Port

@@ -99,11 +99,13 @@ A beat is translated with the active set of its window that is in force in
 the cycle of its handshake on ``vc_idx``. In that cycle the input stage takes
 the set (``ENABLE``, ``BASE_LINE``, ``LIMIT``, ``NODE_BASE``, ``NODE_LOG2``
 after its clamp to 8, and ``BLOCK_LOG2``, 76 bits in all) from the window
-registers, and its head and skid places hold it with the beat. Stage A uses
-the carried set and registers ``ENABLE``, ``BASE_LINE`` and ``NODE_BASE`` for
-stage B. Nothing reads the window registers later, so every beat, held or
-not, is translated with the set of its own handshake cycle however long it
-waits in the input register. We take the set at the handshake and not when
+registers. At most two beats wait in the head and skid places, so two set
+registers are written in turn, one at each handshake, and the one of the head
+beat is read when it issues. A set is written once and never moves. Stage A
+uses the set of its beat and registers ``ENABLE``, ``BASE_LINE`` and
+``NODE_BASE`` for stage B. Nothing reads the window registers later, so
+every beat, held or not, is translated with the set of its own handshake
+cycle however long it waits in the input register. We take the set at the handshake and not when
 the beat issues into stage A, because a beat waits in the input register
 without bound while the lane crossbar has no free place or its slot is
 closed, and a ``WIN_CTRL`` write cannot wait for it. The set needs no stage of
@@ -442,9 +444,8 @@ Port timing (west 560 ps, east 625 ps, APB 5 ns). The west and east ports are
 registered at the pin, which leaves 1,250 - 560 - 40 = 650 ps and
 1,250 - 625 - 40 = 585 ps for the pin wire and the first register. The
 longest such path starts at ``vc_idx_window``, which selects the window set
-that the input register takes with the beat. Its 650 ps hold the pin wire,
-a buffer tree to the 76 eight-to-one selects, the select itself and the
-head place's choice between skid and pins.
+that the input stage writes at the handshake. Its 650 ps hold the pin wire,
+a buffer tree to the 76 eight-to-one selects and the select itself.
 
 Partition
 ~~~~~~~~~

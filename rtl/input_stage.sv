@@ -3,8 +3,8 @@
 // and its slot has room, and it then never stalls downstream. Each slot counts
 // the beats it has issued and is closed after four until the output sequencer
 // frees it, so a fifth beat waits here and holds the link with it. A beat can
-// wait here without bound, so it carries its window's active set from its
-// handshake on, and a later rewrite of the window does not reach it.
+// wait here without bound, so it takes its window's active set at its
+// handshake, and a later rewrite of the window does not reach it.
 module input_stage #(
   parameter int PLACES = 4
 ) (
@@ -45,7 +45,7 @@ module input_stage #(
 );
 
   localparam int SET_BITS = 1 + 26 + 32 + 8 + 4 + 5;
-  localparam int BEAT_BITS = 256 + 4 + 2 + SET_BITS;
+  localparam int BEAT_BITS = 256 + 4 + 2;
   localparam int CREDIT_BITS = $clog2(PLACES + 1);
 
   // handshake
@@ -65,7 +65,7 @@ module input_stage #(
                     window_node_log2[vc_idx_window], window_block_log2[vc_idx_window]};
 
   assign accept = vc_idx_valid && ready_reg;
-  assign pin_beat = {vc_idx_data, vc_idx_slot, vc_idx_beat, pin_set};
+  assign pin_beat = {vc_idx_data, vc_idx_slot, vc_idx_beat};
   assign vc_idx_ready = ready_reg && rst_core_n;
 
   // place credits and slot state
@@ -126,8 +126,45 @@ module input_stage #(
     skid_beat <= pin_beat;
   end
 
-  assign {issue_index, issue_slot, issue_beat, issue_enable, issue_base_line, issue_limit,
-          issue_node_base, issue_node_log2, issue_block_log2} = head_beat;
+  assign {issue_index, issue_slot, issue_beat} = head_beat;
+
+  // Window sets of the waiting beats
+  // At most two beats wait, so their sets use two registers in turn. A set is
+  // written once, at its beat's handshake, and read when that beat issues.
+  logic                     set_write;
+  logic                     set_read;
+  logic [1:0]               set_clk;
+  logic [1:0][SET_BITS-1:0] sets;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_write <= 1'b0;
+      set_read <= 1'b0;
+    end else begin
+      set_write <= set_write ^ accept;
+      set_read <= set_read ^ issue_valid;
+    end
+  end
+
+  for (genvar place = 0; place < 2; place++) begin : g_set
+    logic [SET_BITS-1:0] set_fields;
+
+    clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      ((accept && set_write == 1'(place)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk[place])
+    );
+
+    always_ff @(posedge set_clk[place]) begin
+      set_fields <= pin_set;
+    end
+
+    assign sets[place] = set_fields;
+  end
+
+  assign {issue_enable, issue_base_line, issue_limit, issue_node_base, issue_node_log2,
+          issue_block_log2} = sets[set_read];
 
   // A place freed in the crossbar is usable in the cycle its pulse arrives.
   always_ff @(posedge clk) begin
