@@ -807,7 +807,8 @@ The mutant check of ``signoff run`` draws 30 mutants over all modules of a
 level and 20 more in its control logic, and runs the top-level bench on each.
 At commit 495e9ab the bench catches 28 of 30 and 19 of 20 at ``merge_bank``,
 and 29 of 30 and 20 of 20 at ``ferrite_glu``, which it catches again at
-commit e321efe with the same survivor. The four survivors change
+commit ae77e24. There the same ``ferrite_glu`` survivor is drawn as mutant
+13, because the draw numbers mutants over the changed RTL. The four survivors change
 nothing that a port can observe:
 
 ===============  ======  =======  ==============================  ========================================

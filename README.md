@@ -222,8 +222,8 @@ Known weaknesses:
 - Four mutants survive that no port can observe in the mutant runs at
   commit 495e9ab: merge_bank 11 and 19 of the 30 drawn over all modules and
   90 of the 20 drawn in control logic (28 of 30 and 19 of 20 caught), and
-  ferrite_glu 14 of its 30 (29 of 30 and 20 of 20 caught, again at commit
-  e321efe). The reason for each is in *Ferrite-GLU specification*, section
+  ferrite_glu 14 of its 30 (29 of 30 and 20 of 20 caught; again at commit
+  ae77e24, where the same fault is drawn as 13). The reason for each is in *Ferrite-GLU specification*, section
   Verification.
 - The scoreboard does not judge an APB read that a core reset overlaps, so
   test=core_reset, test=apb_reset and test=reset_random do not see a read
