@@ -384,4 +384,6 @@ items, which add test=entries.
      - minor
      - The budget is derived in *Ferrite-GLU specification*, section Port
        budgets.
-     - Placed top timing at SS (pending)
+     - Placed top at commit ae77e24, timed at SS with placement
+       parasitics: +171.1 ps from ``vc_idx_window`` to the set registers
+       (passed). Routed timing (pending)

@@ -538,14 +538,17 @@ level         first estimate  planned now     measured logic cells   flops   run
 ============  ==============  ==============  =====================  ======  ==========================
 merge_bank    22,000          22,000          22,173 (24,255 with    3,909   ``runs/entries_sizing.rst``
                                               buffers), 28 entries           commit a153bf2
-ferrite_glu   17,000          50,898          50,898 (55,415 with    14,327  ``runs/top_second_placement.rst``
-                                              buffers), registered           commit ccd9b26
-                                              drain grant
+ferrite_glu   17,000          50,659          50,659 (55,041 with    14,475  ``runs/window_set_repair.rst``
+                                              buffers), window set           commit ae77e24
+                                              taken at the handshake
 ============  ==============  ==============  =====================  ======  ==========================
 
 The top grew from 47,853 logic cells (``runs/top_synthesis.rst``, commit
 17676b8) to 50,898 with the drain crossbar's registered grant and two-entry
-FIFO heads.
+FIFO heads (commit ccd9b26). The window set's two registers add 148
+flops in all, and the window select moved from address stage A to the
+front of the set registers. The synthesis with them gives 50,659 logic
+cells.
 
 ``ENTRIES`` is set to come nearest 22,000 cells per partition, within 24 to
 64 and at least 26. The sizing syntheses (``runs/entries_sizing.rst``) gave
@@ -751,8 +754,8 @@ Every register except synchronizer stages is a scan flop. Each partition has
 16 chains on ``scan_in[16b+15:16b]``. The top has 47 chains of its
 ``clk_core`` registers on ``scan_in[110:64]`` and one chain of its ``pclk``
 registers on ``scan_in[111]``, so no chain mixes clocks. The top holds
-about 14,300 flops (runs/top_synthesis.rst), so 47 chains keep each near
-300 flops. Every chain holds at
+about 14,500 flops (``runs/window_set_repair.rst``), so 47 chains keep each
+near 310 flops. Every chain holds at
 most 400 flops, and none ends on a synchronizer's first stage. In shift mode both clocks run at 10 ns (100 MHz).
 Inside a partition ``scan_en`` and ``scan_mode`` are not registered, because
 a registered ``scan_en`` would load chain data during shift.

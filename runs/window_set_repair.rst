@@ -1,0 +1,168 @@
+Window set and APB bridge repair, and the top's new run
+=======================================================
+
+Two faults of the frozen top showed at its ports with legal input (rows F1
+and F2 of *Ferrite-GLU design review*). We repaired both in the RTL and
+started a new run of the top instead of an ECO on its routed database: the
+machine's build folder was empty at the start of this work, so the frozen
+top would have had to be built again before any ECO, and the new run takes
+the same stages. The partition's RTL did not change.
+
+Faults and repair
+-----------------
+
+**Window set.** The input register kept only a beat's window number, and
+address stage A read the window's active set when the beat issued. A beat
+waits in the head or skid place without bound while the lane crossbar has no
+free place or its slot is closed, so a beat accepted long before a
+``WIN_CTRL`` write was translated with the new set. Commit e321efe gave the
+head and skid places the whole active set (76 bits), taken at the
+handshake, and stage A the carried set. Its synthesis gave 51,311 logic
+cells, over the size bar::
+
+  FAIL  size         1 of 2 items passed, 14 s
+          fail cells: 51311 cells (at most 51000), buffers and ties aside; 34000 planned
+
+The head place chose between skid and pins for the 76 set bits as well. At
+most two beats wait, so commit ae77e24 writes the set at the handshake into
+one of two set registers used in turn and reads it when its beat issues. A
+set is written once and never moves, and the path from ``vc_idx_window``
+ends at the set registers::
+
+  PASS  size         2 of 2 items passed, 26 s
+          pass cells: 50659 cells (at most 51000), buffers and ties aside; 34000 planned
+
+**APB bridge.** The result registers' clock gate was enabled by
+``access_valid || !core_rst_n``, so during a core reset the read data and
+error reloaded every ``clk_core`` cycle from the window registers, which the
+reset clears, while the ``pclk`` side could still complete on the
+synchronized acknowledge. The access fields reloaded the same way. Commit
+e321efe loads the result registers only on ``access_valid`` and the access
+fields only on a captured request, both with ``core_rst_n`` high, and the
+held fields on the ``pclk`` side only while idle and out of the APB reset.
+A reading of the repair found that without the ``core_rst_n`` term both
+registers still loaded at the reset's first edge (row F3).
+
+Bench
+-----
+
+The directed tests were written from the interface text and the failing
+cases. A run of the bench built with the RTL of commit 495e9ab and the new
+bench, against the same bench with the repaired RTL (``make sim``):
+
+==========================  =============================================  =========================
+test                        RTL of 495e9ab                                 repaired RTL
+==========================  =============================================  =========================
+window_stall                FAIL: slot 2 beats 2 and 3, accepted 472       PASS, 32 of 32 beats use
+                            cycles before the write's setup phase, ask     the right set
+                            for line 0x2000140 (new set), expected
+                            0x0010140
+window_skid                 FAIL: slot 1 beat 0, behind the held beat of   PASS, 8 of 8
+                            slot 0, asks for line 0x0200010, expected
+                            0x0001010; the held beat also took the new set
+window_rewrite (random)     FAIL, 104 errors, with the scoreboard now      PASS
+                            holding every beat to the rule
+apb_read_core_reset         FAIL: offsets 29 to 43 end with pslverr 0 and  PASS, 9 offsets end with
+                            data 0 (both addresses:                        pslverr 1 and 22 with the
+                            ``EEEEEEEEEXXXXXXXXXXXXXXXVVVVVVV``)           value
+                            (``EEEEEEEEEVVVVVVVVVVVVVVVVVVVVVV``)
+==========================  =============================================  =========================
+
+``signoff`` allows at most 12 bench runs, so test=window_rewrite runs
+window_stall and window_skid ahead of its random rewrites, and
+test=apb_read_core_reset is the twelfth run. On the RTL of ae77e24 all 12
+runs of ``make sim`` pass (throughput 4.000 indices per cycle, latency 10
+cycles), and ``signoff run --only lock,design,bench,mutants,coverage,size``
+gives design 14 of 14, bench 16 of 16, coverage 3 of 3 and mutants 29 of 30
+and 20 of 20. The survivor is the fault of the earlier draws, drawn as
+mutant 13 on the changed RTL. ``make four-state`` passes.
+
+Partition, built again
+----------------------
+
+The partition's RTL is unchanged; it was built from an empty ``build/`` at
+commit 495e9ab with ``make bank-views NUM_CORES=8``, beside the bench and
+synthesis work above: synthesis to global route 20 minutes, detailed route
+53 minutes (0 violations), ECO stage 41 minutes, final 7 minutes, views 2
+minutes. Final timing, one corner and mode a session:
+
+=============  ======================  ======================
+corner, mode   setup WNS               hold WNS
+=============  ======================  ======================
+SS func        +6.1 ps                 +21.6 ps
+SS shift       +2,168.4 ps             +31.0 ps
+TT func        +105.2 ps               +17.1 ps
+FF func        +146.5 ps               +7.9 ps
+FF shift       +2,312.6 ps             +9.0 ps
+=============  ======================  ======================
+
+These are the figures of the partition's fifth route, to the tenth of a
+picosecond, and not those of the clean build (+6.5 ps and +7.1 ps).
+
+``signoff run signoff/merge_bank.toml`` on this build, with the lock
+compared, with the bench of the repaired RTL (42 minutes at 2 threads)::
+
+  SIGNOFF PASS merge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, new run
+------------
+
+``make top-cts NUM_CORES=10`` and then ``make top-global-route
+NUM_CORES=10`` at commit ae77e24 (the input stage of that commit was in the
+working tree when the run started; the later commits change documents
+only), on the partition's views above. Synthesis to placement took 23
+minutes and the clock tree 24 minutes. Against the clean build of the RTL
+before the repair (``runs/clean_make_signoff.rst``):
+
+=========================================  =================  =======================
+figure                                     this run           clean build, RTL of
+                                                              c76a5ba
+=========================================  =================  =======================
+logic cells after synthesis                50,659             50,898
+flops after synthesis                      14,475             14,327
+placed cells                               71,106             76,188
+setup at SS after placement                -5.3 ps (14)       -9.0 ps (2)
+hold at SS after placement                 +13.0 ps           +13.0 ps
+setup after the tree's repair (flow)       -99.7 ps (2)       -53.8 ps (8)
+hold buffers of the tree's repair          9,915              7,605
+top registers' clock arrival at SS         458.6 to 731.6 ps  402.5 to 589.5 ps
+=========================================  =================  =======================
+
+The worst placed paths start at the partitions' reset pipeline
+(``u_reset_control.g_bank[0].stages[0]``) and end at a drain crossbar
+credit and the window registers' synchronous resets, as on the clean
+build. The repair's own paths have room at placement, timed at SS with
+placement parasitics in a session of their own::
+
+  Startpoint: vc_idx_window[0] (input port clocked by clk_core)
+  Endpoint: u_input_stage.g_set[0].set_fields[61]$_DFF_P_
+                                  171.09   slack (MET)
+  Startpoint: u_input_stage.g_set[1].set_fields[65]$_DFF_P_
+  Endpoint: g_strip[3].u_lookup_strip.bank_valid[1]$_SDFF_PN0_
+           492.02   slack (MET)
+
+After the tree's repair the worst endpoints are two clock gate enables of
+the lane crossbar (``u_lane_xbar.g_waiting[0].u_gate.u_icg/ENA``), where
+the clean build's was the response port's gate; the ECO stage's rounds
+mended that one there. Of the top's registers, only 31 arrive later than
+650 ps at SS, all on two leaf nets of the west trunk
+(``clknet_leaf_30_clknet_trunk_west``, 16 registers at 730 ps, and
+``clknet_leaf_28_clknet_trunk_west``, 15 at 664 ps): drain crossbar control
+of bank 0 and 1 and a few strip registers. Every other register arrives by
+623 ps. Those two leaves, and the hold buffers they cost, are the first
+thing to read before the route.
+
+.. image:: window_set_repair_placed.png
+
+The placed top of this run: partitions grey, flops red, clock gates yellow,
+buffers green, other logic blue.
+
+What has not run
+----------------
+
+The top's detailed route, ECO rounds, crossing, feed and port stages,
+final stage and views, ``signoff run`` at the top, and the own checks of
+the top (flat timing, hierarchy skew, combined IR, clock slew and trunk,
+scan shift, SLVT share) have not run on the repaired RTL. The top flow took
+about 13 hours at 8 threads on the clean build, longer than one working
+session, so it continues from the stages built here.

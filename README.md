@@ -9,56 +9,64 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu, clean build](runs/clean_make_signoff_final.png)
+![ferrite_glu, clean build of the RTL before the window set repair](runs/clean_make_signoff_final.png)
 
-The picture is the top of the clean build after its last stage (run
-record `runs/clean_make_signoff.rst`): the four partitions in one row
-across the middle with empty channels between them, the lane store's
-register files in a column at the north-west, the eight drain FIFOs and
-the repeater chains turned round past the row's west end in the west
-region, flops in red, clock gates yellow, buffers green, other cells
-blue, filler light grey.
+The picture is the top of the clean build of the RTL of commit c76a5ba
+after its last stage (run record `runs/clean_make_signoff.rst`): the four
+partitions in one row across the middle with empty channels between them,
+the lane store's register files in a column at the north-west, the eight
+drain FIFOs and the repeater chains turned round past the row's west end
+in the west region, flops in red, clock gates yellow, buffers green, other
+cells blue, filler light grey.
 
-**Release 1.0 is not made, and the top is not signed off from a clean
-build.** `make signoff SIGNOFF_RUN_FLAGS=--release` at commit b21d9b5
-judged the clean build, which was made from an empty `build/` in parts
-(`runs/clean_make_signoff.rst`):
-- `merge_bank`: the release run ends SIGNOFF PASS (29 groups), setup
-  +6.5 ps at SS, hold +7.1 ps at FF.
-- `ferrite_glu`: the release run ends SIGNOFF FAIL on one item of 16 in
-  the clocks group: port skew at SS is 69.1 ps against 62.5 ps, with 126
-  registers of the router's response port (`u_rsp_input`) early: the
-  ECO's first two rounds made their clock 27 to 53 ps earlier (the first
-  round's branch step split both of their trunk nets), and no pass judges
-  port skew. Every other
-  group passes with the release bars: setup +5.3 ps at SS, hold +5.2 ps
-  at FF, no data pin over 100 ps, routing, drc and lvs.
-- Own checks: skew through the hierarchy (92.7 ps), combined IR drop
-  (0.81%), the SLVT share, scan shift through every chain of both levels
-  and four-state simulation pass. Flat timing fails (hold -4.7 ps at FF on
-  five paths from the input `vc_vec_ready` into the lane store), and the
-  clock slew and clock trunk checks of both levels fail (see Open below).
+**The top is not signed off, and release 1.0 is not made.** Two faults of
+the frozen top's RTL showed at its ports with legal input, and the RTL is
+repaired at commits e321efe and ae77e24 (rows F1 to F4 of *Ferrite-GLU
+design review*, run record `runs/window_set_repair.rst`):
+- A beat that waited in the input register across a `WIN_CTRL` write was
+  translated with the new window set. The input stage now writes the
+  window's active set at the beat's handshake into one of two set
+  registers, and address stage A uses it.
+- A read pending at a core reset could end with `apb_pslverr` = 0 and
+  data 0. No register that crosses between the clocks is loaded during a
+  reset now.
 
-The last top that `signoff run` passed is the seventh route with the ECO
-stage in three rounds (commits cb022a5 and 716e085,
-`runs/top_skew_wire_models.rst`, SIGNOFF PASS with `--record`, not a
-release run), with the partition's fifth route (commit b93b4b0,
-`runs/merge_bank_fifth_route.rst`); its hand-off views are those of
-manifest commit 8319c97.
+The repair is a new run of the top, not an ECO. Its state, at commit
+ae77e24:
+- Bench: 12 of 12 runs pass, with the new directed tests, which fail on
+  the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
+  the size check (50,659 of at most 51,000 logic cells) pass.
+- The partition's RTL is unchanged. Built again from an empty `build/`,
+  it gives the figures of its fifth route (setup +6.1 ps at SS, hold
+  +7.9 ps at FF), and `signoff run` on it ends SIGNOFF PASS (29 groups,
+  the lock compared).
+- The repaired top is built through its clock tree. Its detailed route, the
+  ECO rounds, the crossing, feed and port stages, and its sign-off have
+  not run. The top's flow took about 13 hours at 8 threads on the clean
+  build, longer than one working session.
+- The top's layout figures in the table below are of the RTL before the
+  repair: the clean build of commit b21d9b5, whose release run failed on
+  port skew at SS alone (69.1 ps against 62.5 ps), and the seventh route,
+  which `signoff run` passed (commits cb022a5 and 716e085,
+  `runs/top_skew_wire_models.rst`; hand-off manifest commit 8319c97).
+  They are not figures of the present top.
 
-The RTL is frozen at commit c76a5ba.
+The RTL is frozen at commit ae77e24.
 
 ## Targets and results
 
 Every figure names its commit and run. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+typical-only timing views are estimates. Rows of the top's layout name runs
+of the RTL before the repair (commit c76a5ba) unless they name commit
+ae77e24.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| Sustained throughput, four indices per line | at least 3.9 indices per cycle | 4.000 | c76a5ba, `make sim` test=workload; CI at 17a0050 |
-| West beat to east request, idle unit | at most 11 cycles | 10 | c76a5ba, `make sim` test=latency; CI at 17a0050 |
+| Sustained throughput, four indices per line | at least 3.9 indices per cycle | 4.000 | ae77e24, `make sim` test=workload and `signoff run --only bench` |
+| West beat to east request, idle unit | at most 11 cycles | 10 | ae77e24, `make sim` test=latency and `signoff run --only bench` |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
+| Top setup at SS aged, placed, repaired RTL | WNS at least -62 ps | -5.3 ps (14 endpoints, from the partitions' reset pipeline), hold +13.0 ps; `vc_idx_window` to the set registers +171.1 ps | ae77e24, `runs/window_set_repair.rst` |
 | Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
 | Top setup at SS aged, placed, channels without rows | WNS at least -62 ps | -3.7 ps (two endpoints), hold +13.6 ps | 2fe24f8, placement of `runs/top_fourth_route.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +7.9 ps at FF, every corner and mode met | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
@@ -77,7 +85,7 @@ typical-only timing views are estimates.
 | Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 716e085, `runs/top_skew_wire_models.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Port skew, clean build | port registers within 62.5 ps of their mean | top 69.1 ps at SS, 126 of 2,272 port registers over, miss (41.9 ps at TT, 31.2 ps at FF); partition passes | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
-| Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,898 logic cells | ccd9b26, `runs/top_second_placement.rst` |
+| Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,659 logic cells (`signoff run --only size` passes) | ae77e24, `runs/window_set_repair.rst` |
 | SLVT share per level | at most 32% of cells | partition 10.9%, top 9.3% | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst` |
 | SLVT share per level, clean build | at most 32% of cells | partition 10.9%, top 10.2% | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Partition utilization at start | 52% | 51.5% | CI `check_floorplan.py` at 17a0050 |
@@ -111,7 +119,8 @@ Closed:
   (9 cycles, 0.889 pairs a cycle, `make drain-loop`).
 - Murphi models of the merge bank (`make model`, outside CI), the Python
   reference model with its cases (`tests/test_model.py`).
-- RTL of both levels at full size, `ENTRIES` = 28, frozen at commit c76a5ba.
+- RTL of both levels at full size, `ENTRIES` = 28, frozen at commit ae77e24
+  (c76a5ba with the window set and APB bridge repair).
   A later RTL change needs a reason from a report, a review row or a
   failing test.
 - The self-checking testbench: twelve runs pass at the top and eleven at
@@ -179,6 +188,16 @@ Closed:
   grid of commit 08380c9).
 
 Open:
+- The repaired top's layout: its new run has reached the clock tree
+  (`runs/window_set_repair.rst`). After the clock tree its registers' clock
+  arrives 458.6 to 731.6 ps at SS (402.5 to 589.5 ps on the clean build),
+  the tree's repair left setup at -99.7 ps on two clock gate enables of the
+  lane crossbar (-53.8 ps on the clean build) and placed 9,915 hold buffers
+  (7,605). The next stages are `make top-route`, `make top-eco`,
+  `make top-crossing`, `make top-feed`, `make top-port`, `make top-final`
+  and `make signoff`. The items below were found on the clean build of the
+  RTL before the repair, and each stage that mends them runs again in the
+  new run.
 - Port skew at SS on the clean build: 126 of the router response port's
   registers lie up to 69.1 ps before the port registers' mean (limit
   62.5 ps); the top's release run fails on this item alone. Their clock
@@ -215,7 +234,7 @@ Open:
   219.4 um on the fifth route, three attempts) and its clock slew over
   every tree pin (13 leaf buffer pins at SS, 64.3 ps, where one BUFx12f
   drives 16 leaf buffers).
-- Release 1.0 waits for the port stage's run and a `make signoff
+- Release 1.0 waits for the repaired top's layout and a `make signoff
   SIGNOFF_RUN_FLAGS=--release` that passes at both levels.
 
 Known weaknesses:
