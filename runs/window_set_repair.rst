@@ -149,8 +149,54 @@ mended that one there. Of the top's registers, only 31 arrive later than
 (``clknet_leaf_30_clknet_trunk_west``, 16 registers at 730 ps, and
 ``clknet_leaf_28_clknet_trunk_west``, 15 at 664 ps): drain crossbar control
 of bank 0 and 1 and a few strip registers. Every other register arrives by
-623 ps. Those two leaves, and the hold buffers they cost, are the first
-thing to read before the route.
+623 ps.
+
+The clock path of ``u_drain_xbar.taken[1]`` shows the cause. Its leaf
+buffer hangs at the end of a chain of BUFx2 delay pads that the balance
+step inserted, and the last two pads drive 15.9 and 20.6 fF at 102 and
+139 ps of slew at SS::
+
+     1    0.57    8.95   16.66 1775.81 ^ clkbuf_balance_297/Y (BUFx2_ASAP7_75t_L)
+     2   15.88  102.10   43.95 1819.77 ^ clkbuf_balance_296/Y (BUFx2_ASAP7_75t_L)
+     4   20.56  138.79   68.20 1887.96 ^ clkbuf_balance_295/Y (BUFx2_ASAP7_75t_L)
+    17   18.50   29.29   39.63 1927.59 ^ clkbuf_leaf_30_clknet_trunk_west/Y (BUFx12f_ASAP7_75t_L)
+
+The SRAM clock step had hung the own clock buffers of four lane-store
+register files on those two pads' nets, each buffer beside its register
+file at the end of a long wire::
+
+  macro_clock: u_lane_store.g_lane\[4\].u_bank.u_ram fed from clknet_balance_295, hold -82.9 ps, setup 146.6 ps
+  macro_clock: u_lane_store.g_lane\[5\].u_bank.u_ram fed from clknet_balance_295, hold -55.4 ps, setup 190.1 ps
+  macro_clock: u_lane_store.g_lane\[6\].u_bank.u_ram fed from clknet_balance_296, hold -15.4 ps, setup 101.0 ps
+  macro_clock: u_lane_store.g_lane\[7\].u_bank.u_ram fed from clknet_balance_295, hold -80.5 ps, setup 179.0 ps
+
+The step feeds an SRAM's buffer from the net of the nearest ungated leaf
+buffer, and that net is a pad's output wherever a balance chain ends at
+the leaf. The clean build's records do not say where its register files'
+buffers hung; its latest register arrived at 589.5 ps.
+
+The clock-tree stage now gives such a pad the tree's buffer
+(BUFx12f) right after the SRAM clock step (``flow/ferrite_glu/post_cts.tcl``).
+The stage was run again with this change on a copy of this run's
+placement, at 4 threads, and swapped six pads::
+
+  post_cts: clkbuf_balance_295 feeds clkbuf_macro_4, now BUFx12f_ASAP7_75t_L
+  post_cts: clkbuf_balance_296 feeds clkbuf_macro_6, now BUFx12f_ASAP7_75t_L
+
+=========================================  =================  =================
+figure after the clock-tree stage          this run           with the pad fix
+=========================================  =================  =================
+slew at ``clkbuf_balance_295/Y``, SS       138.8 ps           23.0 ps
+leaf 30 of the west trunk, capture edge    679.0 ps           599.7 ps
+latest top register at SS                  731.6 ps           622.7 ps
+registers later than 650 ps at SS          31                 0
+hold buffers of the tree's repair          9,915              8,368
+setup after the tree's repair (flow)       -99.7 ps (2)       -99.7 ps (2)
+=========================================  =================  =================
+
+The change alters an input of the clock-tree stage, so the next
+``make top-route`` builds the tree and the global route again; the global
+route below is that of the tree without the change.
 
 .. image:: window_set_repair_placed.png
 

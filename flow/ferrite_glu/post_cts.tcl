@@ -10,6 +10,21 @@ detailed_placement
 attach_partition_clocks
 remove_unused_trunk
 attach_macro_clocks
+
+# A delay pad that feeds an SRAM's clock buffer also drives that buffer's
+# long wire, which slows the pad's edge past the clock slew limit and makes
+# the leaf behind the pad late, so such a pad gets the tree's buffer.
+set tree_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_macro_* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set pad [$driver getInst]
+  if {[[$pad getMaster] getName] ne "BUFx2_ASAP7_75t_L"} continue
+  $pad swapMaster $tree_buffer
+  puts "post_cts: [$pad getName] feeds [$inst getName], now [$tree_buffer getName]"
+}
+
 source $::env(TOP_FLOW)/scan_reorder.tcl
 detailed_placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb

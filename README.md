@@ -190,10 +190,14 @@ Closed:
 Open:
 - The repaired top's layout: its new run has reached the clock tree
   (`runs/window_set_repair.rst`). After the clock tree its registers' clock
-  arrives 458.6 to 731.6 ps at SS (402.5 to 589.5 ps on the clean build),
-  the tree's repair left setup at -99.7 ps on two clock gate enables of the
-  lane crossbar (-53.8 ps on the clean build) and placed 9,915 hold buffers
-  (7,605). The next stages are `make top-route`, `make top-eco`,
+  arrived 458.6 to 731.6 ps at SS (402.5 to 589.5 ps on the clean build),
+  since four lane-store register files' clock buffers loaded two delay pads
+  of a balance chain. The clock-tree stage now gives such a pad the tree's
+  buffer; run again on a copy of the placement, the latest register
+  arrives at 622.7 ps and the tree's repair places 8,368 hold buffers
+  (9,915 before, 7,605 on the clean build). Setup after the tree's repair
+  is -99.7 ps on two clock gate enables of the lane crossbar (-53.8 ps on
+  the clean build). The next stages are `make top-route`, `make top-eco`,
   `make top-crossing`, `make top-feed`, `make top-port`, `make top-final`
   and `make signoff`. The items below were found on the clean build of the
   RTL before the repair, and each stage that mends them runs again in the
@@ -318,9 +322,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 977 s on four cores at commit 6475def, from a fresh clone with an
-empty home folder and the lock compared; the later commits change the
-documents.
+It took 1,560 s on four cores at commit 5913ac6, from a fresh clone with
+an empty home folder and the lock compared, while a top global route ran
+beside it (977 s at commit 6475def on a quiet machine).
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
