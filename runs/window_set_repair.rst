@@ -194,6 +194,18 @@ hold buffers of the tree's repair          9,915              8,368
 setup after the tree's repair (flow)       -99.7 ps (2)       -99.7 ps (2)
 =========================================  =================  =================
 
+The worst setup endpoints after the tree's repair are the two lane
+crossbar clock gates whose enables include the core reset. The reset
+register (synthesis merged ``core_rst_n`` into
+``u_reset_control.g_bank[0].stages[0]``, which has the same input) is
+clocked at 563 ps through five balance pads, the gates at 364 ps on the
+south trunk, and the reset takes 1,055 ps through 15 buffers to their
+enables (the fixed tree, SS, placement parasitics)::
+
+  u_lane_xbar.g_waiting[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1517.22 1617.81 -100.59 (VIOLATED)
+  u_lane_xbar.g_waiting[1].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1517.14 1617.24 -100.10 (VIOLATED)
+  u_lane_store.g_lane[7].u_bank.u_ram/raddr_in[3] (fakeregfile_64x64) 1696.17 1725.50  -29.33 (VIOLATED)
+
 The change alters an input of the clock-tree stage, so the next
 ``make top-route`` builds the tree and the global route again; the global
 route below is that of the tree without the change.
