@@ -199,7 +199,7 @@ crossbar clock gates whose enables include the core reset. The reset
 register (synthesis merged ``core_rst_n`` into
 ``u_reset_control.g_bank[0].stages[0]``, which has the same input) is
 clocked at 563 ps through five balance pads, the gates at 364 ps on the
-south trunk, and the reset takes 1,055 ps through 15 buffers to their
+south trunk, and the reset takes 1,055 ps through 19 buffers to their
 enables (the fixed tree, SS, placement parasitics)::
 
   u_lane_xbar.g_waiting[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1517.22 1617.81 -100.59 (VIOLATED)
@@ -208,17 +208,38 @@ enables (the fixed tree, SS, placement parasitics)::
 
 The change alters an input of the clock-tree stage, so the next
 ``make top-route`` builds the tree and the global route again; the global
-route below is that of the tree without the change.
+route below ran on the tree without the change.
 
 .. image:: window_set_repair_placed.png
 
 The placed top of this run: partitions grey, flops red, clock gates yellow,
 buffers green, other logic blue.
 
+Global route, stopped
+---------------------
+
+``make top-global-route`` ran on the tree without the pad fix. The route
+itself converged with no overflow, at 22.8% of the resources (26.2% on
+the clean build)::
+
+  Total          8721753       1991660           22.84%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 1327913 um
+
+The repair after it took 63 minutes (4,900 buffers in 2,702 nets, 431
+cells resized), and setup repair at global route ended at -172.6 ps on 10
+endpoints, the lane crossbar's clock gate enables first (the clean build:
+-37.9 ps). Hold repair then stayed at -9.3 ps (TNS -75.8 ps) on
+``g_strip[3].u_req_strip.arbiter_entry[1]`` from its 670th iteration to
+its 1,540th, adding about ten buffers every ten iterations without a
+change. The stage was stopped there, 2 hours 13 minutes after it began,
+with no database written. The late leaves and the reset path to the clock gates above
+both feed these figures, so the next run judges them on the fixed tree.
+
 What has not run
 ----------------
 
-The top's detailed route, ECO rounds, crossing, feed and port stages,
+The global route's hold repair, and the top's detailed route, ECO rounds,
+crossing, feed and port stages,
 final stage and views, ``signoff run`` at the top, and the own checks of
 the top (flat timing, hierarchy skew, combined IR, clock slew and trunk,
 scan shift, SLVT share) have not run on the repaired RTL. The top flow took

@@ -40,9 +40,11 @@ ae77e24:
   it gives the figures of its fifth route (setup +6.1 ps at SS, hold
   +7.9 ps at FF), and `signoff run` on it ends SIGNOFF PASS (29 groups,
   the lock compared).
-- The repaired top is built through its clock tree. Its detailed route, the
-  ECO rounds, the crossing, feed and port stages, and its sign-off have
-  not run. The top's flow took about 13 hours at 8 threads on the clean
+- The repaired top is built through its clock tree. Its global route
+  converged with no overflow, but the repair after it left setup at
+  -172.6 ps and its hold repair did not converge, so it was stopped. Its
+  detailed route, the ECO rounds, the crossing, feed and port stages, and
+  its sign-off have not run. The top's flow took about 13 hours at 8 threads on the clean
   build, longer than one working session.
 - The top's layout figures in the table below are of the RTL before the
   repair: the clean build of commit b21d9b5, whose release run failed on
@@ -76,6 +78,7 @@ ae77e24.
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
 | Top global-route overflow, clean build | 0 | 0 | 5bf96ff, `runs/clean_make_signoff.rst` |
+| Top global-route overflow, repaired RTL | 0 | 0 (22.8% of resources); setup -172.6 ps after the repair at global route, hold repair stopped | ae77e24, `runs/window_set_repair.rst` |
 | Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Top routing and DRC, clean build | 0 | router 0 after 9 passes; the ECO rounds', crossing and feed stages' routes 0; sign-off routing 6 of 6, drc 3 of 3 (0 violations), lvs 7 of 7 | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
@@ -188,7 +191,8 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The repaired top's layout: its new run has reached the clock tree
+- The repaired top's layout: its new run has reached the clock tree, and
+  its global route was stopped in hold repair
   (`runs/window_set_repair.rst`). After the clock tree its registers' clock
   arrived 458.6 to 731.6 ps at SS (402.5 to 589.5 ps on the clean build),
   since four lane-store register files' clock buffers loaded two delay pads
