@@ -67,3 +67,16 @@ set ::env(HOLD_SLACK_MARGIN) 12
 # starts here.
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
+
+# Repair passes capped
+# On the repaired top the hold repair after global route reached its last
+# change at about 970 endpoint repairs and then went on inserting buffers for
+# 570 more with the same slack (-9.3 ps against its 12 ps margin at a
+# partition output), until the stage was stopped. The cap ends such a stall.
+# Hold left inside the margin is repaired per corner by the ECO rounds.
+if {[info commands flow_repair_timing_helper] eq ""} {
+  rename repair_timing_helper flow_repair_timing_helper
+  proc repair_timing_helper {args} {
+    flow_repair_timing_helper -max_iterations 1200 {*}$args
+  }
+}

@@ -33,3 +33,6 @@ set pin_edge [expr {$floorplan(lane_x) + 2 * $floorplan(sram_width)}]
 set lane_top [expr {$floorplan(lane_y) + $floorplan(lane_rows) * $floorplan(lane_row_pitch)}]
 create_blockage -region [list [expr {$pin_edge + $floorplan(halo) + 0.216}] [expr {$floorplan(lane_y) - $floorplan(halo)}] \
   [expr {$pin_edge + 8.0}] [expr {$lane_top + $floorplan(halo)}]]
+
+# Core reset inverters
+source $::env(TOP_FLOW)/reset_drivers.tcl
