@@ -235,6 +235,72 @@ change. The stage was stopped there, 2 hours 13 minutes after it began,
 with no database written. The late leaves and the reset path to the clock gates above
 both feed these figures, so the next run judges them on the fixed tree.
 
+Second placement and clock tree: the core reset's inverter
+----------------------------------------------------------
+
+The path of the worst setup after the tree, by cell place, shows the
+cause. Synthesis keeps ``core_rst_n`` in the true polarity behind one
+inverter (``_49800_``), which drives 446 of the reset's loads. Global
+placement had left that inverter at (324, 219) at the east end of the
+north strip, the far end of the register's own tree, although 357 of its
+loads lie west of x = 120 um. The reset to the lane crossbar's gates ran
+there from the register at (24, 48) and came back::
+
+   798.2 place69579/Y     BUFx12f_ASAP7_75t_SL (69.0, 208.2)
+   961.3 place69576/Y     BUFx12f_ASAP7_75t_SL (280.9, 219.2)
+   983.4 _49800_/Y        INVx5_ASAP7_75t_SL   (323.1, 220.1)
+  1072.9 place56835/Y     BUFx12f_ASAP7_75t_SL (219.8, 217.9)
+  1182.2 place56833/Y     BUFx12f_ASAP7_75t_SL (71.7, 208.7)
+  1617.8 u_lane_xbar.g_waiting[0].u_gate.u_icg/ENA
+
+``flow/ferrite_glu/reset_drivers.tcl`` (commit 5343374) runs at
+placement before repair_design. It takes off the 53 buffers behind such
+an inverter, splits its loads into at most four groups by k-means on
+their places, and gives each group an inverter at its centroid, fed from
+the nearest buffer of the register's own tree, which stays::
+
+  reset_drivers: _49800_ at (50.2, 115.8) drives 300 loads, fed from place69581 21.8 um away
+  reset_drivers: reset_inverter_1 at (361.8, 227.0) drives 36 loads, fed from place69572 0.7 um away
+  reset_drivers: reset_inverter_2 at (201.7, 26.8) drives 75 loads, fed from place69549 3.3 um away
+  reset_drivers: reset_inverter_3 at (321.7, 229.7) drives 35 loads, fed from place69571 5.3 um away
+
+A first form fed every inverter from the register itself, and
+repair_design then laid some 40 BUFx2 along the wire to the north-east
+group: -934.7 ps at the start of the placement's timing repair, so that
+run was stopped. A second form split the inverter before global placement,
+where the cells have no places yet (the placement without pins is skipped
+on this floorplan), so its groups were arbitrary; it was stopped as well.
+The form above was judged first on the global placement alone, with
+repair_design and placement parasitics in a session of its own: setup
++39.1 ps against -4.3 ps without it. ``make top-cts NUM_CORES=10`` then
+built placement and tree again (placement 22 minutes, tree 25 minutes):
+
+=========================================  =================  =================
+figure                                     first placement    reset inverters
+                                           and tree           split (5343374)
+=========================================  =================  =================
+setup at SS after placement                -5.3 ps (14)       +12.0 ps (0)
+hold at SS after placement                 +13.0 ps           +13.0 ps
+setup after the tree's repair (flow)       -99.7 ps (2)       +0.7 ps (0)
+hold buffers of the tree's repair          9,915              4,590
+top registers' clock arrival at SS         458.6 to 731.6 ps  443.6 to 604.0 ps
+skew of a partition to the top mean, SS    not recorded       57.9 ps (u_bank0)
+=========================================  =================  =================
+
+The second column has the pad fix as well. Timed at SS in a session of
+its own on the tree's database with placement parasitics, the lane
+crossbar gate that missed by 100.6 ps has +259.3 ps, and the reset's
+worst path, to ``u_rsp_strip.u_gate.u_icg/ENA``, +40.7 ps. That session
+reads -19.0 ps on scan inputs (``u_addr_gen.base_line_a[12]/SI``, where
+the flow's SDC leaves the scan enable free), -15.4 ps at
+``u_rsp_input.u_gate.u_icg/ENA`` and -7.5 ps at the output
+``rt_req_valid``, where the flow's two-corner repair read +0.7 ps.
+
+.. image:: window_set_repair_cts.png
+
+The top after this clock tree: partitions and register files grey, flops
+red, clock gates yellow, buffers green, other logic blue.
+
 What has not run
 ----------------
 
