@@ -68,15 +68,45 @@ set ::env(HOLD_SLACK_MARGIN) 12
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
 
-# Repair passes capped
+# Hold repair in single passes
 # On the repaired top the hold repair after global route reached its last
-# change at about 970 endpoint repairs and then went on inserting buffers for
-# 570 more with the same slack (-9.3 ps against its 12 ps margin at a
-# partition output), until the stage was stopped. The cap ends such a stall.
+# change at about 900 endpoint repairs and then went on for 2,400 more, one
+# buffer each on the same partition output to flop path, with no change in
+# slack. repair_timing's -max_iterations did not end that loop; -max_passes 1
+# bounds a call to one pass over the endpoints. So setup is repaired first,
+# and hold then in passes of one, until no endpoint is inside the margin or a
+# pass takes less than 2% off the summed shortfall, and 25 passes at most.
 # Hold left inside the margin is repaired per corner by the ECO rounds.
+proc hold_shortfall {margin} {
+  set endpoints 0
+  set sum 0.0
+  foreach path [find_timing_paths -path_delay min -group_path_count 50000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    incr endpoints
+    set sum [expr {$sum + $margin - [get_property $path slack]}]
+  }
+  return [list $endpoints $sum]
+}
+
 if {[info commands flow_repair_timing_helper] eq ""} {
   rename repair_timing_helper flow_repair_timing_helper
   proc repair_timing_helper {args} {
-    flow_repair_timing_helper -max_iterations 1200 {*}$args
+    write_db $::env(RESULTS_DIR)/5_1_grt_before_timing.odb
+    flow_repair_timing_helper -setup {*}$args
+    set margin $::env(HOLD_SLACK_MARGIN)
+    lassign [hold_shortfall $margin] endpoints shortfall
+    puts [format "pre_global_route: hold before repair, %d endpoints inside %s ps, shortfall %.1f ps" \
+      $endpoints $margin $shortfall]
+    for {set pass 1} {$pass <= 25 && $endpoints > 0} {incr pass} {
+      flow_repair_timing_helper -hold -max_passes 1 {*}$args
+      set before $shortfall
+      lassign [hold_shortfall $margin] endpoints shortfall
+      puts [format "pre_global_route: hold pass %d, %d endpoints inside %s ps, shortfall %.1f ps" \
+        $pass $endpoints $margin $shortfall]
+      if {$shortfall > 0.98 * $before} {
+        puts "pre_global_route: hold repair stopped, the pass took less than 2% off"
+        break
+      }
+    }
   }
 }
