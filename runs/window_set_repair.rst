@@ -301,6 +301,35 @@ the flow's SDC leaves the scan enable free), -15.4 ps at
 The top after this clock tree: partitions and register files grey, flops
 red, clock gates yellow, buffers green, other logic blue.
 
+Second global route, stopped in hold repair
+-------------------------------------------
+
+``make top-global-route NUM_CORES=10`` on the tree above (commit 5343374).
+The route converged with no overflow, at 22.67% of the resources. The
+repair after it took 3,429 seconds (4,757 buffers in 2,625 nets), and setup
+repair at global route went from -163.5 ps on 137 endpoints to +0.006 ps,
+with none left (-172.6 ps on the first run, with the late leaves and the
+reset path to the clock gates).
+
+Hold repair found 3,377 endpoints inside its 12 ps margin, the worst at
+-47 ps in its report. By about its 900th iteration its report read
+-2.0 ps (TNS -5.9 ps). From there to past its 3,320th iteration it added
+one buffer an iteration on ``g_strip[3].u_req_strip.arbiter_node[3]``, a
+path from a partition output to a flop's D pin, with no change. The cap of
+1,200 iterations that commit 5343374 passed to repair_timing (the log's
+command line shows it) did not end this loop. The stage was stopped at
+11:38 UTC with no database written.
+
+On the tree's database, in a session of its own at FF with a 30 ps margin,
+``repair_timing -hold -max_passes 1`` made one pass over 19,582 endpoints
+(10,378 buffers) and ended. Commit 71a121a therefore repairs setup first
+and then hold in single passes, until no endpoint is inside the margin, a
+pass takes less than 2% off the summed shortfall, or 25 passes have run.
+It writes the database before the timing repair beside the stage's own,
+so that hold repair can be tried again without the hour of repair_design.
+On the kit's gcd design with a 60 ps margin the loop went from 34
+endpoints (629.4 ps short) to 15 (52.2 ps) and then none.
+
 What has not run
 ----------------
 

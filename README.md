@@ -31,23 +31,26 @@ design review*, run record `runs/window_set_repair.rst`):
   data 0. No register that crosses between the clocks is loaded during a
   reset now.
 
-The repair is a new run of the top, not an ECO. Its state, at commit
-ae77e24:
-- Bench: 12 of 12 runs pass, with the new directed tests, which fail on
+The repair is a new run of the top, not an ECO. Its state:
+- Bench, at commit ae77e24: 12 of 12 runs pass, with the new directed tests, which fail on
   the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
   the size check (50,659 of at most 51,000 logic cells) pass.
 - The partition's RTL is unchanged. Built again from an empty `build/`,
   it gives the figures of its fifth route (setup +6.1 ps at SS, hold
   +7.9 ps at FF), and `signoff run` on it ends SIGNOFF PASS (29 groups,
   the lock compared).
-- The repaired top is built through its clock tree. Its global route
-  converged with no overflow, but the repair after it left setup at
-  -172.6 ps and its hold repair did not converge, so it was stopped. Its
-  detailed route, the ECO rounds, the crossing, feed and port stages, and
-  its sign-off have not run. The top's flow took about 13 hours at 8 threads on the clean
-  build, longer than one working session.
-- The top's layout figures in the table below are of the RTL before the
-  repair: the clean build of commit b21d9b5, whose release run failed on
+- The repaired top is built through the setup repair of its global
+  route (`runs/window_set_repair.rst`). With the core reset's inverter
+  split by place (commit 5343374), placement meets setup at SS
+  (+12.0 ps) and the clock tree's repair leaves +0.7 ps. The global route
+  has no overflow and its setup repair ends at +0.0 ps, but its hold
+  repair stalled on one path and was stopped, with no database written.
+  Commit 71a121a repairs hold there in single passes. The top's detailed
+  route, the ECO rounds, the crossing, feed and port stages, and its
+  sign-off have not run. The top's flow took about 13 hours at 8 threads
+  on the clean build, longer than one working session.
+- The top's layout figures in the table below, except rows that say
+  "repaired RTL", are of the RTL before the repair: the clean build of commit b21d9b5, whose release run failed on
   port skew at SS alone (69.1 ps against 62.5 ps), and the seventh route,
   which `signoff run` passed (commits cb022a5 and 716e085,
   `runs/top_skew_wire_models.rst`; hand-off manifest commit 8319c97).
@@ -60,7 +63,7 @@ The RTL is frozen at commit ae77e24.
 Every figure names its commit and run. Figures that rest on the SRAMs'
 typical-only timing views are estimates. Rows of the top's layout name runs
 of the RTL before the repair (commit c76a5ba) unless they name commit
-ae77e24.
+ae77e24 or a later one.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -68,7 +71,7 @@ ae77e24.
 | West beat to east request, idle unit | at most 11 cycles | 10 | ae77e24, `make sim` test=latency and `signoff run --only bench` |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
-| Top setup at SS aged, placed, repaired RTL | WNS at least -62 ps | -5.3 ps (14 endpoints, from the partitions' reset pipeline), hold +13.0 ps; `vc_idx_window` to the set registers +171.1 ps | ae77e24, `runs/window_set_repair.rst` |
+| Top setup at SS aged, placed, repaired RTL | WNS at least -62 ps | +12.0 ps (no endpoint), hold +13.0 ps, with the core reset inverter split; -5.3 ps (14 endpoints) before it | 5343374 (ae77e24 before the split), `runs/window_set_repair.rst` |
 | Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
 | Top setup at SS aged, placed, channels without rows | WNS at least -62 ps | -3.7 ps (two endpoints), hold +13.6 ps | 2fe24f8, placement of `runs/top_fourth_route.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +7.9 ps at FF, every corner and mode met | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
@@ -78,7 +81,7 @@ ae77e24.
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
 | Top global-route overflow, clean build | 0 | 0 | 5bf96ff, `runs/clean_make_signoff.rst` |
-| Top global-route overflow, repaired RTL | 0 | 0 (22.8% of resources); setup -172.6 ps after the repair at global route, hold repair stopped | ae77e24, `runs/window_set_repair.rst` |
+| Top global-route overflow, repaired RTL | 0 | 0 (22.67% of resources); setup +0.0 ps after the repair at global route, hold repair stalled and stopped | 5343374, `runs/window_set_repair.rst` |
 | Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Top routing and DRC, clean build | 0 | router 0 after 9 passes; the ECO rounds', crossing and feed stages' routes 0; sign-off routing 6 of 6, drc 3 of 3 (0 violations), lvs 7 of 7 | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
@@ -191,21 +194,23 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The repaired top's layout: its new run has reached the clock tree, and
-  its global route was stopped in hold repair
-  (`runs/window_set_repair.rst`). After the clock tree its registers' clock
-  arrived 458.6 to 731.6 ps at SS (402.5 to 589.5 ps on the clean build),
-  since four lane-store register files' clock buffers loaded two delay pads
-  of a balance chain. The clock-tree stage now gives such a pad the tree's
-  buffer; run again on a copy of the placement, the latest register
-  arrives at 622.7 ps and the tree's repair places 8,368 hold buffers
-  (9,915 before, 7,605 on the clean build). Setup after the tree's repair
-  is -99.7 ps on two clock gate enables of the lane crossbar (-53.8 ps on
-  the clean build). The next stages are `make top-route`, `make top-eco`,
-  `make top-crossing`, `make top-feed`, `make top-port`, `make top-final`
-  and `make signoff`. The items below were found on the clean build of the
-  RTL before the repair, and each stage that mends them runs again in the
-  new run.
+- The repaired top's layout: its new run has reached the setup repair of
+  the global route (`runs/window_set_repair.rst`). The core reset's
+  inverter, which global placement had put in the north strip, is split
+  into four by place at placement (commit 5343374): setup at SS after
+  placement +12.0 ps (was -5.3 ps), after the tree's repair +0.7 ps (was
+  -99.7 ps, -53.8 ps on the clean build), 4,590 hold buffers in the tree's
+  repair (9,915 before, 7,605 on the clean build), registers' clock at
+  443.6 to 604.0 ps at SS. The global route then had no overflow (22.67%
+  of resources) and setup +0.0 ps after its repair, but its hold repair
+  went on adding one buffer an iteration on one partition output path
+  with no change, past the iteration cap, and was stopped. The stage now
+  repairs hold in single passes until a pass gains under 2% (commit
+  71a121a). The next stages are `make top-global-route`, `make
+  top-route`, `make top-eco`, `make top-crossing`, `make top-feed`, `make
+  top-port`, `make top-final` and `make signoff`. The items below were
+  found on the clean build of the RTL before the repair, and each stage
+  that mends them runs again in the new run.
 - Port skew at SS on the clean build: 126 of the router response port's
   registers lie up to 69.1 ps before the port registers' mean (limit
   62.5 ps); the top's release run fails on this item alone. Their clock
