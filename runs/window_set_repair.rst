@@ -312,31 +312,114 @@ with none left (-172.6 ps on the first run, with the late leaves and the
 reset path to the clock gates).
 
 Hold repair found 3,377 endpoints inside its 12 ps margin, the worst at
--47 ps in its report. By about its 900th iteration its report read
--2.0 ps (TNS -5.9 ps). From there to past its 3,320th iteration it added
-one buffer an iteration on ``g_strip[3].u_req_strip.arbiter_node[3]``, a
-path from a partition output to a flop's D pin, with no change. The cap of
-1,200 iterations that commit 5343374 passed to repair_timing (the log's
-command line shows it) did not end this loop. The stage was stopped at
-11:38 UTC with no database written.
+-47 ps. By about its 900th iteration the worst slack in its report was
+-2.0 ps (TNS -5.9 ps), on ``g_strip[3].u_req_strip.arbiter_node[3]``, a
+path from a partition output to a flop's D pin, and it stayed there to
+past the 3,320th iteration, while the buffer count went on rising. We
+read this as a loop on that one path, with no change, and stopped the
+stage at 11:38 UTC with no database written. The cap of 1,200 iterations
+that commit 5343374 passed to repair_timing (the log's command line shows
+it) had not ended it.
+
+That reading was wrong. The next run (below) shows the same figures, and
+its log's last column names the worst endpoint, not the one being
+repaired: in one pass the repair takes each of the 3,377 endpoints once,
+and after the 900th it brings endpoints with real slack between 0 and
+12 ps up to the margin, which the WNS and TNS columns (real slack) do
+not show. The stopped stage was most likely near the end of its first
+pass.
 
 On the tree's database, in a session of its own at FF with a 30 ps margin,
 ``repair_timing -hold -max_passes 1`` made one pass over 19,582 endpoints
-(10,378 buffers) and ended. Commit 71a121a therefore repairs setup first
-and then hold in single passes, until no endpoint is inside the margin, a
-pass takes less than 2% off the summed shortfall, or 25 passes have run.
+(10,378 buffers) and ended. Commit 71a121a, written on the wrong
+reading above, repairs setup first and then hold in single passes, until
+no endpoint is inside the margin, a pass takes less than 2% off the
+summed shortfall, or 25 passes have run. It still bounds the repair by a
+measure of what each pass gained, where the flow's own loop has no bound
+but its passes.
 It writes the database before the timing repair beside the stage's own,
 so that hold repair can be tried again without the hour of repair_design.
 On the kit's gcd design with a 60 ps margin the loop went from 34
 endpoints (629.4 ps short) to 15 (52.2 ps) and then none.
 
+Third build, from an empty build folder, through global route
+-------------------------------------------------------------
+
+The machine's build folder was empty again, so both levels were built from
+commit 71a121a.
+
+Partition: ``make bank-views NUM_CORES=8``, 1 hour 48 minutes. Its
+figures are those of its fifth route: setup +6.1 ps at SS, hold +7.9 ps
+at FF (functional mode). ``make signoff-check-merge_bank`` on it:
+``SIGNOFF PASS merge_bank: 29 passed``, the lock compared.
+
+Top: ``make top-global-route NUM_CORES=14``, started at 16:21 UTC:
+synthesis to placement 21 minutes, the clock tree 23 minutes, global
+route 7,551 seconds (2 hours 6 minutes), ended at 19:01 UTC. Placement and
+tree repeat the 10-thread run above figure for figure: setup +12.0 ps and
+hold +13.0 ps at SS after placement (71,078 cells placed), the same four
+reset inverters, 4,590 hold buffers in the tree's repair, top registers
+443.6 to 604.0 ps at SS and 264.2 to 372.8 ps at FF, skew of a partition
+to the top mean 57.9 ps at SS and 47.5 ps at FF (u_bank0).
+
+Global route:
+
+=========================================  ==============================
+figure                                     this build
+=========================================  ==============================
+resources used, overflow                   22.67%, 0
+wire length                                1,317,680 um
+repair_design                              2,937 s, 4,757 buffers in
+                                           2,625 nets
+setup repair                               137 endpoints, 303 s
+hold before repair, 12 ps margin           3,377 endpoints, 35,945.8 ps
+                                           short
+after pass 1 (3,112 s)                     58 endpoints, 318.8 ps
+after pass 2 (65 s)                        1 endpoint, 2.7 ps
+after pass 3 (10 s)                        1 endpoint, 2.7 ps: stopped
+antenna violations                         0 nets, 0 pins
+=========================================  ==============================
+
+Pass 1's summary line reports 118 hold buffers, while the count column of
+its own table rose past 800 and went back through zero, so that figure is
+not relied on. The flow's report after timing repair, in its session
+with both corners loaded::
+
+  tns max -8.08
+  wns max -4.25
+  setup violation count 4
+  hold violation count 0
+  max slew violation count 93
+  max cap violation count 0
+
+Its worst setup path is a scan hop, ``u_rsp_input.line_data[169]`` QN to
+``u_addr_gen.base_line_a[12]/SI`` through some thirty BUFx2 repeaters,
+which the flow's SDC times because it leaves the scan enable free. After
+that report the stage's own post-route step repaired slew again (394
+buffers in 316 nets) and hold (83 endpoints, 78 buffers, worst then
++12.0 ps) and moved 1,827 trunk guides to the trunk layers. Timed at SS in
+a session of its own, functional mode, with placement parasitics on the
+written database: setup -7.9 ps on 2 endpoints, the worst
+``rst_core_n`` to the output ``rt_req_valid`` through seven buffers, and
+hold +38.0 ps.
+
+.. image:: window_set_repair_grt.png
+
+The top after global route: partitions and register files grey, flops
+red, clock gates yellow, buffers green, other logic blue.
+
+The comment over the hold repair in ``pre_global_route.tcl`` was corrected
+after this build, in a commit that changes no command; the stage's input
+hash in this build folder was brought up to date by hand so that the
+detailed route starts from this database.
+
 What has not run
 ----------------
 
-The global route's hold repair, and the top's detailed route, ECO rounds,
-crossing, feed and port stages,
+The top's detailed route, ECO rounds, crossing, feed and port stages,
 final stage and views, ``signoff run`` at the top, and the own checks of
 the top (flat timing, hierarchy skew, combined IR, clock slew and trunk,
 scan shift, SLVT share) have not run on the repaired RTL. The top flow took
 about 13 hours at 8 threads on the clean build, longer than one working
-session, so it continues from the stages built here.
+session. The next stage is ``make top-route`` on the global route above
+(about 1 hour 40 minutes and 38 GB on the clean build).

@@ -69,14 +69,14 @@ set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
 
 # Hold repair in single passes
-# On the repaired top the hold repair after global route reached its last
-# change at about 900 endpoint repairs and then went on for 2,400 more, one
-# buffer each on the same partition output to flop path, with no change in
-# slack. repair_timing's -max_iterations did not end that loop; -max_passes 1
-# bounds a call to one pass over the endpoints. So setup is repaired first,
-# and hold then in passes of one, until no endpoint is inside the margin or a
-# pass takes less than 2% off the summed shortfall, and 25 passes at most.
-# Hold left inside the margin is repaired per corner by the ECO rounds.
+# Setup is repaired first, and hold then in calls of one pass each
+# (-max_passes 1), until no endpoint is inside the margin, a pass takes less
+# than 2% off the summed shortfall, or 25 passes have run, so that the repair
+# ends on a measure of what it gains. An iteration cap (-max_iterations) did
+# not bound the hold repair. The database before timing repair is written
+# beside the stage's own, so that hold repair can be tried again without the
+# hour of repair_design. Hold left inside the margin is repaired per corner
+# by the ECO rounds.
 proc hold_shortfall {margin} {
   set endpoints 0
   set sum 0.0

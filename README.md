@@ -35,20 +35,21 @@ The repair is a new run of the top, not an ECO. Its state:
 - Bench, at commit ae77e24: 12 of 12 runs pass, with the new directed tests, which fail on
   the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
   the size check (50,659 of at most 51,000 logic cells) pass.
-- The partition's RTL is unchanged. Built again from an empty `build/`,
-  it gives the figures of its fifth route (setup +6.1 ps at SS, hold
-  +7.9 ps at FF), and `signoff run` on it ends SIGNOFF PASS (29 groups,
-  the lock compared).
-- The repaired top is built through the setup repair of its global
-  route (`runs/window_set_repair.rst`). With the core reset's inverter
-  split by place (commit 5343374), placement meets setup at SS
-  (+12.0 ps) and the clock tree's repair leaves +0.7 ps. The global route
-  has no overflow and its setup repair ends at +0.0 ps, but its hold
-  repair stalled on one path and was stopped, with no database written.
-  Commit 71a121a repairs hold there in single passes. The top's detailed
-  route, the ECO rounds, the crossing, feed and port stages, and its
-  sign-off have not run. The top's flow took about 13 hours at 8 threads
-  on the clean build, longer than one working session.
+- The partition's RTL is unchanged. Built again from an empty `build/`
+  at commit 71a121a, it gives the figures of its fifth route (setup
+  +6.1 ps at SS, hold +7.9 ps at FF), and `signoff run` on it ends
+  SIGNOFF PASS (29 groups, the lock compared).
+- The repaired top is built through global route at commit 71a121a
+  (`runs/window_set_repair.rst`). With the core reset's inverter split by
+  place (commit 5343374), placement meets setup at SS (+12.0 ps) and the
+  clock tree's repair leaves +0.7 ps. The global route has no overflow
+  (22.67% of resources) and hold repaired to its 12 ps margin but for one
+  endpoint (2.7 ps short); timed at SS alone with placement parasitics,
+  setup is -7.9 ps on two endpoints (`rst_core_n` to `rt_req_valid`) and
+  hold +38.0 ps. The top's detailed route, the ECO rounds, the crossing,
+  feed and port stages, and its sign-off have not run. The top's flow took
+  about 13 hours at 8 threads on the clean build, longer than one working
+  session.
 - The top's layout figures in the table below, except rows that say
   "repaired RTL", are of the RTL before the repair: the clean build of commit b21d9b5, whose release run failed on
   port skew at SS alone (69.1 ps against 62.5 ps), and the seventh route,
@@ -81,7 +82,7 @@ ae77e24 or a later one.
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
 | Top global-route overflow, clean build | 0 | 0 | 5bf96ff, `runs/clean_make_signoff.rst` |
-| Top global-route overflow, repaired RTL | 0 | 0 (22.67% of resources); setup +0.0 ps after the repair at global route, hold repair stalled and stopped | 5343374, `runs/window_set_repair.rst` |
+| Top global-route overflow, repaired RTL | 0 | 0 (22.67% of resources); after its repair setup -4.25 ps (4 endpoints) in the flow's two-corner report, -7.9 ps (2 endpoints) at SS alone with placement parasitics; hold within its 12 ps margin but for one endpoint | 71a121a, `runs/window_set_repair.rst` |
 | Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Top routing and DRC, clean build | 0 | router 0 after 9 passes; the ECO rounds', crossing and feed stages' routes 0; sign-off routing 6 of 6, drc 3 of 3 (0 violations), lvs 7 of 7 | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
@@ -194,23 +195,22 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The repaired top's layout: its new run has reached the setup repair of
-  the global route (`runs/window_set_repair.rst`). The core reset's
+- The repaired top's layout: its new run has reached global route, at
+  commit 71a121a (`runs/window_set_repair.rst`). The core reset's
   inverter, which global placement had put in the north strip, is split
   into four by place at placement (commit 5343374): setup at SS after
   placement +12.0 ps (was -5.3 ps), after the tree's repair +0.7 ps (was
   -99.7 ps, -53.8 ps on the clean build), 4,590 hold buffers in the tree's
   repair (9,915 before, 7,605 on the clean build), registers' clock at
-  443.6 to 604.0 ps at SS. The global route then had no overflow (22.67%
-  of resources) and setup +0.0 ps after its repair, but its hold repair
-  went on adding one buffer an iteration on one partition output path
-  with no change, past the iteration cap, and was stopped. The stage now
-  repairs hold in single passes until a pass gains under 2% (commit
-  71a121a). The next stages are `make top-global-route`, `make
-  top-route`, `make top-eco`, `make top-crossing`, `make top-feed`, `make
-  top-port`, `make top-final` and `make signoff`. The items below were
-  found on the clean build of the RTL before the repair, and each stage
-  that mends them runs again in the new run.
+  443.6 to 604.0 ps at SS. Global route: no overflow (22.67%), hold
+  repaired in single passes from 3,377 endpoints inside the margin to one,
+  setup -4.25 ps in the flow's two-corner report (a scan hop that the
+  flow's SDC times) and -7.9 ps at SS alone with placement parasitics
+  (`rst_core_n` to `rt_req_valid`), left to the ECO rounds. The next
+  stages are `make top-route`, `make top-eco`, `make top-crossing`, `make
+  top-feed`, `make top-port`, `make top-final` and `make signoff`. The
+  items below were found on the clean build of the RTL before the repair,
+  and each stage that mends them runs again in the new run.
 - Port skew at SS on the clean build: 126 of the router response port's
   registers lie up to 69.1 ps before the port registers' mean (limit
   62.5 ps); the top's release run fails on this item alone. Their clock
