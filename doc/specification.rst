@@ -540,7 +540,8 @@ merge_bank    22,000          22,000          22,173 (24,255 with    3,909   ``r
                                               buffers), 28 entries           commit a153bf2
 ferrite_glu   17,000          50,659          50,659 (55,041 with    14,475  ``runs/window_set_repair.rst``
                                               buffers), window set           commit ae77e24
-                                              taken at the handshake
+                                              taken at the
+                                              handshake
 ============  ==============  ==============  =====================  ======  ==========================
 
 The top grew from 47,853 logic cells (``runs/top_synthesis.rst``, commit

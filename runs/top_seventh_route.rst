@@ -148,6 +148,7 @@ width pass in the clocks group. Left:
 - electrical: 9 slew pins over 100 ps at SS and TT, 7 at FF, worst 222.8 ps
   at ``wire77435/A``.
 - ir passes: VDD 7.14 mV (1.02%), VSS 8.50 mV (1.21%), estimates.
+
 The hold miss fails the slack group rather than standing open because the
 pending row written before the run named only the functional mode at FF,
 and sign-off reads the same path in shift mode too (-0.144 ps in both).

@@ -149,14 +149,14 @@ by leaf after the tree (ends and lengths kept), and the eight clock gates of
 the drain FIFO of bank 2 word 1 cloned, because their registers span
 125 x 220 um. Register clock arrival in ps, hold buffers inserted:
 
-=================================  ===============  ===============  ======  =============  ==============  =============
-tree                               FF min-max       SS min-max       margin  hold buffers   hold FF / SS    setup SS
-=================================  ===============  ===============  ======  =============  ==============  =============
-this run's                         182-422          318-696          20 ps   9,767, stopped -152.6 / -234.6  -107.1 ps
-chains stitched again              as above         as above         5 ps    11,142         -1.0 / +8.2     -108.2 ps
-balanced and stitched again        298-364          525-617          5 ps    8,352          +6.5 / +9.9     -220.3 ps
-the same, eight gates cloned       291-357          519-587          5 ps    6,058          +5.5 / +8.2     -158.1 ps
-=================================  ===============  ===============  ======  =============  ==============  =============
+=================================  ===============  ===============  ======  ===============  ================  =============
+tree                               FF min-max       SS min-max       margin  hold buffers     hold FF / SS      setup SS
+=================================  ===============  ===============  ======  ===============  ================  =============
+this run's                         182-422          318-696          20 ps   9,767, stopped   -152.6 / -234.6   -107.1 ps
+chains stitched again              as above         as above         5 ps    11,142           -1.0 / +8.2       -108.2 ps
+balanced and stitched again        298-364          525-617          5 ps    8,352            +6.5 / +9.9       -220.3 ps
+the same, eight gates cloned       291-357          519-587          5 ps    6,058            +5.5 / +8.2       -158.1 ps
+=================================  ===============  ===============  ======  ===============  ================  =============
 
 Balancing alone did not cut the hold buffers. At SS, 8,849 of the 10,776
 endpoints under the margin are scan inputs between registers on different

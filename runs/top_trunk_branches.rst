@@ -1,5 +1,5 @@
 ferrite_glu trunk branches split by the ECO stage
-================================================
+=================================================
 
 This run tries a new step of the ECO stage's leaves pass on the top's best
 routed database: trunk nets whose buffers and gates see too slow a clock

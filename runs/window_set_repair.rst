@@ -59,7 +59,8 @@ window_stall                FAIL: slot 2 beats 2 and 3, accepted 472       PASS,
                             0x0010140
 window_skid                 FAIL: slot 1 beat 0, behind the held beat of   PASS, 8 of 8
                             slot 0, asks for line 0x0200010, expected
-                            0x0001010; the held beat also took the new set
+                            0x0001010; the held beat also took the new
+                            set
 window_rewrite (random)     FAIL, 104 errors, with the scoreboard now      PASS
                             holding every beat to the rule
 apb_read_core_reset         FAIL: offsets 29 to 43 end with pslverr 0 and  PASS, 9 offsets end with
@@ -379,6 +380,16 @@ after pass 2 (65 s)                        1 endpoint, 2.7 ps
 after pass 3 (10 s)                        1 endpoint, 2.7 ps: stopped
 antenna violations                         0 nets, 0 pins
 =========================================  ==============================
+
+The final congestion report, by layer::
+
+  M2             1572633        496414           31.57%             0 /  0 /  0
+  M3             2049772        571531           27.88%             0 /  0 /  0
+  M4             1580948        422400           26.72%             0 /  0 /  0
+  M5             1521355        235665           15.49%             0 /  0 /  0
+  M6             1015634        212318           20.90%             0 /  0 /  0
+  M7              981395         39300            4.00%             0 /  0 /  0
+  Total          8721737       1977628           22.67%             0 /  0 /  0
 
 Pass 1's summary line reports 118 hold buffers, while the count column of
 its own table rose past 800 and went back through zero, so that figure is
