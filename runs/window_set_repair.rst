@@ -563,6 +563,34 @@ The top after detailed route and fill: partitions and register files dark
 grey, flops red, clock gates yellow, buffers green, other logic blue,
 filler light grey.
 
+Fifth build, from an empty build folder
+---------------------------------------
+
+The machine's build folder was empty again, and the fourth build's routed
+database was gone with it, so both levels were built from commit 5641cde
+(the RTL of ae77e24 and the flow of c481236; the later commit changed
+documents only).
+
+Partition: ``make bank-views NUM_CORES=8``, 2 hours 3 minutes (00:56 to
+02:59 UTC): synthesis to global route 21 minutes, detailed route 55
+minutes (0 violations after 8 passes: 13,780; 3,169; 2,568; 127; 10; 1;
+1; 0), ECO stage 38 minutes, final stage and views 9 minutes. Its
+final timing, one corner and mode a session, repeats the fifth route's to
+the tenth of a picosecond: setup +6.1 ps at SS, hold +7.9 ps at FF
+(functional mode), hold +9.0 ps at FF in the shift mode.
+``make signoff-check-merge_bank NUM_CORES=1`` on this build, beside the
+top's run (85 minutes), with the lock compared::
+
+  SIGNOFF PASS merge_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top: ``make top-route NUM_CORES=14``, started at 02:59 UTC. Synthesis to
+placement took 22 minutes and the clock tree 20 minutes. Placement
+repeats the fourth build figure for figure: setup +12.7 ps and hold
++12.9 ps at SS, 71,086 cells placed, utilization 58.4%. The tree's
+repair placed 5,078 hold buffers, as in the fourth build.
+
+The global route started at 03:41 UTC and had not ended at this commit.
+
 What has not run
 ----------------
 

@@ -36,21 +36,34 @@ The repair is a new run of the top, not an ECO. Its state:
   the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
   the size check (50,659 of at most 51,000 logic cells) pass.
 - The partition's RTL is unchanged. Built again from an empty `build/`
-  at commit 71a121a, it gives the figures of its fifth route (setup
-  +6.1 ps at SS, hold +7.9 ps at FF), and `signoff run` on it ends
-  SIGNOFF PASS (29 groups, the lock compared).
-- The repaired top is routed in detail at commit c481236
-  (`runs/window_set_repair.rst`). With the core reset's inverter split by
-  place (commit 5343374) and the cells of the lane store's pin-edge strip
-  spread before legalization (commit c481236), placement meets setup at
-  SS (+12.7 ps) and the clock tree's repair leaves +0.1 ps. The global
-  route has no overflow (22.70% of resources), hold is repaired to its
-  12 ps margin, and the flow's two-corner report gives setup -9.83 ps on
-  two endpoints, left to the ECO rounds. The detailed route ends with 0
-  violations after 15 passes (53 minutes). The ECO rounds, the crossing,
-  feed and port stages, and the top's sign-off have not run. The top's
-  flow took about 13 hours at 8 threads on the clean build, longer than
-  one working session.
+  at commit 5641cde (the fifth build of `runs/window_set_repair.rst`),
+  it gives the figures of its fifth route (setup +6.1 ps at SS, hold
+  +7.9 ps at FF), and `signoff run` on it ends SIGNOFF PASS (29 groups,
+  the lock compared).
+- The repaired top's fourth build, at commit c481236, was routed in
+  detail with 0 violations after 15 passes (53 minutes). With the core
+  reset's inverter split by place (commit 5343374) and the cells of the
+  lane store's pin-edge strip spread before legalization (commit
+  c481236), placement meets setup at SS (+12.7 ps), the clock tree's
+  repair leaves +0.1 ps, the global route has no overflow (22.70% of
+  resources), hold is repaired to its 12 ps margin, and the flow's
+  two-corner report gives setup -9.83 ps on two endpoints, left to the
+  ECO rounds. That routed database was lost with the machine's build
+  folder before the ECO rounds ran.
+- The fifth build, from an empty `build/` at commit 5641cde, repeats the
+  fourth build's placement (+12.7 ps, 71,086 cells) and the tree's repair
+  (5,078 hold buffers) figure for figure. Its global route had not ended at
+  this commit.
+- The ECO rounds, the crossing, feed and port stages, and the top's
+  sign-off have not run on the repaired RTL. From an empty `build/` the
+  flow takes about 15 hours: the partition 2 hours at 8 threads, the top
+  to its clock tree 42 minutes, global route about 2 hours 20 minutes and
+  detailed route about 55 minutes at 14 threads, then the ECO rounds
+  about 5 hours, the crossing and feed stages about 2 hours 35 minutes
+  (times of the clean build), the port stage, which has not yet run in
+  full, and the final stage, views and sign-off about 40 minutes. Each
+  stage and each ECO round leaves a marker, so a build stopped between
+  them goes on from the next on a machine that keeps its build folder.
 - The top's layout figures in the table below, except rows that say
   "repaired RTL", are of the RTL before the repair: the clean build of commit b21d9b5, whose release run failed on
   port skew at SS alone (69.1 ps against 62.5 ps), and the seventh route,
@@ -197,25 +210,23 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The repaired top's layout: its new run is routed in detail at commit
-  c481236 (`runs/window_set_repair.rst`). The core reset's inverter,
-  which global placement had put in the north strip, is split into four
-  by place at placement (commit 5343374): setup at SS after placement
-  +12.0 ps (was -5.3 ps), after the tree's repair +0.7 ps (was -99.7 ps,
-  -53.8 ps on the clean build). The detailed route of that placement
-  stalled at 400 to 2,700 markers over 26 passes, nearly all in the lane store's
-  read mux, where the legalizer had pushed the 774 cells of the pin-edge
-  strip into one column at 98% of its sites. Commit c481236 spreads them
-  over 16 um before legalization and pads each AO222x2 by a site: setup
-  at SS after placement +12.7 ps, after the tree's repair +0.1 ps, 5,078
-  hold buffers in the tree's repair, global route without overflow
-  (22.70%), hold repaired to its margin, setup -9.83 ps in the flow's
-  two-corner report (left to the ECO rounds), and a detailed route with
-  0 violations after 15 passes. The next
-  stages are `make top-eco`, `make top-crossing`, `make
-  top-feed`, `make top-port`, `make top-final` and `make signoff`. The
-  items below were found on the clean build of the RTL before the repair,
-  and each stage that mends them runs again in the new run.
+- The repaired top's layout. The core reset's inverter, which global
+  placement had put in the north strip, is split into four by place at
+  placement (commit 5343374): setup at SS after placement +12.0 ps (was
+  -5.3 ps), after the tree's repair +0.7 ps (was -99.7 ps, -53.8 ps on the
+  clean build). The detailed route of that placement stalled at 400 to
+  2,700 markers over 26 passes, nearly all in the lane store's read mux,
+  where the legalizer had pushed the 774 cells of the pin-edge strip into
+  one column at 98% of its sites. Commit c481236 spreads them over 16 um
+  before legalization and pads each AO222x2 by a site, and its fourth
+  build routed in detail with 0 violations after 15 passes; its database
+  was lost before the ECO rounds. The fifth build, from an empty
+  `build/` at commit 5641cde, repeats its placement and tree; its global route had not ended at this
+  commit. The next stages are `make top-eco`,
+  `make top-crossing`, `make top-feed`, `make top-port`, `make top-final`
+  and `make signoff`. The items below were found on the clean build of
+  the RTL before the repair, and each stage that mends them runs again in
+  the new run.
 - Port skew at SS on the clean build: 126 of the router response port's
   registers lie up to 69.1 ps before the port registers' mean (limit
   62.5 ps); the top's release run fails on this item alone. Their clock
@@ -336,9 +347,8 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-It took 1,560 s on four cores at commit 5913ac6, from a fresh clone with
-an empty home folder and the lock compared, while a top global route ran
-beside it (977 s at commit 6475def on a quiet machine).
+CI passed at commit 5641cde in 1,317 s, from a clean checkout with the
+lock compared (977 s at commit 6475def on a quiet machine).
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
