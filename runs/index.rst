@@ -321,10 +321,10 @@ the stage was not reached.
    * - :doc:`window_set_repair`
      - ae77e24
      - both
-     - RTL repair of the window set and the APB bridge (bench 12 of 12, size 50,659 of 51,000 logic cells); partition built again from an empty build, its fifth route's figures; top new run through the clock tree, its global route stopped in hold repair (setup -172.6 after repair at global route); partition signoff run PASS
-     - +6.1 (partition); top -5.3 placed, -99.7 after the tree's repair
-     - top -32.3 placed
-     - +7.9 at FF (partition); top +13.0 placed
-     - 0 (top global route, 22.8%)
-     - 0 (partition route)
-     - top 50,659 logic cells, 71,106 placed cells; 9,915 hold buffers after the tree; top clock arrival 458.6 to 731.6 ps at SS
+     - RTL repair of the window set and the APB bridge (bench 12 of 12, size 50,659 of 51,000 logic cells); partition built again from an empty build three times, its fifth route's figures each time, signoff run PASS; top: fourth build (c481236) routed in detail, database lost before the ECO rounds; fifth and sixth builds from empty build folders stopped at or before global route
+     - +6.1 (partition); top +12.7 placed, +0.1 after the tree's repair, -9.83 after global route (flow's two-corner report)
+     - top 0 placed
+     - +7.9 at FF (partition); top +12.9 placed, repaired to its 12 ps margin at global route
+     - 0 (top global route, 22.70%)
+     - 0 (partition route; top detailed route, fourth build)
+     - top 50,659 logic cells, 71,086 placed cells; 5,078 hold buffers after the tree; top clock arrival 443.6 to 604.0 ps at SS

@@ -589,7 +589,43 @@ repeats the fourth build figure for figure: setup +12.7 ps and hold
 +12.9 ps at SS, 71,086 cells placed, utilization 58.4%. The tree's
 repair placed 5,078 hold buffers, as in the fourth build.
 
-The global route started at 03:41 UTC and had not ended at this commit.
+The global route started at 03:41 UTC. The working session ended before
+it did, and the next machine's build folder was empty again, so the fifth
+build ends at its clock tree.
+
+Sixth build, from an empty build folder
+---------------------------------------
+
+The build folder was empty again, so both levels were built again
+from commit 1f7b377 (the RTL of ae77e24 and the flow of c481236; the later
+commits changed documents only). This machine's cores (Xeon at 2.0 GHz)
+run the flow more slowly than the one of the fifth build.
+
+Partition: ``make bank-views NUM_CORES=8``, 3 hours 46 minutes (22:27 to 02:13 UTC): synthesis to
+global route 44 minutes, detailed route 1 hour 39 minutes (0 violations
+after 8 passes, the same counts as the fifth build: 13,780; 3,169; 2,568;
+127; 10; 1; 1; 0), ECO stage 1 hour 6 minutes, final stage and views 16 minutes. Its
+final timing repeats the fifth route's to the tenth of a picosecond:
+setup +6.1 ps and hold +21.6 ps at SS, hold +7.9 ps at FF (functional
+mode), hold +9.0 ps at FF in the shift mode.
+``make signoff-check-merge_bank NUM_CORES=1`` started on it at 02:13 UTC,
+beside the top's run, and had not ended at this commit.
+
+Top: ``make top-cts NUM_CORES=14``, from 02:13 UTC. Synthesis to
+placement took 38 minutes, the clock tree 33 minutes and the partition
+skew report 2 minutes. Placement repeats the fourth and fifth builds
+figure for figure: setup +12.7 ps and hold +12.9 ps at SS, 71,086 cells
+placed, utilization 58.4%. The tree's repair placed 5,078 hold buffers,
+as in both. The partition skew report reads the top registers' clock at
+445.8 to 604.0 ps at SS and 266.4 to 372.1 ps at FF, and the skew of a
+partition to the top mean 54.5 ps at SS and 45.7 ps at FF (u_bank0). The
+fourth build's lines above give 443.6 ps, 57.9 ps, 264.2 ps and 47.5 ps;
+the cause of the difference was not traced.
+
+``make top-global-route NUM_CORES=14`` started at 03:26 UTC and was
+stopped by hand at 03:31 UTC. It takes about 2 hours 20 minutes on the
+fifth build's machine, and could not end before this commit had to land.
+The sixth build thus stops after the clock tree, at commit 1f7b377.
 
 What has not run
 ----------------
@@ -597,8 +633,13 @@ What has not run
 The ECO rounds, the crossing, feed and port stages, the final stage and
 views, ``signoff run`` at the top, and the own checks of the top (flat
 timing, hierarchy skew, combined IR, clock slew and trunk, scan shift,
-SLVT share) have not run on the repaired RTL. The detailed route ended
-with about 70 minutes left in the working session, and one ECO round takes
-about 1 hour 40 minutes. The next stage is ``make top-eco`` on the routed
-database above; the ECO stage writes a marker after each round, so a build
-stopped between rounds goes on from the next.
+SLVT share) have not run on the repaired RTL. The one routed database of
+the repaired top, the fourth build's, was lost with its build folder. The
+sixth build's folder holds the partition and the top to its clock tree.
+On a machine that keeps it, ``make top-route NUM_CORES=14`` goes on with
+the global and detailed route, then ``make top-eco``, ``make
+top-crossing``, ``make top-feed``, ``make top-port``, ``make top-final``
+and ``make signoff``; each stage and each ECO round leaves a marker, so a
+build stopped between them goes on from the next. From an empty build
+folder the flow takes about 15 hours on the fifth build's machine and
+longer on the sixth's, against a working session of 8 hours.

@@ -36,34 +36,44 @@ The repair is a new run of the top, not an ECO. Its state:
   the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
   the size check (50,659 of at most 51,000 logic cells) pass.
 - The partition's RTL is unchanged. Built again from an empty `build/`
-  at commit 5641cde (the fifth build of `runs/window_set_repair.rst`),
-  it gives the figures of its fifth route (setup +6.1 ps at SS, hold
-  +7.9 ps at FF), and `signoff run` on it ends SIGNOFF PASS (29 groups,
-  the lock compared).
-- The repaired top's fourth build, at commit c481236, was routed in
-  detail with 0 violations after 15 passes (53 minutes). With the core
-  reset's inverter split by place (commit 5343374) and the cells of the
-  lane store's pin-edge strip spread before legalization (commit
+  at commits 5641cde and 1f7b377 (the fifth and sixth builds of
+  `runs/window_set_repair.rst`), it gives the figures of its fifth route
+  both times (setup +6.1 ps at SS, hold +7.9 ps at FF), and `signoff run`
+  on the fifth build ends SIGNOFF PASS (29 groups, the lock compared).
+- The repaired top's furthest layout is its fourth build, at commit
+  c481236, routed in detail with 0 violations after 15 passes. With the
+  core reset's inverter split by place (commit 5343374) and the cells of
+  the lane store's pin-edge strip spread before legalization (commit
   c481236), placement meets setup at SS (+12.7 ps), the clock tree's
   repair leaves +0.1 ps, the global route has no overflow (22.70% of
   resources), hold is repaired to its 12 ps margin, and the flow's
   two-corner report gives setup -9.83 ps on two endpoints, left to the
   ECO rounds. That routed database was lost with the machine's build
   folder before the ECO rounds ran.
-- The fifth build, from an empty `build/` at commit 5641cde, repeats the
-  fourth build's placement (+12.7 ps, 71,086 cells) and the tree's repair
-  (5,078 hold buffers) figure for figure. Its global route had not ended at
-  this commit.
+- The fifth and sixth builds, each from an empty `build/`, did not get
+  past global route. The fifth (commit 5641cde) repeats the fourth
+  build's placement (+12.7 ps, 71,086 cells) and the tree's repair (5,078
+  hold buffers) figure for figure; its working session ended during its
+  global route. The sixth (commit 1f7b377, on a slower machine)
+  repeats the partition's final timing, the top's placement and the
+  tree's 5,078 hold buffers; its global route was stopped after 5
+  minutes, since it could not end before this commit had to land, so the
+  new run stopped after the clock tree, at commit 1f7b377.
 - The ECO rounds, the crossing, feed and port stages, and the top's
-  sign-off have not run on the repaired RTL. From an empty `build/` the
-  flow takes about 15 hours: the partition 2 hours at 8 threads, the top
-  to its clock tree 42 minutes, global route about 2 hours 20 minutes and
-  detailed route about 55 minutes at 14 threads, then the ECO rounds
+  sign-off have not run on the repaired RTL, so no layout of the present
+  RTL is signed off. From an empty `build/` the flow takes about 15 hours
+  on the fifth build's machine: the partition 2 hours at 8 threads, the
+  top to its clock tree 42 minutes, global route about 2 hours 20 minutes
+  and detailed route about 55 minutes at 14 threads, then the ECO rounds
   about 5 hours, the crossing and feed stages about 2 hours 35 minutes
   (times of the clean build), the port stage, which has not yet run in
-  full, and the final stage, views and sign-off about 40 minutes. Each
-  stage and each ECO round leaves a marker, so a build stopped between
-  them goes on from the next on a machine that keeps its build folder.
+  full, and the final stage, views and sign-off about 40 minutes. The
+  sixth build's machine took 3 hours 46 minutes for the partition. A
+  working session is 8 hours, and the machine's build folder was empty
+  at the start of the sixth build's session and of the one before, so
+  the layout needs a machine that keeps its build folder between
+  sessions. Each stage and each ECO round leaves a marker, so a build
+  stopped between them goes on from the next.
 - The top's layout figures in the table below, except rows that say
   "repaired RTL", are of the RTL before the repair: the clean build of commit b21d9b5, whose release run failed on
   port skew at SS alone (69.1 ps against 62.5 ps), and the seventh route,
@@ -220,9 +230,9 @@ Open:
   one column at 98% of its sites. Commit c481236 spreads them over 16 um
   before legalization and pads each AO222x2 by a site, and its fourth
   build routed in detail with 0 violations after 15 passes; its database
-  was lost before the ECO rounds. The fifth build, from an empty
-  `build/` at commit 5641cde, repeats its placement and tree; its global route had not ended at this
-  commit. The next stages are `make top-eco`,
+  was lost before the ECO rounds. The fifth and sixth builds, from empty
+  build folders, did not get past global route (above). The next stages
+  are `make top-global-route` and `make top-route`, then `make top-eco`,
   `make top-crossing`, `make top-feed`, `make top-port`, `make top-final`
   and `make signoff`. The items below were found on the clean build of
   the RTL before the repair, and each stage that mends them runs again in
