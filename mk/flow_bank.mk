@@ -156,6 +156,16 @@ $(BANK_OUT)/cts.done: $(BANK_OUT)/place.done $(BANK_OUT)/cts.sha
 .PHONY: bank-cts
 bank-cts: $(BANK_OUT)/cts.done
 
+# Port skew estimate of the tree, a report for comparing trees before routing
+.PHONY: bank-port-skew-estimate
+bank-port-skew-estimate: $(BANK_OUT)/cts.done
+	SKEW_ODB=$(BANK_RESULTS)/4_cts.odb SKEW_LIBS="$(BANK_SLOW_LIBS)" SKEW_SDC=constraints/merge_bank.sdc \
+	  PLATFORM_DIR=$(KIT) GRADE_DIR=$(GRADE_OUT) \
+	  CLOCK_TRUNK_LAYERS="$$(sed -n 's/^export CLOCK_TRUNK_LAYERS = //p' flow/merge_bank/backend.mk)" \
+	  openroad -no_init -exit -threads 2 scripts/port_skew_estimate.tcl > $(BANK_OUT)/port_skew_estimate.log 2>&1 || \
+	  { tail -3 $(BANK_OUT)/port_skew_estimate.log; exit 1; }
+	grep '^port_skew_estimate: ' $(BANK_OUT)/port_skew_estimate.log
+
 # Global route
 # The router stops on any overflow left after its congestion iterations.
 $(BANK_OUT)/grt.done: $(BANK_OUT)/cts.done $(BANK_OUT)/grt.sha

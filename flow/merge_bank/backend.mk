@@ -30,6 +30,13 @@ export CLOCK_MAX_WIRE_UM = 40
 # and reached 66 ps over the mean arrival at SS.
 export CLOCK_MAX_SINK_UM = 30
 
+# A tree buffer whose net reads more than this at SS on placement parasitics
+# takes the next stronger size (clock_leaves.tcl). These read within 1 ps of
+# the routed partition on its slowest net (63.8 against 64.6 ps), so the
+# target keeps 10 ps from the SDC's 60 ps limit.
+export CLOCK_SLEW_TARGET_PS = 50
+export CLOCK_SLEW_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 # Each SRAM clock buffer stands beside the SRAM's clock pin. Beside its tree
 # tap it left 18 to 30 um of wire to the pin and 81 ps of slew at SS.
 export MACRO_CLOCK_PIN_GAP_UM = 2.5

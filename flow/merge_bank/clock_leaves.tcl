@@ -176,3 +176,69 @@ proc split_far_gates {limit_um} {
   }
   puts "clock_leaves: $count pairs of clock gates split"
 }
+
+# Clock slew
+# The SDC limits clock paths to 60 ps. On the routed partition one BUFx12f
+# drove 16 leaf buffers on clknet_2_0_0_clk_core, and the farthest of them
+# read 64.6 ps at SS; clkbuf_macro_2, a BUFx12f that drives the two 25 fF
+# clock pins of a register file, read 62.7 ps at its output. Placement
+# parasitics, with the trunk layers' resistance, read 63.8 and 63.0 ps on
+# these nets. A tree buffer whose net reads more than CLOCK_SLEW_TARGET_PS at
+# SS takes the next size of CLOCK_SLEW_BUFFERS, and the tree is judged again,
+# for at most four rounds. A copy of the driver for half of the loads was
+# tried instead: its new load on the net above and the loads it made earlier
+# took the port registers' worst skew at SS from 57.4 to 73.9 ps after the
+# tree's repair, while the stronger sizes moved it by 0.3 ps on the tree.
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc clock_net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [sta::find_net [$net getName]]] {
+    set worst [expr {max($worst, [clock_pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc repair_clock_slew {target_ps sizes} {
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set over {}
+    set read {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [clock_driver $net]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set worst [clock_net_worst_slew $net]
+      lappend read [list [$net getName] $worst]
+      if {$worst > $target_ps} {
+        lappend over [list $net $driver $worst]
+      }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $read] 0 4] {
+      puts [format "clock_slew: round %d, %s %.1f ps" $round {*}$entry]
+    }
+    puts "clock_slew: round $round, [llength $over] clock nets over $target_ps ps at SS on placement parasitics"
+    set changed 0
+    foreach entry $over {
+      lassign $entry net driver worst
+      set master [[$driver getMaster] getName]
+      set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
+      if {$next eq ""} {
+        puts [format "clock_slew: %s %.1f ps, left: %s is the strongest size" [$net getName] $worst $master]
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      puts [format "clock_slew: %s %.1f ps, %s from %s to %s" [$net getName] $worst [$driver getName] $master $next]
+      incr resized
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "clock_slew: $resized clock buffer sizes changed"
+}

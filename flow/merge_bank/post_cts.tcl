@@ -18,6 +18,7 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
 
 attach_macro_clocks
+repair_clock_slew $::env(CLOCK_SLEW_TARGET_PS) $::env(CLOCK_SLEW_BUFFERS)
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Slew before hold
