@@ -189,14 +189,16 @@ bank-route: $(BANK_OUT)/route.done
 # Timing ECO on the routed database
 # It reads the routed and filled database and writes the one that the
 # finishing steps take, so it always starts again from the router's result.
-# The response port chains are timed first, one corner a session, on
-# parasitics extracted in a session that writes no database. Every later
+# The port skew pass runs first, on parasitics extracted in a session that
+# writes no database, since it moves the clocks of the response registers.
+# The response port chains are timed next, with its edits, one corner a
+# session. Every later
 # pass also times one corner and mode alone, as sign-off does, and writes
 # its edits. The last session makes them in the routed database and routes
 # the nets they touch.
 define bank_eco_ports
 	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_ports.tcl RUN_LOG_NAME_STEM=5_4_eco_ports_$(1) \
-	  ECO_OUT=$(BANK_OUT)/eco ECO_ROLE=$(1) 'ECO_LIBS=$(BANK_LIBS_$(1))'
+	  ECO_OUT=$(BANK_OUT)/eco ECO_ROLE=$(1) 'ECO_LIBS=$(BANK_LIBS_$(1))' ECO_EDITS=port.tcl
 	tail -1 $(BANK_LOGS)/5_4_eco_ports_$(1).log
 
 endef
@@ -217,8 +219,12 @@ endef
 # Cells within 15 ps of a hold miss at FF keep their flavour in the setup
 # pass. Slew is repaired to 90 ps, a tenth inside the limit.
 BANK_ECO_TARGETS = ECO_SETUP_TARGET_PS=5 ECO_HOLD_TARGET_PS=7 ECO_HOLD_GUARD_PS=15 ECO_SLEW_TARGET_PS=90 \
-  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R
-BANK_ECO_EDITS = chains.tcl setup.tcl hold.tcl
+  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_PORT_SKEW_TARGET_PS=$(BANK_PORT_SKEW_TARGET_PS)
+BANK_ECO_EDITS = port.tcl chains.tcl setup.tcl hold.tcl
+
+# Port skew is brought to 57 ps at SS on the old wires, 5.5 ps inside the
+# 62.5 ps limit, for the clock nets that the ECO's route takes again.
+BANK_PORT_SKEW_TARGET_PS = 57
 
 # Detailed routing takes a lock file when DRT_LOCK names one, so that two
 # routes on a shared machine never run together.
@@ -246,10 +252,11 @@ $(BANK_OUT)/eco.done: $(BANK_OUT)/route.done $(BANK_OUT)/eco.sha
 	rm -rf $(BANK_OUT)/eco && mkdir -p $(BANK_OUT)/eco
 	$(BANK_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/merge_bank/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_EXTRACT_ODB=$(BANK_RESULTS)/5_3_fillcell.odb ECO_EXTRACT_SPEF=$(BANK_OUT)/eco/original.spef
+	$(call bank_eco_pass,port,slow,func,)
 	$(foreach corner,slow fast,$(call bank_eco_ports,$(corner)))
-	$(call bank_eco_pass,chains,fast,func,)
-	$(call bank_eco_pass,setup,slow,func,chains.tcl)
-	$(call bank_eco_pass,hold,fast,func,chains.tcl setup.tcl)
+	$(call bank_eco_pass,chains,fast,func,port.tcl)
+	$(call bank_eco_pass,setup,slow,func,port.tcl chains.tcl)
+	$(call bank_eco_pass,hold,fast,func,port.tcl chains.tcl setup.tcl)
 	$(call bank_eco_pass,check,slow,func,$(BANK_ECO_EDITS))
 	$(call bank_eco_pass,check,typical,func,$(BANK_ECO_EDITS))
 	$(call bank_eco_pass,check,fast,func,$(BANK_ECO_EDITS),5)

@@ -123,6 +123,115 @@ switch $pass {
     puts "eco: [dict size $guard] cells on hold paths under 30 ps at FF"
   }
 
+  port {
+    # Port skew by flavour
+    # Sign-off measures each port register's clock arrival at SS, midway
+    # between early and late, against the mean of all registers, and allows
+    # 62.5 ps. The route can leave a group of port registers beyond it, as
+    # it left the response line registers under nine leaves of
+    # clk_core_regs up to 63.8 ps late in one build. Each round takes the port
+    # register farthest from the mean and walks its clock path from the leaf
+    # up; the first buffer whose next faster flavour brings the worst
+    # distance down by 0.1 ps or more keeps it. A flavour keeps the outline
+    # and pins, so no clock wire changes. The rounds stop under
+    # ECO_PORT_SKEW_TARGET_PS, or when no buffer on the path helps.
+    set target $::env(ECO_PORT_SKEW_TARGET_PS)
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      if {![get_property [get_cells -of_objects $pin] is_memory]} {
+        lappend registers $pin
+      }
+    }
+    set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(scan|clk)}]
+    set port_cells [dict create]
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 1e6] {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 1e6] {
+      set pin [get_property $path startpoint]
+      if {![get_property $pin is_port]} {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    set port_pins {}
+    foreach pin $registers {
+      if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_pins $pin
+      }
+    }
+    if {[llength $port_pins] == 0} {
+      error "eco: no port register"
+    }
+    proc clock_mid {pin} {
+      return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+    # The worst distance from the mean and its register pin
+    proc port_worst {registers port_pins} {
+      set sum 0.0
+      foreach pin $registers {
+        set sum [expr {$sum + [clock_mid $pin]}]
+      }
+      set mean [expr {$sum / [llength $registers]}]
+      set worst -1
+      foreach pin $port_pins {
+        set distance [expr {abs([clock_mid $pin] - $mean)}]
+        if {$distance > $worst} {
+          lassign [list $distance $pin] worst worst_pin
+        }
+      }
+      return [list $worst $worst_pin $mean]
+    }
+    lassign [port_worst $registers $port_pins] worst worst_pin mean
+    puts [format "eco: port skew at SS %.1f ps at %s, mean %.1f ps, %d port registers" $worst \
+      [get_full_name $worst_pin] $mean [llength $port_pins]]
+    set count 0
+    for {set round 0} {$round < 40 && $worst > $target} {incr round} {
+      set kept ""
+      set net [get_nets -of_objects $worst_pin]
+      while {$kept eq ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regexp {^BUF} $master]} break
+        set index [lsearch -exact $flavours [flavour_of $master]]
+        set faster ""
+        if {$index >= 0 && $index < [llength $flavours] - 1} {
+          regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_[lindex $flavours [expr {$index + 1}]]" faster
+          set new [[ord::get_db] findMaster $faster]
+          if {$new eq "NULL" || [$new getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
+            set faster ""
+          }
+        }
+        if {$faster ne ""} {
+          set name [get_full_name $cell]
+          swap $name $faster
+          set after [lindex [port_worst $registers $port_pins] 0]
+          if {$after <= $worst - 0.1} {
+            puts $edits [list swap $name $faster]
+            puts [format "eco: port skew, %s %s to %s, %.1f to %.1f ps" $name $master $faster $worst $after]
+            set kept $name
+            incr count
+          } else {
+            swap $name $master
+          }
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+      }
+      if {$kept eq ""} {
+        puts [format "eco: port skew %.1f ps at %s, no buffer on its clock path helps" $worst [get_full_name $worst_pin]]
+        break
+      }
+      lassign [port_worst $registers $port_pins] worst worst_pin mean
+    }
+    report_pass [format "%d clock buffers one flavour faster, port skew %.1f ps at %s" $count $worst [get_full_name $worst_pin]]
+  }
+
   setup {
     # Setup by flavour
     # A cell on a failing path goes one flavour faster a round. The paths
@@ -230,13 +339,16 @@ switch $pass {
       replace_cell $cell $master
 
       # A wire that no driver can carry is cut in half by a buffer of the
-      # driver's flavour, when the pin is over the limit itself.
+      # driver's flavour, when the pin is over the target itself. The route
+      # after the ECO changes the wires that it judges: a pin left at 99.7 ps
+      # here read 100.1 ps once routed. A buffer for that pin alone left its
+      # neighbour, the net's other load, on the whole wire at 102.8 ps.
       if {!$fixed} {
         set pin [eco_lookup pins $name]
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         puts [format "eco: no stronger %s fixes %s (%.1f ps), the strongest leaves %.1f ps on its net" \
           $function $name $slew [lindex $worst 0]]
-        set cut [expr {$slew > 100 && [get_property $pin direction] eq "input"}]
+        set cut [expr {$slew > $target && [get_property $pin direction] eq "input"}]
 
         # A pin that no cut serves, such as an output port, takes the
         # strongest driver when that keeps its net within the limit.
@@ -249,9 +361,19 @@ switch $pass {
           continue
         }
         if {$cut} {
+          # The buffer takes every load of the net that is over the target,
+          # so that no such load keeps the whole wire.
+          set loads {}
+          foreach other $pins {
+            set other_pin [eco_lookup pins $other]
+            if {![get_property $other_pin is_port] && [get_property $other_pin direction] eq "input" &&
+                [get_full_name [get_nets -of_objects $other_pin]] eq [get_full_name $net]} {
+              lappend loads $other
+            }
+          }
           set buffer BUFx4f_ASAP7_75t_$flavour
-          split_buffer $name $buffer
-          puts $edits [list split_buffer $name $buffer]
+          split_buffer $loads $buffer
+          puts $edits [list split_buffer $loads $buffer]
           incr split
 
           # The driver keeps the old wire's parasitics until the route, so

@@ -69,21 +69,27 @@ proc setup_slack {name slack} {
   set ::setup_slacks($name) $slack
 }
 
-# A buffer halfway between a net's driver and one of its loads, where the
-# routed wire is too long for any driver
-proc split_buffer {pin_name master} {
-  set pin [eco_lookup pins $pin_name]
+# A buffer halfway between a net's driver and the centre of some of its
+# loads, which it then drives, where the routed wire is too long for any
+# driver
+proc split_buffer {pin_names master} {
+  set pins [lmap name $pin_names {eco_lookup pins $name}]
+  set pin [lindex $pins 0]
   set net [get_nets -of_objects $pin]
   eco_touch $net
   set driver [get_pins -of_objects $net -filter "direction==output"]
-  set ends {}
-  foreach end [list $driver $pin] {
-    set box [[sta::sta_to_db_pin $end] getBBox]
-    lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set x1 0.0
+  set y1 0.0
+  foreach load $pins {
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    set x1 [expr {$x1 + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y1 [expr {$y1 + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
   }
-  lassign $ends x0 y0 x1 y1
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_split -net_name eco_split_net \
+  insert_buffer -buffer_cell $master -load_pins $pins -buffer_name eco_split -net_name eco_split_net \
     -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
   set net [get_nets -of_objects $pin]
   eco_touch $net

@@ -14,6 +14,13 @@ read_spef $::env(ECO_OUT)/original.spef
 read_sdc $::env(LEVEL_SDC)
 read_spef $::env(ECO_OUT)/original.spef
 
+# Edits of the passes before the chains: the port pass moves the clocks of
+# the response registers that the chains feed.
+source $::env(BANK_FLOW)/eco_edits.tcl
+foreach file $::env(ECO_EDITS) {
+  source $::env(ECO_OUT)/$file
+}
+
 # Chains
 source $::env(BANK_FLOW)/response_chains.tcl
 
