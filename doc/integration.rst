@@ -403,7 +403,9 @@ are the ones that touch integration:
   top). Over every pin of the tree, clock transition reaches 99.3 ps at SS
   at a trunk buffer input of the top, and 64.6 ps at SS on 13 leaf buffer
   inputs of the partition, against 60 ps (same run, *merge_bank fifth
-  route*).
+  route*). A later build of the partition with stronger tree buffers has
+  no tree pin over 60 ps (58.0 ps at SS, *merge_bank clock slew*); it is
+  not in this hand-off.
 * The static drop passes at both levels: the top's own drop is within
   1.5% and the combined drop at the partitions 0.81% at most, the
   partition's own drop 0.21% (estimates, *ferrite_glu seventh route*,

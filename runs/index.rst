@@ -328,3 +328,13 @@ the stage was not reached.
      - 0 (top global route, 22.70%)
      - 0 (partition route; top detailed route, fourth build)
      - top 50,659 logic cells, 71,086 placed cells; 5,078 hold buffers after the tree; top clock arrival 443.6 to 604.0 ps at SS
+   * - :doc:`merge_bank_clock_slew`
+     - 368750e, 391a18a
+     - merge_bank
+     - from an empty build to final and views: tree buffers over 50 ps at SS take a stronger size; ECO with a port skew pass and a slew cut for every load over its target; signoff run PASS (29 groups)
+     - +3.3
+     - 0
+     - +4.0 at FF
+     - 0 (32.04%)
+     - 0 (router, 8 passes; ECO route 0)
+     - clock pins over 60 ps at SS 0 (58.0 ps worst, 13 before); port skew 53.8 ps at SS; trunk off M5-M6 214.4 um

@@ -35,11 +35,17 @@ The repair is a new run of the top, not an ECO. Its state:
 - Bench, at commit ae77e24: 12 of 12 runs pass, with the new directed tests, which fail on
   the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
   the size check (50,659 of at most 51,000 logic cells) pass.
-- The partition's RTL is unchanged. Built again from an empty `build/`
-  at commits 5641cde and 1f7b377 (the fifth and sixth builds of
-  `runs/window_set_repair.rst`), it gives the figures of its fifth route
-  both times (setup +6.1 ps at SS, hold +7.9 ps at FF), and `signoff run`
-  on the fifth build ends SIGNOFF PASS (29 groups, the lock compared).
+- The partition's RTL is unchanged. Its flow now gives a tree buffer
+  whose net is over 50 ps at SS on placement parasitics a stronger size
+  (commit 368750e), and its ECO stage starts with a port skew pass and
+  cuts a slow wire for every load over its target (commit 391a18a).
+  Built from an empty `build/` at commit 391a18a (run record
+  `runs/merge_bank_clock_slew.rst`), no pin of its tree is over 60 ps at
+  any corner (58.0 ps at SS, where its earlier builds had 13 pins up to
+  64.6 ps), setup meets by +3.3 ps at SS and hold by +4.0 ps at FF, and
+  `signoff run` ends SIGNOFF PASS (29 groups, the lock compared; port
+  skew 53.8 ps at SS). The top's builds so far took the views of the partition
+  before this change, so the top's next build starts from the new views.
 - The repaired top's furthest layout is its fourth build, at commit
   c481236, routed in detail with 0 violations after 15 passes. With the
   core reset's inverter split by place (commit 5343374) and the cells of
@@ -101,6 +107,7 @@ ae77e24 or a later one.
 | Top setup at SS aged, placed, channels without rows | WNS at least -62 ps | -3.7 ps (two endpoints), hold +13.6 ps | 2fe24f8, placement of `runs/top_fourth_route.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +7.9 ps at FF, every corner and mode met | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition setup and hold, clean build | slack 0 | setup +6.5 ps at SS, hold +7.1 ps at FF; `signoff run --release` PASS (29 groups) | stages of 79dddfb and 716e085; b21d9b5 release run, `runs/clean_make_signoff.rst` |
+| Partition setup and hold, stronger tree buffers | slack 0 | setup +3.3 ps at SS, hold +4.0 ps at FF (+7.3 ps in shift), every corner and mode met; `signoff run` PASS (29 groups) | 391a18a, `runs/merge_bank_clock_slew.rst` |
 | Partition data transition | 100 ps at SS | 0 pins over at every corner | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition routing and DRC | 0 | router 0 after the ECO's incremental route; sign-off routing, drc and lvs pass | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
@@ -115,6 +122,7 @@ ae77e24 or a later one.
 | Top data transition | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Top data transition, clean build | 100 ps at SS | 0 pins over at every corner (sign-off electrical 13 of 13) | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Port skew | port registers within 62.5 ps of their mean | top passes (sign-off clocks group); partition 57.1 ps at SS, 0 of 806 over | 716e085, `runs/top_skew_wire_models.rst`; b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
+| Port skew, partition with stronger tree buffers | port registers within 62.5 ps of their mean | 53.8 ps at SS (sign-off clocks group passes) | 391a18a, `runs/merge_bank_clock_slew.rst`, `signoff run` PASS |
 | Port skew, clean build | port registers within 62.5 ps of their mean | top 69.1 ps at SS, 126 of 2,272 port registers over, miss (41.9 ps at TT, 31.2 ps at FF); partition passes | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Partition cells (plan 22,000) | size bar 66,000 logic cells | 22,649 logic cells | `runs/merge_bank_second_route.rst`; `signoff run` size passes |
 | Top cells (plan corrected from 17,000) | size bar 51,000 logic cells | 50,659 logic cells (`signoff run --only size` passes) | ae77e24, `runs/window_set_repair.rst` |
@@ -128,6 +136,7 @@ ae77e24 or a later one.
 | Scan shift through every chain, clean build | all chains | top 112 of 112 (29,953 flops), partition 16 of 16 (3,909 flops) | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Coverage | 90% of lines and branches | top 100% and 100% (883 lines, 384 branches), partition 100% | c76a5ba, `signoff run --only coverage` |
 | Clock transition | 60 ps at every pin of the tree, every corner | sign-off clocks group passes at both levels (top 53.9 ps at TT); own check over every tree pin: partition 13 pins over at SS (64.6 ps, leaf buffer inputs), TT and FF pass; top 121 pins over at SS (99.3 ps), 57 at TT (96.0 ps), 49 at FF (95.7 ps); miss. One more ECO round with the branch step on that database: 25 at SS (97.5 ps), 7 at TT, 7 at FF, with setup and hold misses for later rounds | b93b4b0, `runs/clock_slew_check.rst`; 716e085, `runs/top_skew_wire_models.rst`; 9baef53, `runs/top_trunk_branches.rst` |
+| Clock transition, partition with stronger tree buffers | 60 ps at every pin of the tree, every corner | own check over 5,666 tree pins: 0 over, 58.0 ps at SS, 53.9 ps at TT, 52.5 ps at FF | 391a18a, `runs/merge_bank_clock_slew.rst` |
 | Clock transition, clean build | 60 ps at every pin of the tree, every corner | sign-off clocks group at TT 43.9 ps over 14,327 pins; own check over every tree pin: top 10 pins over at SS (89.0 ps), 3 at TT (80.5 ps), 3 at FF (80.1 ps); partition 13 at SS (64.3 ps); miss | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Clock trunks on their layers | partition M5-M6, top M6-M7 | partition 219.4 um (three attempts), top 1,599.4 um of trunk on other layers away from pins (1,556.1 um after the branch round); miss | b93b4b0, `runs/merge_bank_fifth_route.rst`; 716e085, `runs/top_skew_wire_models.rst`; 9baef53, `runs/top_trunk_branches.rst` |
 | Clock trunks on their layers, clean build | partition M5-M6, top M6-M7 | partition 224.0 um, top 1,627.7 um on other layers away from pins; miss | b21d9b5 release run, `runs/clean_make_signoff.rst` |
@@ -170,7 +179,10 @@ Closed:
 - The partition `merge_bank`: SIGNOFF PASS on its fifth route (28 groups,
   `runs/merge_bank_fifth_route.rst`), with its ECO stage that judges each
   edit one corner and mode a session, as sign-off does, and routes only the
-  nets it touches.
+  nets it touches. SIGNOFF PASS again (29 groups, the lock compared) on
+  its build of commit 391a18a (`runs/merge_bank_clock_slew.rst`), whose
+  tree has no pin over 60 ps at any corner and whose ECO brings the port
+  registers within 57 ps of their mean on the old wires.
 - The clean build (`runs/clean_make_signoff.rst`): both levels from an
   empty `build/` to GDS with make's own targets, the top through its ECO
   rounds and two stages after them: the crossing stage, which turned the
@@ -269,14 +281,28 @@ Open:
   partition's port input gates stand at the root of their gated
   subtrees, 113 to 136 ps before the partition's registers, which the
   skew round mends at the top.
-- The partition's trunk wire off M5-M6 (224.0 um on the clean build,
-  219.4 um on the fifth route, three attempts) and its clock slew over
-  every tree pin (13 leaf buffer pins at SS, 64.3 ps, where one BUFx12f
-  drives 16 leaf buffers).
+- The partition's trunk wire off M5-M6 (214.4 um on the build of commit
+  391a18a, 224.0 um on the clean build, 219.4 um on the fifth route,
+  three attempts).
 - Release 1.0 waits for the repaired top's layout and a `make signoff
   SIGNOFF_RUN_FLAGS=--release` that passes at both levels.
 
 Known weaknesses:
+- The partition's clock pins meet 60 ps by 2.0 ps at SS (58.0 ps at a
+  lookup entry's tag gate on the build of commit 391a18a); the tree stage
+  judges nets on placement parasitics against 50 ps, and this net was
+  under that. Setup at SS meets by +3.3 ps and hold at FF by +4.0 ps
+  there.
+- The partition ECO's port pass and `scripts/port_skew_estimate.tcl`
+  take as port registers those on a timed path from an input other than
+  the clock and scan ports, or to an output: 803 registers, where
+  sign-off counts 806. Both repeat the same twenty lines to find them,
+  since sharing them would change the ECO stage's inputs.
+- The ECO stage's content hash covers its scripts, not its targets in
+  `mk/flow_bank.mk`, so a changed target alone does not run the stage
+  again.
+- Two `make` runs at once in one checkout can race on a stage's hash
+  file (`mv: cannot stat .../inputs.sha.new`), and the second stops.
 - Four mutants survive that no port can observe in the mutant runs at
   commit 495e9ab: merge_bank 11 and 19 of the 30 drawn over all modules and
   90 of the 20 drawn in control logic (28 of 30 and 19 of 20 caught), and
