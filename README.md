@@ -296,8 +296,8 @@ Known weaknesses:
 - The partition ECO's port pass and `scripts/port_skew_estimate.tcl`
   take as port registers those on a timed path from an input other than
   the clock and scan ports, or to an output: 803 registers, where
-  sign-off counts 806. Both repeat the same twenty lines to find them,
-  since sharing them would change the ECO stage's inputs.
+  sign-off counts 806. Each finds them in code of its own, since
+  sharing that code would change the ECO stage's inputs.
 - The ECO stage's content hash covers its scripts, not its targets in
   `mk/flow_bank.mk`, so a changed target alone does not run the stage
   again.
@@ -383,14 +383,17 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-CI passed at commit 5641cde in 1,317 s, from a clean checkout with the
-lock compared (977 s at commit 6475def on a quiet machine).
+CI passed at commit 4470ba9 in 1,507 s, from a clean checkout with an
+empty HOME and the lock compared; the commit after it changes the README
+only.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
 `make drain-loop` (the drain credit loop bench), `make handoff` (the
 hand-off views of both levels with their manifest and clock trunk reports),
 `make top-views`, `make four-state`, `make scan-shift-bank`, `make bank-place`,
+`make bank-port-skew-estimate` (the partition's port skew on its tree,
+before routing; a report, not a check),
 `make top-place`, `make top-eco` (the top's ECO stage), `make top-crossing`
 (chains across the partition row, after the ECO stage), `make top-feed` (loads
 that the ECO hung on a register's output, after the crossing stage),
