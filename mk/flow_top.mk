@@ -29,7 +29,7 @@ TOP_CTS_INPUTS = flow/ferrite_glu/backend.mk flow/ferrite_glu/pre_cts.tcl flow/f
 TOP_SKEW_INPUTS = flow/ferrite_glu/partition_skew.tcl flow/ferrite_glu/partition_clock.tcl $(TOP_SDC)
 TOP_GRT_INPUTS = flow/common/route_layers.tcl flow/ferrite_glu/pre_global_route.tcl \
   flow/ferrite_glu/post_global_route.tcl flow/common/slew_after_route.tcl flow/common/trunk_guides.tcl
-TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_markers.tcl flow/ferrite_glu/eco_netlist.tcl scripts/flat_timing.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
+TOP_ECO_INPUTS = flow/ferrite_glu/eco.tcl flow/ferrite_glu/eco_netlist.tcl scripts/flat_timing.tcl flow/ferrite_glu/eco_clock.py flow/common/eco_route_finish.tcl flow/merge_bank/eco_extract.tcl \
   flow/merge_bank/eco_edits.tcl flow/ferrite_glu/eco_edits_top.tcl flow/ferrite_glu/eco_route.tcl flow/ferrite_glu/eco_guides.tcl \
   flow/common/route_layers.tcl $(TOP_SDC)
 TOP_CROSSING_INPUTS = flow/ferrite_glu/eco_crossing.tcl flow/ferrite_glu/eco_crossing_edits.tcl
@@ -274,15 +274,12 @@ endef
 # together on a shared machine. Where the router stops with DRT-1231 (a pin
 # of an untouched net beside a new cell without an access point), the nets
 # of the pins that it names (listed in reroute.txt) lose their wires too on
-# the next attempt. Where it ends with markers, the nets that its report
-# names are routed again on its database (eco_markers.tcl). The seventh
-# build's first round ended with one: an M4 spacing marker between a
-# resized repeater's net and the edge of u_bank0, left through 30 passes.
+# the next attempt.
 TOP_ECO_ROUTE_CORES ?= 8
 
 # $(call top_eco_route,ROUND)
 define top_eco_route
-	rm -f $(TOP_LOGS)/5_5_eco$(1)_route_*.log $(TOP_LOGS)/5_5_eco$(1)_markers.log
+	rm -f $(TOP_LOGS)/5_5_eco$(1)_route_*.log
 	: > $(TOP_ECO_OUT)/round$(1)/reroute.txt
 	for attempt in 1 2 3; do \
 	  log=$(TOP_LOGS)/5_5_eco$(1)_route_$$attempt.log; \
@@ -292,13 +289,6 @@ define top_eco_route
 	    BANK_FLOW=$(PROJECT)/flow/merge_bank $(TOP_ECO_LIFT) \
 	    ECO_OUT_ODB=$(TOP_ECO_OUT_$(1)) > /dev/null; \
 	  then break; fi; \
-	  if grep -q 'eco_route: [0-9]* routing markers left' $$log; then \
-	    if $(if $(DRT_LOCK),flock $(DRT_LOCK)) $(TOP_ORFS) NUM_CORES=$(TOP_ECO_ROUTE_CORES) run \
-	      RUN_SCRIPT=$(PROJECT)/flow/ferrite_glu/eco_markers.tcl RUN_LOG_NAME_STEM=5_5_eco$(1)_markers \
-	      ECO_OUT=$(TOP_ECO_OUT)/round$(1) ECO_OUT_ODB=$(TOP_ECO_OUT_$(1)) > /dev/null; \
-	    then grep -h '^eco_markers: \|^eco_route: ' $(TOP_LOGS)/5_5_eco$(1)_markers.log; break; fi; \
-	    tail -5 $(TOP_LOGS)/5_5_eco$(1)_markers.log; exit 1; \
-	  fi; \
 	  if [ $$attempt = 3 ] || ! grep -q 'DRT-1231' $$log; then tail -5 $$log; exit 1; fi; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) .*/\1/p' $$log | sort -u >> $(TOP_ECO_OUT)/round$(1)/reroute.txt; \
 	done
