@@ -338,3 +338,13 @@ the stage was not reached.
      - 0 (32.04%)
      - 0 (router, 8 passes; ECO route 0)
      - clock pins over 60 ps at SS 0 (58.0 ps worst, 13 before); port skew 53.8 ps at SS; trunk off M5-M6 214.4 um
+   * - :doc:`repaired_top_seventh_build`
+     - 395fa79
+     - both
+     - top from synthesis on the partition's views of 391a18a, through detailed route and the first ECO round, whose route left one marker, where it stopped; partition hand-off views and its own checks' planted faults
+     - top +15.1 placed, -37.19 after global route (flow's two-corner report), -98.1 routed, +10.8 after the first round's passes
+     - top 0 placed, -342.27 after global route
+     - top +13.0 placed, +1.9 at FF after the first round's passes
+     - 0 (top global route, 22.74%)
+     - 0 (top detailed route, 14 passes); 1 after the first ECO round's route (M4 spacing)
+     - top 71,127 placed cells, 4,803 hold buffers after the tree; partition hand-off views written, its own checks' planted faults fail as they must

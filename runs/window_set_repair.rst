@@ -627,8 +627,8 @@ stopped by hand at 03:31 UTC. It takes about 2 hours 20 minutes on the
 fifth build's machine, and could not end before this commit had to land.
 The sixth build thus stops after the clock tree, at commit 1f7b377.
 
-What has not run
-----------------
+What had not run by the sixth build
+-----------------------------------
 
 The ECO rounds, the crossing, feed and port stages, the final stage and
 views, ``signoff run`` at the top, and the own checks of the top (flat
@@ -643,3 +643,6 @@ and ``make signoff``; each stage and each ECO round leaves a marker, so a
 build stopped between them goes on from the next. From an empty build
 folder the flow takes about 15 hours on the fifth build's machine and
 longer on the sixth's, against a working session of 8 hours.
+
+The seventh build, on the partition's views of commit 391a18a, is
+recorded in ``runs/repaired_top_seventh_build.rst``.

@@ -9,83 +9,73 @@ the front end, the strips, the lane store and four copies of the hardened
 partition `merge_bank`, which merges lookups to lines in flight. The target is
 ASAP7 at 800 MHz, setup at SS aged and hold at FF fresh and SS aged.
 
-![ferrite_glu, clean build of the RTL before the window set repair](runs/clean_make_signoff_final.png)
+![ferrite_glu, seventh build of the repaired RTL after detailed route](runs/repaired_top_seventh_build_route.png)
 
-The picture is the top of the clean build of the RTL of commit c76a5ba
-after its last stage (run record `runs/clean_make_signoff.rst`): the four
-partitions in one row across the middle with empty channels between them,
-the lane store's register files in a column at the north-west, the eight
-drain FIFOs and the repeater chains turned round past the row's west end
-in the west region, flops in red, clock gates yellow, buffers green, other
-cells blue, filler light grey.
+The picture is the top of the repaired RTL after detailed route and fill,
+on the partition's views of commit 391a18a (run record
+`runs/repaired_top_seventh_build.rst`): the four partitions in one row
+across the middle with empty channels between them, the lane store's
+register files in a column at the north-west, the drain FIFOs and the
+repeater chains in the west region, flops red, clock gates yellow,
+buffers green, other cells blue, filler light grey.
 
-**The top is not signed off, and release 1.0 is not made.** Two faults of
-the frozen top's RTL showed at its ports with legal input, and the RTL is
-repaired at commits e321efe and ae77e24 (rows F1 to F4 of *Ferrite-GLU
-design review*, run record `runs/window_set_repair.rst`):
-- A beat that waited in the input register across a `WIN_CTRL` write was
-  translated with the new window set. The input stage now writes the
-  window's active set at the beat's handshake into one of two set
-  registers, and address stage A uses it.
+**The top is not signed off, and release 1.0 is not made.** The RTL mends
+two faults that showed at the ports of `ferrite_glu` with legal input
+(rows F1 to F4 of *Ferrite-GLU design review*, run record
+`runs/window_set_repair.rst`):
+- A beat accepted before a `WIN_CTRL` write, and not held, could be
+  translated with the new window set. The input stage writes the window's
+  active set at each handshake into one of two set registers, and
+  address stage A uses the set of its own beat.
 - A read pending at a core reset could end with `apb_pslverr` = 0 and
   data 0. No register that crosses between the clocks is loaded during a
-  reset now.
+  reset.
 
-The repair is a new run of the top, not an ECO. Its state:
-- Bench, at commit ae77e24: 12 of 12 runs pass, with the new directed tests, which fail on
-  the RTL before the repair. Mutants 29 of 30 and 20 of 20, coverage and
-  the size check (50,659 of at most 51,000 logic cells) pass.
-- The partition's RTL is unchanged. Its flow now gives a tree buffer
-  whose net is over 50 ps at SS on placement parasitics a stronger size
-  (commit 368750e), and its ECO stage starts with a port skew pass and
-  cuts a slow wire for every load over its target (commit 391a18a).
-  Built from an empty `build/` at commit 391a18a (run record
-  `runs/merge_bank_clock_slew.rst`), no pin of its tree is over 60 ps at
-  any corner (58.0 ps at SS, where its earlier builds had 13 pins up to
-  64.6 ps), setup meets by +3.3 ps at SS and hold by +4.0 ps at FF, and
-  `signoff run` ends SIGNOFF PASS (29 groups, the lock compared; port
-  skew 53.8 ps at SS). The top's builds so far took the views of the partition
-  before this change, so the top's next build starts from the new views.
-- The repaired top's furthest layout is its fourth build, at commit
-  c481236, routed in detail with 0 violations after 15 passes. With the
-  core reset's inverter split by place (commit 5343374) and the cells of
-  the lane store's pin-edge strip spread before legalization (commit
-  c481236), placement meets setup at SS (+12.7 ps), the clock tree's
-  repair leaves +0.1 ps, the global route has no overflow (22.70% of
-  resources), hold is repaired to its 12 ps margin, and the flow's
-  two-corner report gives setup -9.83 ps on two endpoints, left to the
-  ECO rounds. That routed database was lost with the machine's build
-  folder before the ECO rounds ran.
-- The fifth and sixth builds, each from an empty `build/`, did not get
-  past global route. The fifth (commit 5641cde) repeats the fourth
-  build's placement (+12.7 ps, 71,086 cells) and the tree's repair (5,078
-  hold buffers) figure for figure; its working session ended during its
-  global route. The sixth (commit 1f7b377, on a slower machine)
-  repeats the partition's final timing, the top's placement and the
-  tree's 5,078 hold buffers; its global route was stopped after 5
-  minutes, since it could not end before this commit had to land, so the
-  new run stopped after the clock tree, at commit 1f7b377.
-- The ECO rounds, the crossing, feed and port stages, and the top's
-  sign-off have not run on the repaired RTL, so no layout of the present
-  RTL is signed off. From an empty `build/` the flow takes about 15 hours
-  on the fifth build's machine: the partition 2 hours at 8 threads, the
-  top to its clock tree 42 minutes, global route about 2 hours 20 minutes
-  and detailed route about 55 minutes at 14 threads, then the ECO rounds
-  about 5 hours, the crossing and feed stages about 2 hours 35 minutes
-  (times of the clean build), the port stage, which has not yet run in
-  full, and the final stage, views and sign-off about 40 minutes. The
-  sixth build's machine took 3 hours 46 minutes for the partition. A
-  working session is 8 hours, and the machine's build folder was empty
-  at the start of the sixth build's session and of the one before, so
-  the layout needs a machine that keeps its build folder between
-  sessions. Each stage and each ECO round leaves a marker, so a build
-  stopped between them goes on from the next.
-- The top's layout figures in the table below, except rows that say
-  "repaired RTL", are of the RTL before the repair: the clean build of commit b21d9b5, whose release run failed on
-  port skew at SS alone (69.1 ps against 62.5 ps), and the seventh route,
-  which `signoff run` passed (commits cb022a5 and 716e085,
-  `runs/top_skew_wire_models.rst`; hand-off manifest commit 8319c97).
-  They are not figures of the present top.
+No layout of the repaired RTL is signed off. Its state:
+- Bench at commit ae77e24: 12 of 12 runs pass, with the directed tests of
+  both faults, which fail on the RTL before the repair. Mutants 29 of 30
+  and 20 of 20, coverage and the size check (50,659 of at most 51,000
+  logic cells) pass.
+- The partition's RTL is unchanged. Its last finished layout is its build
+  of commit 391a18a (`runs/merge_bank_clock_slew.rst`): `signoff run`
+  ends SIGNOFF PASS (29 groups, the lock compared), setup meets by
+  +3.3 ps at SS and hold by +4.0 ps at FF, no pin of its tree is over
+  60 ps at any corner, and port skew reads 53.8 ps at SS. Its hand-off
+  views are written from that build.
+- The top's seventh build of the repaired RTL, on those partition views,
+  ran at commit 395fa79 (`runs/repaired_top_seventh_build.rst`).
+  Placement meets setup at SS by +15.1 ps, the global route has no
+  overflow (22.74% of resources), and the detailed route ends with 0
+  violations after 14 passes. The first ECO round's passes, each corner
+  and mode in a session of its own on the route's extraction, bring
+  setup at SS from -98.1 to +10.8 ps and hold at FF to +1.9 ps. The
+  round's route then ended with one marker after 30 passes (M4 spacing
+  between a resized repeater's net and the edge of `u_bank0`), and a
+  round stops on any marker, so the build stopped in its first ECO round
+  at commit 395fa79. A trial on the round's database that took the
+  wire off that net and routed it again ended with one marker of the same
+  kind on it, further down the same edge, so the cause is open, and the
+  next `make top-eco`, which runs the first round again, is expected to
+  stop in the same place. After a fix there,
+  the second and third rounds, `make top-crossing`, `make top-feed`,
+  `make top-port`, `make top-final`, `make top-views` and `make signoff`
+  follow.
+- The top's last finished layouts are of the RTL before the repair, and
+  both faults are in them: the seventh route, which `signoff run` passed
+  (commits cb022a5 and 716e085, `runs/top_skew_wire_models.rst`, hand-off
+  manifest commit 8319c97), and the clean build of commit b21d9b5, whose
+  release run failed on port skew at SS alone (69.1 ps against 62.5 ps,
+  `runs/clean_make_signoff.rst`). The top's layout rows in the table
+  below are of those builds unless they say "repaired RTL".
+- From an empty `build/` the flow takes about 14 hours on the machine of
+  the seventh build: the partition about 2 hours, the top to its clock
+  tree 40 minutes, global route 2 hours, detailed route 50 minutes at 14
+  threads, the ECO rounds about 1 hour 30 minutes each, the crossing and feed stages about 2 hours 35
+  minutes (the clean build's times), the port stage, which has not run in
+  full, and the final stage, views and sign-off about 40 minutes. A
+  working session is 8 hours, so the layout needs a machine that keeps
+  its build folder between sessions. Each stage and each ECO round leaves
+  a marker, and a build stopped between them goes on from the next.
 
 The RTL is frozen at commit ae77e24.
 
@@ -102,7 +92,7 @@ ae77e24 or a later one.
 | West beat to east request, idle unit | at most 11 cycles | 10 | ae77e24, `make sim` test=latency and `signoff run --only bench` |
 | Partition setup at SS aged, placed | WNS at least -62 ps | +25.2 ps, hold +13.7 ps | `runs/merge_bank_first_route.rst` |
 | Top setup at SS aged, placed | WNS at least -62 ps | -0.8 ps (one endpoint), hold +13.6 ps | ccd9b26, `runs/top_second_placement.rst` |
-| Top setup at SS aged, placed, repaired RTL | WNS at least -62 ps | +12.7 ps (no endpoint), hold +12.9 ps, with the core reset inverter split and the lane store's strip spread; +12.0 ps before the spread, -5.3 ps (14 endpoints) before the split | c481236 (5343374, ae77e24), `runs/window_set_repair.rst` |
+| Top setup at SS aged, placed, repaired RTL | WNS at least -62 ps | +15.1 ps (no endpoint), hold +13.0 ps, on the partition's views of 391a18a, with the core reset inverter split and the lane store's strip spread | 395fa79 (flow of c481236, RTL of ae77e24), `runs/repaired_top_seventh_build.rst` |
 | Top setup at SS aged, placed, lane-store room and scan controls untimed | WNS at least -62 ps | -2.7 ps (one endpoint), hold +13.1 ps | 3818702, `runs/top_second_route.rst` |
 | Top setup at SS aged, placed, channels without rows | WNS at least -62 ps | -3.7 ps (two endpoints), hold +13.6 ps | 2fe24f8, placement of `runs/top_fourth_route.rst` |
 | Partition setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +7.9 ps at FF, every corner and mode met | b93b4b0, `runs/merge_bank_fifth_route.rst`, `signoff run` PASS |
@@ -113,8 +103,8 @@ ae77e24 or a later one.
 | Partition global-route overflow | 0 | 0 | `runs/merge_bank_second_route.rst` |
 | Top global-route overflow | 0 | 0 (24.2% of resources) | ae7a279, `runs/top_seventh_route.rst` |
 | Top global-route overflow, clean build | 0 | 0 | 5bf96ff, `runs/clean_make_signoff.rst` |
-| Top global-route overflow, repaired RTL | 0 | 0 (22.70% of resources); after its repair setup -9.83 ps (2 endpoints) in the flow's two-corner report; hold repaired to its 12 ps margin | c481236, `runs/window_set_repair.rst` |
-| Top routing and DRC, repaired RTL | 0 | router 0 after 15 passes; the ECO rounds' routes and sign-off have not run | c481236, `runs/window_set_repair.rst` |
+| Top global-route overflow, repaired RTL | 0 | 0 (22.74% of resources); after its repair setup -37.19 ps (30 endpoints) in the flow's two-corner report, worst at the response port's clock gate; hold repaired to its 12 ps margin but one endpoint (0.2 ps short) | 395fa79, `runs/repaired_top_seventh_build.rst` |
+| Top routing and DRC, repaired RTL | 0 | router 0 after 14 passes; the first ECO round's route 1 marker after 30 passes (M4 spacing at the edge of `u_bank0`), where the build stopped; a trial that routed its net again left one marker of the same kind; the later rounds, stages and sign-off have not run | 395fa79, `runs/repaired_top_seventh_build.rst` |
 | Top routing and DRC | 0 | router 0 after 27 passes (`runs/top_seventh_route.rst`), ECO routes 0 after 10, 6 and 4 passes; sign-off routing 6 of 6, drc 3 of 3, lvs 7 of 7 | ae7a279, cb022a5, 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
 | Top routing and DRC, clean build | 0 | router 0 after 9 passes; the ECO rounds', crossing and feed stages' routes 0; sign-off routing 6 of 6, drc 3 of 3 (0 violations), lvs 7 of 7 | b21d9b5 release run, `runs/clean_make_signoff.rst` |
 | Top setup and hold, routed and extracted | slack 0 | setup +6.1 ps at SS, hold +2.3 ps at FF, every corner and mode met (sign-off slack 36 of 36); flat timing setup +6.1 ps, hold +0.6 ps; estimates | 716e085, `runs/top_skew_wire_models.rst`, `signoff run` PASS |
@@ -211,18 +201,20 @@ Closed:
   and scan targets, each seen to fail on a planted input. The clock slew
   check that reads every pin of the tree (commit 279d27f) was seen to fail
   on the sixth route and on a missing parasitics file; its planted fault
-  (`bank-own-checks-faults`) was not run again. Until commit db5d29d its
-  make target took the exit status of its last corner only (FF shift),
-  so the partition's fails at SS showed in its report but not in its
-  status; it now fails when any corner fails. `make signoff` has not run
-  from a clean checkout to its end.
+  (`make bank-own-checks-faults`) ran again on the partition's build of
+  commit 391a18a, where it fails at every corner (2,448 pins over 60 ps
+  at SS). The check fails when any corner or mode fails. `make signoff`
+  has not run from a clean checkout to its end.
 - Hand-off: `make handoff` gathers GDS, LEF, Liberty at SS, TT and FF,
   netlists with and without physical-only cells, SPEF, an SDC per mode and
   corner and the clock trunk report of both levels, with a manifest of
   size, sha256, database, run and commit. It last ran on the top's seventh
   route after the ECO in three rounds with the skew round of commit
   716e085, with the top's views written anew, and the partition's fifth
-  route (30 files of two levels, the manifest's commit 8319c97).
+  route (30 files of two levels, the manifest's commit 8319c97). The
+  partition's views were written again from its build of commit 391a18a
+  (`runs/repaired_top_seventh_build.rst`); the manifest is written only
+  with both levels, so it has not been written for them.
 - The floorplan check follows a scan hop through up to 64 buffers (commit
   5ecb384), so all 48 chains of the placed top close; at 6 it read 13
   chains as open.
@@ -232,23 +224,18 @@ Closed:
   grid of commit 08380c9).
 
 Open:
-- The repaired top's layout. The core reset's inverter, which global
-  placement had put in the north strip, is split into four by place at
-  placement (commit 5343374): setup at SS after placement +12.0 ps (was
-  -5.3 ps), after the tree's repair +0.7 ps (was -99.7 ps, -53.8 ps on the
-  clean build). The detailed route of that placement stalled at 400 to
-  2,700 markers over 26 passes, nearly all in the lane store's read mux,
-  where the legalizer had pushed the 774 cells of the pin-edge strip into
-  one column at 98% of its sites. Commit c481236 spreads them over 16 um
-  before legalization and pads each AO222x2 by a site, and its fourth
-  build routed in detail with 0 violations after 15 passes; its database
-  was lost before the ECO rounds. The fifth and sixth builds, from empty
-  build folders, did not get past global route (above). The next stages
-  are `make top-global-route` and `make top-route`, then `make top-eco`,
-  `make top-crossing`, `make top-feed`, `make top-port`, `make top-final`
-  and `make signoff`. The items below were found on the clean build of
-  the RTL before the repair, and each stage that mends them runs again in
-  the new run.
+- The repaired top's layout. Placement splits the core reset's inverter
+  by place (commit 5343374) and spreads the cells of the lane store's
+  pin-edge strip before legalization (commit c481236). Its seventh build
+  (commit 395fa79) is routed in detail with 0 violations and
+  stopped in its first ECO round on one routing marker (above). The second and third ECO rounds, the
+  crossing, feed and port stages, the final stage and views, `signoff
+  run` at the top and the top's own checks (flat timing, hierarchy skew,
+  combined IR, clock slew and trunk, scan shift, SLVT share) have not
+  run on the repaired RTL, so the crossing check has not judged the APB
+  bridge's crossing reason. The items below were found on the clean
+  build of the RTL before the repair, and each stage that mends them runs
+  again in the new build.
 - Port skew at SS on the clean build: 126 of the router response port's
   registers lie up to 69.1 ps before the port registers' mean (limit
   62.5 ps); the top's release run fails on this item alone. Their clock
@@ -383,9 +370,10 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-CI passed at commit 4470ba9 in 1,507 s, from a clean checkout with an
-empty HOME and the lock compared; the commit after it changes the README
-only.
+CI passed at commit 395fa79 in 1,489 s, from a clean checkout with an
+empty HOME and the lock compared. The commits after it change documents,
+except cea9b87, whose flow change beb8605 takes out again, so the tree
+outside the documents is that of 395fa79.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
@@ -401,7 +389,7 @@ that the ECO hung on a register's output, after the crossing stage),
 feed stage), and
 `make signoff` (every level to GDS, sign-off and every own check;
 `SIGNOFF_RUN_FLAGS=--release` makes its sign-off runs release runs). The own checks'
-planted faults run with `make signoff-own-faults`, `make clock-trunk-fault`,
+planted faults run with `make signoff-own-faults`, `make bank-own-checks-faults`, `make clock-trunk-fault`,
 `make grade-setup-fault`, `make handoff-fault`, `make formal-drain-fault` and
 `make drain-loop-fault`.
 Make `build/` a link to a scratch folder before a long run.
