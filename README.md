@@ -370,10 +370,9 @@ lock,design,bench,mutants,coverage`, the model
 tests, the formal proof of the drain crossbar's receive FIFO
 (`make formal-drain`), the partition flow through global placement with its
 health check, `signoff run --early` on both levels and the floorplan check.
-CI passed at commit 395fa79 in 1,489 s, from a clean checkout with an
-empty HOME and the lock compared. The commits after it change documents,
-except cea9b87, whose flow change beb8605 takes out again, so the tree
-outside the documents is that of 395fa79.
+CI passed at commit eaba0fd in 1,186 s, from a clean checkout with an
+empty HOME and the lock compared; the commit after it changes the README
+only.
 
 Other targets: `make sim` (the bench without signoff, with the SRAM taps
 that judge the tie rule and measure waiter write occupancy), `make model`,
